@@ -1,0 +1,292 @@
+Lancelet-DDS plan
+=================
+
+Lancelet-DDS makes the transmit waveform of the lidar transceiver. Eight lanes each produce one I and one Q sample per core clock, so each arm of the optical IQ modulator gets 11.8 GS/s at 1.475 GHz. A lane runs a quadratic-phase recursion, turns the phase into cosine and sine through quarter-wave tables, scales the result and predistorts it through an arcsine table for the DAC. A bias controller on the monitor clock holds the modulator at its operating point with three pilot dithers, and a byte-wide register ring configures the block, loads its tables and reads its traces back. The block is one flat level on ASAP7.
+
+The ports, registers and ring protocol are in the interface document. This document describes what the block computes, how it is pipelined and clocked, and how it is laid out. The folding, the truncation spur bound and the parallel accumulator structure follow "A Study of High-Speed Direct Digital Frequency Synthesizer Solutions in CMOS Technology", sections 1.2, 3.1 and 3.2.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Quantity
+     - Format
+     - Meaning
+   * - Phase P, start phase P0
+     - 40 bits, unsigned
+     - Turns times 2^40, wrapping
+   * - Frequency F, start frequency F0
+     - 40 bits, two's complement
+     - Turns per sample times 2^40, wrapping
+   * - Slope s
+     - 40 bits, two's complement
+     - Frequency step per sample
+   * - Lane increment H
+     - 40 bits
+     - Phase step of one lane per cycle
+   * - Segment length
+     - 24 bits, unsigned
+     - Samples, at least 16 where used
+   * - Phase word
+     - 18 bits
+     - P[39:22]: 2 quadrant, 8 address and 8 fraction bits
+   * - IQ skew
+     - 16 bits, two's complement
+     - 2^-18 turn, added to the Q phase word
+   * - Sine y
+     - 16 bits, two's complement
+     - -32767 to 32767 for -1 to 1
+   * - Amplitude A
+     - 16 bits, unsigned
+     - A / 65536
+   * - Arm gain G
+     - 16 bits, unsigned
+     - G / 32768, so 0x8000 is unity
+   * - Scale K
+     - 16 bits, unsigned
+     - (A G) >> 16, K / 32768
+   * - Arm offset O
+     - 16 bits, two's complement
+     - Added after scaling, same units as y
+   * - Field w
+     - 16 bits, two's complement
+     - Saturated, w / 32768 of full field
+   * - DAC code
+     - 10 bits, two's complement
+     - -511 to 511, field sin(pi/2 code / 511)
+   * - Table word
+     - 32 bits
+     - Value [15:0] and slope to the next entry [31:16], two's complement
+
+All arithmetic is wrapping unless saturation is named, and every right shift of a signed value rounds toward minus infinity.
+
+The chirp
+---------
+
+A profile holds F0, P0, the amplitude A, a segment count N from 1 to 4, and N segments of slope s_j and length L_j. The chirp has L = L_1 + ... + L_N samples, and segment j covers samples T_(j-1) to T_j - 1 with T_0 = 0 and T_j = L_1 + ... + L_j. Per sample the recursion is
+
+    f(0) = F0,  p(0) = P0,  f(t+1) = f(t) + s(t),  p(t+1) = p(t) + f(t)
+
+where s(t) is the slope of the segment that holds sample t. The reference model computes exactly this, sample by sample.
+
+Lane k carries samples t = 8n + k, so its registers hold F_k = f(8n+k) and P_k = p(8n+k) in cycle n. Inside a segment the lane steps F_k by 8s and P_k by H_k = 8F_k + 28s. Both loops are one two-input 40-bit add behind a load multiplexer. H_k is a feed-forward register computed in the cycle before it is used from the previous F_k and an increment prepared ahead, so the phase loop never adds three operands.
+
+The start values for lane k are F_k = F0 + k s_1 and P_k = P0 + k F0 + (k(k-1)/2) s_1. They are computed in each lane from the broadcast F0, P0 and s_1, which needs T_1 >= 7.
+
+Segment boundaries
+~~~~~~~~~~~~~~~~~~
+
+A boundary at sample T (the first sample stepped with the new slope) touches lanes in two different cycles. Lane k mixes the old slope s_a and the new slope s_b in cycle n_k = floor((T-k)/8), with c = (T-k) mod 8 old steps. That cycle steps
+
+    F_k by c s_a + (8-c) s_b
+    P_k by 8F_k + (7c - c(c-1)/2) s_a + (28 - 7c + c(c-1)/2) s_b
+
+and a lane with c = 0 steps wholly with the new slope in cycle n_k, with no mixing. For example a boundary at T = 19 has lanes 4 to 7 mix in cycle 1, lanes 0 to 2 mix in cycle 2, and lane 3 change slope cleanly at cycle 2. Each lane computes its own n_k, c and mixed increments from the broadcast T_j and slopes, so the sequencer only broadcasts and counts.
+
+Segments of at least 16 samples keep every lane's step across at most one boundary, leave the start values valid and give each lane two cycles to prepare its next mixed increment. The sequencer checks the profile when it is written: a profile with N outside 1 to 4 or a used segment shorter than 16 samples is invalid, and a trigger on it is ignored and flagged. A segment count is used in place of zero-length segments, because two boundaries on one sample would mix three slopes in one step.
+
+Lookup and output
+~~~~~~~~~~~~~~~~~
+
+For each sample the phase word is x = P[39:22]. I is the sine of x + 0x10000 (a quarter turn, so the cosine of the phase) and Q is the sine of x + sign-extended ``IQ_SKEW``.
+
+The sine of an 18-bit word x = {q[1:0], a[7:0], f[7:0]} is folded into one quarter wave. When q[0] is 1 the address and fraction are complemented, {a, f} = ~{a, f}. The table entry a gives the value V and the slope S, and
+
+    m = V + ((S f) >> 8),   y = q[1] ? -m : m
+
+The quarter-sine table holds V[i] = round(32767 sin(pi i / 512)) and S[i] = round(32767 sin(pi (i+1) / 512)) - V[i] for i = 0 to 255. The complement instead of the exact mirror shifts the folded phase by one LSB of 2^-18 turn in two quadrants, which is 98 dB below the carrier and well inside the budget.
+
+Each arm is then scaled and offset. K = (A G) >> 16 is prepared once per chirp, and
+
+    w = sat16(((y K) >> 15) + O)
+
+where sat16 limits to -32768 to 32767. The arcsine stage takes u = |w|, limited to 32767, with address u[14:7] and fraction u[6:0]:
+
+    r = V + ((S u[6:0]) >> 7),   code = (r + 16) >> 5
+
+negated when w is negative, and clipped to -511 to 511. The arcsine table of an arm holds V[i] = round(32 C (2/pi) asin(i/256)) and S[i] = round(32 C (2/pi) asin((i+1)/256)) - V[i], where C is the arm's DAC code for full field (511 unless the arm's modulator is calibrated otherwise). The I and Q arcsine tables are loaded separately so that each arm can carry its own C.
+
+Spur budget
+~~~~~~~~~~~
+
+Spurs are judged in the bit-true model on the optical field, sin(pi/2 code/511) of each DAC word, and not on the DAC words themselves. The arcsine words of a tone carry a large third harmonic by design (about -51 dBc at amplitude 0.25), which the modulator's sine transfer removes. The model takes a tone or chirp at field amplitude 0.2 of full scale or more, applies a Blackman-Harris window over a whole number of periods, and requires every spur below -60 dBc relative to the carrier. A tone whose period is a short integer number of samples concentrates the 10-bit quantization error into a few bins and is limited near -57 dBc by quantization alone (the dissertation's section 1.2.3), so such tones are reported and not held to -60 dBc. The model's test set includes one such case, which is seen to fail the -60 dBc bar.
+
+Core pipeline
+-------------
+
+The edges are numbered from the trigger's capture. Every stage is one register bank, and the table reads are address register to data register in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage
+   * - 0
+     - ``trig_start`` and ``trig_profile`` captured by their pin registers at the north edge
+   * - 1
+     - Transport to the sequencer in the middle band
+   * - 2
+     - Acceptance, profile read into the broadcast registers, K prepared
+   * - 3
+     - Transport to the lanes
+   * - 4
+     - Lane start values and first increments
+   * - 5
+     - Accumulators loaded with sample values of cycle 0
+   * - 6
+     - Phase offset add and fold, quarter-sine macros latch the address
+   * - 7
+     - Quarter-sine data register
+   * - 8 to 10
+     - Slope times fraction, interpolation add, quadrant sign
+   * - 11 to 12
+     - Multiply by K
+   * - 13
+     - Arm offset add and saturation
+   * - 14
+     - Arcsine macros latch the address
+   * - 15
+     - Arcsine data register
+   * - 16 to 18
+     - Interpolation, rounding, sign and clip to 10 bits
+   * - 19
+     - DAC pin registers and ``mark_start`` register
+
+A receiver samples the first word at edge 20, so the latency is 20 cycles from pin to pin. An earlier draft launched the DAC at edge 20 behind a spare transport stage, which made 21 cycles at the pins. That stage was removed, and the arcsine macros and the clip stage sit close to the east edge instead.
+
+The engine is busy from the edge at which the sequencer accepts a trigger (edge 2) through edge C + 14, when the last sample's arcsine read has been taken. A trigger that reaches the sequencer while it is busy is ignored, so the earliest accepted trigger after one at edge 0 is captured at edge C + 13. Table accesses are served only while the engine is idle. The amplitude product K of a new chirp is therefore never prepared while samples of the previous chirp still wait for it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 40 20
+
+   * - Macro
+     - Count
+     - Content
+     - Domain
+   * - fakeram7_256x32, quarter sine
+     - 16
+     - Two per lane, same content
+     - clk_core
+   * - fakeram7_256x32, arcsine
+     - 16
+     - One per arm and lane
+     - clk_core
+   * - fakeram_256x64, trace
+     - 4
+     - Monitor samples and the three loops' states
+     - clk_mon
+
+Every macro sits behind ``lancelet_sram_256x32`` or ``lancelet_sram_256x64``. The wrapper holds ``ce_in`` low while ``scan_en`` is high, so scan shift never writes a table. The kit's model drives X on a read with ``ce_in`` low, so the lane tables are enabled in every functional cycle and their outputs are used only in the cycle after a read. A table write goes to every macro of its class at one address in one cycle, taking the place of that cycle's read.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - From, to
+     - Scheme
+     - Carries
+   * - ring to core, ring to monitor
+     - Asynchronous FIFO, eight entries, Gray pointers, qualified data
+     - Register writes, table writes, read requests
+   * - core to ring, monitor to ring
+     - Asynchronous FIFO, four entries
+     - Split access results
+   * - core to monitor
+     - Toggle synchronizer
+     - Chirp start, for trace triggering
+   * - each link
+     - Request and acknowledge, level synchronizers
+     - Link reset
+
+Synchronizers are three stages into clk_core and two into the other domains, behind ``lancelet_sync``. A link is reset by request and acknowledge, because the two halves of an asynchronous FIFO cannot clear at the same instant. The half whose domain enters reset freezes its pointers and raises a reset request. The far half stops popping, clears, and acknowledges, and only then does the near half clear and drop its request. While a link is in reset the ring refuses accesses to it with busy, and an outstanding split access on it returns aborted. Each split request carries a one-bit tag, so a result that belongs to a cancelled access is discarded.
+
+Bias controller
+---------------
+
+The monitor sees the power of the modulator's output, P = a^2 + b^2 + 2ab cos(phi), where a and b are the arm fields and phi is the IQ phase set by the third bias. Each bias word carries a square-wave dither of amplitude d_i and period 2^p_i clk_mon cycles, r_i = +1 while bit p_i - 1 of the free-running cycle count is 0 and -1 otherwise. The dithered word is W_i + r_i d_i.
+
+The lock-ins accumulate the raw sample x (0 to 4095) signed by their references, delayed by D = ``REFERENCE_DELAY`` cycles to match the loop's latency:
+
+* loop 0: r_0(t - D)
+* loop 1: r_1(t - D)
+* loop 2: r_0(t - D) r_1(t - D)
+
+Loop 2 uses the product of the first two dithers because the phase term 2ab cos(phi) carries phi only through the arms' joint dither. At the idle null both arm fields are the dithers alone, so the third dither's own correlation averages to zero for every phi, while the r_0 r_1 component is proportional to cos(phi) and vanishes at quadrature. The dither of loop 2 is still applied, so that a chirp's average also carries the phase slope.
+
+The sums run over a window of 2^w cycles aligned to the cycle count, which must be a whole number of periods of all three dithers, so the other references cancel. At the end of each window the error e_i (the sum, negated where the loop's invert bit is set) updates loop i if it is enabled:
+
+    S_i = clamp(S_i + (e_i >> ki), 256 d_i, 256 (65535 - d_i))
+    W_i = clamp((S_i >> 8) + (e_i >> kp), d_i, 65535 - d_i)
+
+S_i is the 24-bit integrator with eight fraction bits. The clamp keeps the dithered word inside 0 to 65535. A write to ``BIASi`` sets W_i and S_i = 256 W_i.
+
+Trace buffers
+-------------
+
+The four trace macros record, once armed and started by ``TRACE_CONTROL`` or by the synchronized chirp start:
+
+* buffer 0: raw samples, four to a word, {n[15:0], x(n+3), x(n+2), x(n+1), x(n)} with n the sample count since the start
+* buffers 1 to 3: one word per window of loop 0 to 2, {e_i saturated to 24 bits, S_i, W_i}
+
+Each buffer stops when it holds 256 words, and the capture is done when all four have stopped. Disarming stops a running capture.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Clock
+     - Root
+     - Tree
+   * - clk_core
+     - East edge beside the keep-out
+     - Trunk west along the middle band, a spine north and south with one branch per lane pair. Insertion delay at most 380 ps at SS.
+   * - clk_mon
+     - South edge
+     - Local tree over the bias controller and a branch to the trace macros
+   * - clk_ring
+     - West edge
+     - Local tree over the ring interface
+
+The SRAM clock pins are scheduled early by about 40 ps at SS (about 22 ps at FF). An early macro clock gives the read data more time and moves part of the macros' 50 ps input hold into setup on the short address path. The written schedule gives each offset at SS and FF, and each routed arrival is held within 15 ps of its written value at that corner. Port registers stay within 30 ps of the tree mean, and other registers within 60 ps of each other.
+
+Clock gates are ICGx1_ASAP7_75t_R behind ``lancelet_clock_gate``, with the test enable on ``scan_en``. Each lane has one gate for its datapath, and each bank of ring-written registers has one on its write enable. Every gate enable includes the domain's synchronized reset, so a gated register always sees its reset.
+
+Every register has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. A reset of one domain returns that domain's registers to their defaults and nothing else, and table contents survive every reset.
+
+Floorplan
+---------
+
+The core outline follows from synthesis. With A_scan the standard-cell area of the synthesized netlist with scan flops and A_mac = 32 x 351.1 + 4 x 702.2 = 14,045 um2, the core is (A_scan + A_mac) / 0.63 plus the 720 um2 keep-out, twice as tall as it is wide. Utilization is cells and macros over the core less the keep-out. At 82,000 instances near 0.14 um2 each the cells take about 11,500 um2 and the core is near 144 x 287 um.
+
+From north to south the core has lane band A (lanes 0 and 1), band B (lanes 2 and 3), a middle band, band C (lanes 4 and 5) and band D (lanes 6 and 7). The middle band is about 56 um tall and centered on the keep-out, and the lane bands share the rest, about 58 um each. The 42 um macros leave a 16 um channel in each lane band.
+
+* The keep-out is 30 um deep and 24 um tall, centered on the east edge, and blocks placement and routing on M1 to M7.
+* Each lane band holds one row of eight 256x32 macros. The four quarter-sine macros stand west of center and the four arcsine macros east of it, in back-to-back pairs with their pins facing the logic that drives and reads them (R0 or MY only). The phase generators sit west of the macros, the amplitude stages in the channel between the groups, and the output registers at the east edge.
+* The DAC pins follow the lanes along the east edge, lane 0 at the top, I before Q, bit 9 first, each lane in front of its own band. Lanes 0 to 3 lie north of the keep-out and lanes 4 to 7 south of it.
+* The trigger and marker pins are on the north edge, the monitor ADC and bias DAC on the south edge, and the ring, resets and scan on the west edge.
+* The middle band holds the ring interface at the west edge, the four trace macros in one row beside it, and the sequencer, profile registers and ring-to-core FIFO between them and the keep-out. The bias controller sits in band D under the south pins.
+* Channels leave room for hold buffers on every macro input. Rows beside macros are at least 14 um tall, or a tap is placed by hand.
+
+Power
+-----
+
+M1 and M2 carry the rails, M5 and M6 the straps and M8 and M9 a mesh with the supply pins on M9. Signals use M1 to M7 only. The macros' Liberty charges 1.345 pJ on each clock edge, which is 3.97 mW a 256x32 macro at 1.475 GHz and 1.08 mW a 256x64 macro at 400 MHz, above the specification's estimates of 1.8 mW and 0.8 mW. The drop analysis carries the Liberty figure and adds nothing on top. The macros then draw about 131 mW and run near 11 W/mm2 over their rows, twice the block's average, so the straps over the macro rows are denser than the stock pitch. The static drop limit is 3% of the supply on each rail.
+
+Timing budgets
+--------------
+
+The period is 677.966 ps. Setup is checked at SS (0.63 V, 100 C) with 5% OCV derates on cells and nets, 10% on the macros, which have a typical view only, and 20 ps of uncertainty on clk_core (75 ps on clk_mon and 150 ps on clk_ring). Hold is checked at SS and FF with 8 ps. The DAC outputs have 240 ps outside the block and the marker 300 ps, so the pin registers must launch near the tree mean. The flops and clock buffers use one Vt, the logic mixes LVT and RVT, and SLVT goes only on paths that still miss after logic fixes, at most 25% of instances. Hold buffers stay under 7% of the standard-cell area.
