@@ -128,7 +128,7 @@ A trigger is accepted when all of the following hold, and is otherwise ignored w
 * The profile is valid: its segment count is 1 to 4, and each used segment is at least 16 samples long.
 * The engine is idle. After an accepted trigger captured at edge 0 for a chirp of C cycles, the engine is busy until a trigger captured at edge C + 13 is accepted again. A trigger captured at edge C + 12 or earlier is ignored.
 
-An ignored trigger sets a sticky flag in ``CORE_STATUS``, bit 1 when the engine was busy and bit 2 when the profile was invalid. A trigger held high for several cycles is one trigger per cycle, and every cycle but the first is ignored as busy.
+An ignored trigger sets a sticky flag in ``CORE_STATUS``, bit 1 when the engine was busy and bit 2 when the profile was invalid, and both when both hold. A trigger held high for several cycles is one trigger per cycle, and every cycle but the first is ignored as busy.
 
 Monitor and bias
 ----------------

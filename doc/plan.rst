@@ -61,7 +61,7 @@ Number formats
      - 32 bits
      - Value [15:0] and slope to the next entry [31:16], two's complement
 
-All arithmetic is wrapping unless saturation is named, and every right shift of a signed value rounds toward minus infinity.
+All arithmetic is wrapping unless saturation is named, and every right shift of a signed value rounds toward minus infinity. Intermediate results before a saturation or clamp are kept at full width, so nothing wraps before it is limited. Table values are rounded half up.
 
 The chirp
 ---------
@@ -112,7 +112,9 @@ negated when w is negative, and clipped to -511 to 511. The arcsine table of an 
 Spur budget
 ~~~~~~~~~~~
 
-Spurs are judged in the bit-true model on the optical field, sin(pi/2 code/511) of each DAC word, and not on the DAC words themselves. The arcsine words of a tone carry a large third harmonic by design (about -51 dBc at amplitude 0.25), which the modulator's sine transfer removes. The model takes a tone or chirp at field amplitude 0.2 of full scale or more, applies a Blackman-Harris window over a whole number of periods, and requires every spur below -60 dBc relative to the carrier. A tone whose period is a short integer number of samples concentrates the 10-bit quantization error into a few bins and is limited near -57 dBc by quantization alone (the dissertation's section 1.2.3), so such tones are reported and not held to -60 dBc. The model's test set includes one such case, which is seen to fail the -60 dBc bar.
+Spurs are judged in the bit-true model on the optical field, sin(pi/2 code/511) of each DAC word, and not on the DAC words themselves. The arcsine words of a tone carry a large third harmonic by design (about -51 dBc at amplitude 0.25), which the modulator's sine transfer removes. The model takes a tone or chirp at field amplitude 0.2 of full scale or more, applies a Blackman-Harris window over a whole number of periods, and requires every spur below -60 dBc relative to the carrier. Tones are judged on each arm and on I + jQ. A chirp is judged after dechirping by its exact phase, so that its carrier falls into one bin, as the receiver sees it.
+
+A tone whose period is a whole number of samples concentrates the 10-bit quantization error into a few bins (section 1.2.3 of the dissertation). In the model a period of 16 samples gives -46 dBc at field 0.2 and -57 dBc at 0.7, and periods up to 1024 samples still miss -60 dBc at fields of 0.2 to 0.3. Tones with periods under 2048 samples are therefore reported and not held to -60 dBc. At field 0.2 the margin of the other tones is under 1 dB, set by quantization alone. The model's test set includes a period-16 tone, which is seen to fail the -60 dBc bar.
 
 Core pipeline
 -------------
@@ -214,7 +216,7 @@ Synchronizers are three stages into clk_core and two into the other domains, beh
 Bias controller
 ---------------
 
-The monitor sees the power of the modulator's output, P = a^2 + b^2 + 2ab cos(phi), where a and b are the arm fields and phi is the IQ phase set by the third bias. Each bias word carries a square-wave dither of amplitude d_i and period 2^p_i clk_mon cycles, r_i = +1 while bit p_i - 1 of the free-running cycle count is 0 and -1 otherwise. The dithered word is W_i + r_i d_i.
+The monitor sees the power of the modulator's output, P = a^2 + b^2 + 2ab cos(phi), where a and b are the arm fields and phi is the IQ phase set by the third bias. Each bias word carries a square-wave dither of amplitude d_i and period 2^p_i clk_mon cycles, r_i = +1 while bit p_i - 1 of the free-running cycle count is 0 and -1 otherwise. The dithered word is W_i + r_i d_i, limited as given below.
 
 The lock-ins accumulate the raw sample x (0 to 4095) signed by their references, delayed by D = ``REFERENCE_DELAY`` cycles to match the loop's latency:
 
@@ -229,7 +231,7 @@ The sums run over a window of 2^w cycles aligned to the cycle count, which must 
     S_i = clamp(S_i + (e_i >> ki), 256 d_i, 256 (65535 - d_i))
     W_i = clamp((S_i >> 8) + (e_i >> kp), d_i, 65535 - d_i)
 
-S_i is the 24-bit integrator with eight fraction bits. The clamp keeps the dithered word inside 0 to 65535. A write to ``BIASi`` sets W_i and S_i = 256 W_i.
+S_i is the 24-bit integrator with eight fraction bits, and W_i takes the updated S_i. A shift of 31 still leaves -1 for a negative error, so the reset gains nudge an enabled loop very slowly. A write to ``BIASi`` sets W_i and S_i = 256 W_i. The word on the pins is clamp(W_i, d_i, 65535 - d_i) + r_i d_i, so neither a write near a rail nor a larger dither amplitude can wrap it.
 
 Trace buffers
 -------------

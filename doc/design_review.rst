@@ -1,0 +1,129 @@
+Lancelet-DDS design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing case as found, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test`` argument. A run marked "planned" has not been run on the design yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-01
+     - A boundary at T = 19 mixes lanes 4 to 7 in cycle 1 and lanes 0 to 2 in cycle 2. Mixing all lanes in one cycle left lane 7's frequency off by 4 (s1 - s2) for the rest of the chirp.
+     - serious
+     - Per-lane rule n_k = floor((T-k)/8), c = (T-k) mod 8, computed in each lane
+     - bench ``boundary`` (every T mod 8); model per-lane check
+   * - DR-02
+     - P += 8F + 28s adds the live F register of the other loop, so the phase loop had three operands.
+     - serious
+     - Feed-forward H register from the previous F
+     - placed timing at SS on the loop endpoints (trial run record)
+   * - DR-03
+     - Band D needed 133.8 um of macro width in a 148 um core, and a 24 um middle band could not hold the profile flops and start-value adders.
+     - serious
+     - 56 um middle band with the trace macros, ring and sequencer; start values per lane
+     - floorplan check per band, placed layout picture
+   * - DR-04
+     - The arcsine words of a tone carry a third harmonic of -51 dBc at amplitude 0.25 and up to -22.5 dBc at 0.95, so -60 dBc on the DAC words fails by construction.
+     - serious
+     - Judge -60 dBc on the optical field sin(pi/2 code/511) for amplitudes of 0.2 and more, and report short-period tones apart
+     - model spur test, with one case seen to fail
+   * - DR-05
+     - The trigger was captured at edge 0 and the DAC register loaded at edge 19 while the text said 20.
+     - serious
+     - Edge-numbered pipeline table (see R2-2 for the final count)
+     - bench ``latency`` for every profile and after each reset
+   * - DR-06
+     - A ring-written bank behind a clock gate enabled only by its write enable kept its value through a core reset and stayed X after power-up.
+     - serious
+     - Every gate enable includes the domain's synchronized reset
+     - bench ``reset_core`` and ``reset_mon`` (write, reset, read default); four-state reset check (planned)
+   * - DR-07
+     - A monitor read during a monitor reset started a fetch that the held link dropped, and the ring answered pending forever.
+     - serious
+     - Busy when the domain is in reset or its FIFO is full; a link reset aborts the outstanding access
+     - bench ``reset_mon``, ``split`` (FIFO full with clk_mon stopped)
+   * - DR-08
+     - After a core reset the core half cleared its write pointer one edge before the ring half saw the reset, and the ring returned a stale response as done.
+     - serious
+     - Link reset by request and acknowledge, near half frozen until the far half has cleared
+     - bench ``reset_core``, ``reset_mon`` with links non-empty and a split read outstanding
+   * - DR-09
+     - Leaving ring reset at byte 3 of a frame forwarded five bytes, so the next block could take a data byte as a command.
+     - serious
+     - Wait for the frame flag low after reset, drop short frames, require a low cycle between frames
+     - bench ``reset_ring`` (reset inside a frame, downstream bytes compared)
+   * - DR-10
+     - A table write waiting at the FIFO head during a 10 us chirp held about 250 later frames, and a popped write could still hit the chirp's last arcsine reads.
+     - serious
+     - Table accesses during a chirp are refused with busy; idle means drained through the last arcsine read
+     - bench ``table`` (during a chirp and right after it)
+   * - DR-11
+     - Adding the specification's 1.8 mW estimate to the Liberty clock energy counted each macro twice.
+     - serious
+     - The drop analysis carries the Liberty figure; straps over the macro rows sized for about 11 W/mm2
+     - sign-off drop analysis (planned)
+   * - DR-12
+     - With scan_en held at 1 the timer passes no edge through the clock gates, so the flow repaired no shift hold behind them.
+     - serious
+     - The flow's SDC leaves scan_en free; only the sign-off shift mode holds it
+     - sign-off shift-mode hold at FF, scan shift simulation (planned)
+   * - DR-13
+     - A 40 ps SRAM clock offset at SS is about 22 ps at FF, outside a 15 ps tolerance checked against one value.
+     - serious
+     - The schedule gives each offset at SS and FF and is checked per corner
+     - schedule check on the routed database (planned)
+   * - DR-14
+     - Sizing from placed area gave 56 to 60% at the floorplan instead of 63%.
+     - serious
+     - Core from scan netlist cells and macros at 63% plus the keep-out; utilization excludes the keep-out
+     - floorplan check at the floorplan
+   * - DR-15
+     - A PI state of 65,535 plus a dither of 64 wrapped to 63.
+     - minor
+     - PI state clamped to [d, 65535 - d]
+     - bench ``bias`` (both rails); model bias check
+   * - DR-16
+     - With a loop latency of half a dither period the lock-in correlation changes sign and the loop runs away.
+     - minor
+     - Programmable reference delay
+     - bench ``bias``; model bias check
+   * - DR-17
+     - Scan shift data on ce_in and we_in rewrote all 36 macros.
+     - minor
+     - The wrapper holds ce_in low while scan_en is high
+     - bench ``scan`` (tables read back after shift and reset)
+   * - R2-1
+     - At the idle null the arm fields are the dithers alone, so the third lock-in, signed by its own dither, reads zero for every IQ phase (60 degrees as well as 90). The phase information is in the r0 r1 component.
+     - serious
+     - Loop 2 is signed by r0(t-D) r1(t-D); its dither stays
+     - bench ``bias`` (from 60 degrees, coupled power model); model bias check
+   * - R2-2
+     - Trigger pin register at edge 0 and DAC pin register at edge 20 are 21 registers, 21 cycles from pin to pin.
+     - serious
+     - Spare transport stage removed; DAC and marker launched at edge 19, latency defined pin to pin
+     - bench ``latency``
+   * - R2-3
+     - A table write chose its status at ring edge 9 before the core could decide, so a write dropped by a trigger reported success and left one entry stale.
+     - serious
+     - Table writes are split accesses; a later frame collects done or busy
+     - bench ``table``
+   * - R2-4
+     - Boundaries at samples 100 and 103 put three slopes into one lane step, and zero-length segments put two boundaries on one sample.
+     - serious
+     - Segment count in the profile, used segments at least 16 samples, an invalid profile's trigger is ignored and flagged
+     - bench ``retrigger`` (invalid profiles), ``boundary``
+   * - R2-5
+     - A trigger during a chirp or its drain had no defined result, and an accepted one could replace the amplitude product before the old chirp's last samples were scaled.
+     - serious
+     - Engine busy through edge C + 14; a trigger before edge C + 13 is ignored and flagged
+     - bench ``retrigger`` (edges C + 12 and C + 13)
+   * - R2-6
+     - A read of register B while a read of A was pending could return A's data as B's, or leave A's response blocking the link.
+     - serious
+     - One outstanding split access per link, identified by command and address; another address cancels it and its result is discarded by tag
+     - bench ``split``
