@@ -1,0 +1,29 @@
+// Flop-chain synchronizer for levels and Gray-coded buses.
+module lancelet_sync #(
+  parameter int STAGES = 2,
+  parameter int WIDTH  = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage_q [STAGES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < STAGES; i++) begin
+        stage_q[i] <= '0;
+      end
+    end else begin
+      stage_q[0] <= d;
+      for (int i = 1; i < STAGES; i++) begin
+        stage_q[i] <= stage_q[i-1];
+      end
+    end
+  end
+
+  assign q = stage_q[STAGES-1];
+
+endmodule
