@@ -245,18 +245,22 @@ module lancelet_bias (
   assign loop_word2      = {error_word3[2], state[2], word[2]};
 
   // dithered words
-  // Saturate as well, because a BIASi or DITHER_AMPLITUDE write can leave a word within d of a rail
-  // until the next update.
+  // The center is clamped to [d, 65535 - d] again here, because a BIASi or DITHER_AMPLITUDE write can leave
+  // a word within d of a rail until the next update.
   function automatic logic [15:0] dithered(input logic [15:0] center, input logic [11:0] d, input logic low);
-    logic signed [17:0] value;
+    logic [15:0] low_limit;
+    logic [15:0] high_limit;
+    logic [15:0] clamped;
 
-    value = low ? $signed(18'(center)) - $signed(18'(d)) : $signed(18'(center)) + $signed(18'(d));
-    if (value < 0) begin
-      return 16'h0000;
-    end else if (value > 18'sh0ffff) begin
-      return 16'hffff;
+    low_limit  = 16'(d);
+    high_limit = 16'hffff - 16'(d);
+    clamped    = center;
+    if (center < low_limit) begin
+      clamped = low_limit;
+    end else if (center > high_limit) begin
+      clamped = high_limit;
     end
-    return value[15:0];
+    return low ? clamped - 16'(d) : clamped + 16'(d);
   endfunction
 
   logic [2:0][15:0] dithered_word;

@@ -1,0 +1,21 @@
+// 256 x 32 table macro, disabled during scan shift
+module lancelet_sram_256x32 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  fakeram7_256x32 u_ram (
+    .clk     (clk),
+    .ce_in   (ce & ~scan_en),
+    .we_in   (we & ~scan_en),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
