@@ -1,0 +1,72 @@
+include = "signoff/lancelet.limits.toml"
+design = "design.json"
+
+# Synthesis gives about 164,000 cells, twice the planned size, so every tool gets more time.
+patience = 3
+
+[files]
+synth = "build/lancelet/synth/lancelet.v"
+def = "build/lancelet/pnr/results/final.def"
+gds = "build/lancelet/pnr/results/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mon_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by its own domain's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_mon_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in scan shift the synchronizer flops shift their chains, so a reset pin reaches only the functional input of a scan multiplexer"
+
+# Synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_chirp_sync.toggle_q", "u_chirp_sync.quiet_q",
+        "u_link_*.ring_request_q", "u_link_*.ring_ack_q", "u_link_*.far_request_q", "u_link_*.far_ack_q",
+        "u_rst_core.stage_q[2]", "u_rst_mon.stage_q[1]"]
+reason = "levels into flop chains: the chirp-start toggle and its quiet window, the link-reset request and acknowledge, and each far domain's synchronized reset seen from the ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_*.u_req_fifo.wr_gray_q", "u_link_*.u_req_fifo.rd_gray_q",
+        "u_link_*.u_rsp_fifo.wr_gray_q", "u_link_*.u_rsp_fifo.rd_gray_q"]
+gated_by = ["u_link_*.ring_state_q", "u_link_*.far_state_q", "u_link_*.ring_ack_q", "u_link_*.far_ack_q",
+            "u_link_*.u_ring_side_sync.stage_q", "u_link_*.u_far_side_sync.stage_q",
+            "u_rst_core.stage_q", "u_rst_mon.stage_q", "u_rst_ring.stage_q"]
+reason = "Gray pointers of the link FIFOs; the link-reset handshake clears and holds each pointer synchronizer"
+
+# FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_*.u_req_fifo.mem_q", "u_link_*.u_rsp_fifo.mem_q"]
+reason = "FIFO words, loaded into the head register only when the synchronized write pointer shows the entry"
+
+# Scan enable
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+reason = "scan_en is held low in functional use and is set only by the tester, between shift and capture"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout, and the RTL ties the scan outputs low until then"
