@@ -63,46 +63,14 @@ module lancelet_arcsine (
   end
 
   // (V * 128 + S * u + 2048) >> 12 equals (r + 16) >> 5
-  logic [8:0][23:0] terms;
-  logic [23:0]      terms_sum;
-  logic [23:0]      terms_carry;
+  logic signed [23:0] total;
+  logic signed [11:0] rounded;
+  logic               negative_r;
 
-  always_comb begin
-    for (int i = 0; i < 7; i++) begin
-      terms[i] = fraction_d[i] ? (24'({{8{slope_d[15]}}, slope_d}) << i) : 24'd0;
-    end
-    terms[7] = {value_d[15], value_d, 7'd0};
-    terms[8] = 24'd2048;
-  end
+  assign total = (24'(signed'(value_d)) <<< 7) + 24'(signed'(slope_d) * signed'({1'b0, fraction_d})) + 24'sd2048;
 
-  lancelet_csa_tree #(.OPERANDS(9), .WIDTH(24)) u_csa (
-    .operand (terms),
-    .sum     (terms_sum),
-    .carry   (terms_carry)
-  );
-
-  logic [23:0] sum_p;
-  logic [23:0] carry_p;
-  logic        negative_p;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sum_p <= '0;
-      carry_p <= '0;
-      negative_p <= 1'b0;
-    end else begin
-      sum_p <= terms_sum;
-      carry_p <= terms_carry;
-      negative_p <= negative_d;
-    end
-  end
-
-  // rounded code
-  logic [23:0] total;
-  logic [11:0] rounded;
-  logic        negative_r;
-
-  assign total = sum_p + carry_p;
+  logic unused_low;
+  assign unused_low = ^total[11:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -110,15 +78,22 @@ module lancelet_arcsine (
       negative_r <= 1'b0;
     end else begin
       rounded <= total[23:12];
-      negative_r <= negative_p;
+      negative_r <= negative_d;
     end
   end
 
-  // sign and clip
+  // sign
   logic signed [12:0] signed_code;
 
-  assign signed_code = negative_r ? -signed'({rounded[11], rounded}) : signed'({rounded[11], rounded});
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      signed_code <= '0;
+    end else begin
+      signed_code <= negative_r ? -13'(rounded) : 13'(rounded);
+    end
+  end
 
+  // clip
   always_ff @(posedge clk) begin
     if (rst || !sample_valid) begin
       code <= '0;
@@ -130,8 +105,5 @@ module lancelet_arcsine (
       code <= signed_code[9:0];
     end
   end
-
-  logic unused_low;
-  assign unused_low = ^total[11:0];
 
 endmodule

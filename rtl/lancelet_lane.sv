@@ -120,21 +120,17 @@ module lancelet_lane #(
   logic [39:0] phase;
 
   lancelet_phase_gen #(.LANE(LANE)) u_phase_gen (
-    .clk             (datapath_clk),
-    .free_clk        (clk),
-    .rst             (rst),
-    .start           (start),
-    .start_slope_old (slope0),
-    .start_slope_new (slope1),
-    .begin_chirp     (begin_chirp),
-    .f0              (chirp_f0),
-    .p0              (chirp_p0),
-    .slope           (chirp_slope),
-    .bound           (chirp_bound),
-    .length          (chirp_length),
-    .seg_count       (chirp_segments),
-    .phase           (phase),
-    .sample_valid    (sample_valid)
+    .clk          (datapath_clk),
+    .rst          (rst),
+    .begin_chirp  (begin_chirp),
+    .f0           (chirp_f0),
+    .p0           (chirp_p0),
+    .slope        (chirp_slope),
+    .bound        (chirp_bound),
+    .length       (chirp_length),
+    .seg_count    (chirp_segments),
+    .phase        (phase),
+    .sample_valid (sample_valid)
   );
 
   logic unused_phase;

@@ -9,11 +9,7 @@ module lancelet_phase_gen #(
   parameter int LANE = 0
 ) (
   input  logic             clk,
-  input  logic             free_clk,
   input  logic             rst,
-  input  logic             start,
-  input  logic [39:0]      start_slope_old,
-  input  logic [39:0]      start_slope_new,
   input  logic             begin_chirp,
   input  logic [39:0]      f0,
   input  logic [39:0]      p0,
@@ -25,7 +21,6 @@ module lancelet_phase_gen #(
   output logic             sample_valid
 );
 
-  localparam logic [6:0] LANE_WEIGHT = 7'(LANE);
   localparam logic [6:0] STEP_WEIGHT = 7'(8 * LANE + 28);
 
   // new-slope weight of the phase step in a mixing cycle, 28 - 7c + c(c-1)/2
@@ -67,11 +62,11 @@ module lancelet_phase_gen #(
   endfunction
 
   // 92 s as 128 s - 32 s - 4 s
-  function automatic logic [119:0] times_92_terms(logic [39:0] value);
-    return {value << 7, ~(value << 5), ~(value << 2)};
+  function automatic logic [39:0] times_92(logic [39:0] value);
+    return (value << 7) - (value << 5) - (value << 2);
   endfunction
 
-  // start values in carry-save form
+  // start values of P and H in carry-save form
   // P(0) uses signed digits of k and k(k-1)/2 to stay within six rows. Every negative
   // digit owes a one: the first goes into the free carry LSB, the rest into one row.
   localparam int PHASE_LANE = LANE * (LANE - 1) / 2;
@@ -79,11 +74,8 @@ module lancelet_phase_gen #(
   localparam int P_ROWS = 1 + naf_count(LANE, 1) + naf_count(LANE, -1) + naf_count(PHASE_LANE, 1)
                           + naf_count(PHASE_LANE, -1) + ((P_NEGATIVE > 1) ? 1 : 0);
 
-  logic [3:0][39:0]        f_start_terms;
   logic [P_ROWS-1:0][39:0] p_start_terms;
   logic [7:0][39:0]        h_start_terms;
-  logic [39:0]             f_start_sum;
-  logic [39:0]             f_start_carry;
   logic [39:0]             p_start_sum;
   logic [39:0]             p_start_carry;
   logic [39:0]             h_start_sum;
@@ -91,11 +83,7 @@ module lancelet_phase_gen #(
 
   always_comb begin
     int row;
-    f_start_terms[0] = f0;
     h_start_terms[0] = f0 << 3;
-    for (int i = 0; i < 3; i++) begin
-      f_start_terms[i+1] = scaled(slope[0], i, LANE_WEIGHT[i]);
-    end
     for (int i = 0; i < 7; i++) begin
       h_start_terms[i+1] = scaled(slope[0], i, STEP_WEIGHT[i]);
     end
@@ -124,12 +112,6 @@ module lancelet_phase_gen #(
     end
   end
 
-  lancelet_csa_tree #(.OPERANDS(4), .WIDTH(40)) u_csa_f_start (
-    .operand (f_start_terms),
-    .sum     (f_start_sum),
-    .carry   (f_start_carry)
-  );
-
   logic [39:0] p_tree_carry;
 
   lancelet_csa_tree #(.OPERANDS(P_ROWS), .WIDTH(40)) u_csa_p_start (
@@ -146,31 +128,16 @@ module lancelet_phase_gen #(
     .carry   (h_start_carry)
   );
 
-  // boundary table, entry 3 never used
-  logic [2:0][25:0] boundary_offset;
+  // boundary decode, entry 3 never used
+  logic [3:0][25:0] boundary_offset;
   logic [3:0]       boundary_used;
-  logic [3:0][22:0] boundary_cycle;
-  logic [3:0][2:0]  boundary_old;
 
   always_comb begin
+    boundary_offset[3] = '0;
     boundary_used[3] = 1'b0;
     for (int b = 0; b < 3; b++) begin
       boundary_offset[b] = bound[b] - 26'(LANE);
       boundary_used[b] = seg_count > 3'(b + 1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      boundary_cycle <= '0;
-      boundary_old <= '0;
-    end else begin
-      boundary_cycle[3] <= '0;
-      boundary_old[3] <= '0;
-      for (int b = 0; b < 3; b++) begin
-        boundary_cycle[b] <= boundary_offset[b][25:3];
-        boundary_old[b] <= boundary_offset[b][2:0];
-      end
     end
   end
 
@@ -185,57 +152,21 @@ module lancelet_phase_gen #(
 
   // Boundary operands A = 92 s_old, B = 92 s_new and E = s_new - s_old. They move on
   // to the next boundary at the edge after the second mixed G is scheduled, which is
-  // also the last cycle in which the mixed Cf tree reads E. The slopes of the next
-  // boundary wait in registers on the free clock, loaded straight from the broadcast at
-  // the start, so that no slope mux sits in front of the adders.
-  logic [1:0]       operand_index;
-  logic             operand_advance;
-  logic [39:0]      next_slope_old;
-  logic [39:0]      next_slope_new;
-  logic [2:0][39:0] first_92_terms;
-  logic [39:0]      first_92_sum;
-  logic [39:0]      first_92_carry;
-  logic [2:0][39:0] next_92_terms;
-  logic [39:0]      next_92_sum;
-  logic [39:0]      next_92_carry;
-  logic [39:0]      operand_a;
-  logic [39:0]      operand_b;
-  logic [39:0]      operand_e;
+  // also the last cycle in which the mixed Cf tree reads E.
+  logic [1:0]  operand_index;
+  logic        operand_advance;
+  logic [1:0]  old_index;
+  logic [1:0]  new_index;
+  logic [39:0] slope_old;
+  logic [39:0] slope_new;
+  logic [39:0] operand_a;
+  logic [39:0] operand_b;
+  logic [39:0] operand_e;
 
-  always_ff @(posedge free_clk) begin
-    if (rst) begin
-      next_slope_old <= '0;
-      next_slope_new <= '0;
-    end else if (start) begin
-      next_slope_old <= start_slope_old;
-      next_slope_new <= start_slope_new;
-    end else if (begin_chirp) begin
-      next_slope_old <= slope[1];
-      next_slope_new <= slope[2];
-    end else begin
-      next_slope_old <= slope[operand_index + 2'd1];
-      next_slope_new <= slope[operand_index + 2'd2];
-    end
-  end
-
-  assign first_92_terms = times_92_terms(slope[0]);
-  assign next_92_terms = times_92_terms(next_slope_new);
-
-  lancelet_csa_tree #(.OPERANDS(3), .WIDTH(40)) u_csa_first_92 (
-    .operand (first_92_terms),
-    .sum     (first_92_sum),
-    .carry   (first_92_carry)
-  );
-
-  lancelet_csa_tree #(.OPERANDS(3), .WIDTH(40)) u_csa_next_92 (
-    .operand (next_92_terms),
-    .sum     (next_92_sum),
-    .carry   (next_92_carry)
-  );
-
-  // the two ones owed by the complemented terms: the carry-in and the free carry LSB
-  logic unused_carry_lsb;
-  assign unused_carry_lsb = first_92_carry[0] ^ next_92_carry[0];
+  assign old_index = begin_chirp ? 2'd0 : operand_index + 2'd1;
+  assign new_index = begin_chirp ? 2'd1 : operand_index + 2'd2;
+  assign slope_old = slope[old_index];
+  assign slope_new = slope[new_index];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -245,9 +176,9 @@ module lancelet_phase_gen #(
       operand_e <= '0;
     end else if (begin_chirp || operand_advance) begin
       operand_index <= begin_chirp ? 2'd0 : operand_index + 2'd1;
-      operand_a <= begin_chirp ? (first_92_sum + {first_92_carry[39:1], 1'b1} + 40'd1) : operand_b;
-      operand_b <= next_92_sum + {next_92_carry[39:1], 1'b1} + 40'd1;
-      operand_e <= next_slope_new - next_slope_old;
+      operand_a <= begin_chirp ? times_92(slope[0]) : operand_b;
+      operand_b <= times_92(slope_new);
+      operand_e <= slope_new - slope_old;
     end
   end
 
@@ -260,6 +191,8 @@ module lancelet_phase_gen #(
 
   logic [23:0] cycle;
   logic [1:0]  boundary;
+  logic [22:0] boundary_cycle;
+  logic [2:0]  boundary_old;
   logic        mixed_last;
   logic        mix_now;
   step_kind_t  g_kind;
@@ -270,13 +203,15 @@ module lancelet_phase_gen #(
   logic [2:0]  f_old;
   logic [4:0]  h1_weight;
 
-  assign mix_now = boundary_used[boundary] && cycle == {1'b0, boundary_cycle[boundary]};
+  assign mix_now = boundary_used[boundary] && cycle == {1'b0, boundary_cycle};
   assign operand_advance = g_kind == STEP_NEXT;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cycle <= '0;
       boundary <= '0;
+      boundary_cycle <= '0;
+      boundary_old <= '0;
       mixed_last <= 1'b0;
       g_kind <= STEP_PLAIN;
       g_index <= '0;
@@ -294,18 +229,24 @@ module lancelet_phase_gen #(
       f_old <= first_old;
       if (first_in_cycle_1) begin
         boundary <= 2'd1;
+        boundary_cycle <= boundary_offset[1][25:3];
+        boundary_old <= boundary_offset[1][2:0];
         mixed_last <= 1'b0;
         g_kind <= STEP_NEXT;
         f_kind <= STEP_MIX;
         h1_weight <= new_phase_weight(first_old);
       end else if (first_in_cycle_2) begin
         boundary <= 2'd0;
+        boundary_cycle <= boundary_offset[0][25:3];
+        boundary_old <= boundary_offset[0][2:0];
         mixed_last <= 1'b1;
         g_kind <= STEP_MIX;
         f_kind <= STEP_PLAIN;
         h1_weight <= '0;
       end else begin
         boundary <= 2'd0;
+        boundary_cycle <= boundary_offset[0][25:3];
+        boundary_old <= boundary_offset[0][2:0];
         mixed_last <= 1'b0;
         g_kind <= STEP_PLAIN;
         f_kind <= STEP_PLAIN;
@@ -319,13 +260,15 @@ module lancelet_phase_gen #(
       f_old <= g_old;
       if (mixed_last) begin
         boundary <= boundary + 2'd1;
+        boundary_cycle <= boundary_offset[boundary + 2'd1][25:3];
+        boundary_old <= boundary_offset[boundary + 2'd1][2:0];
         mixed_last <= 1'b0;
         g_kind <= STEP_NEXT;
-        g_old <= boundary_old[boundary];
+        g_old <= boundary_old;
       end else if (mix_now) begin
         mixed_last <= 1'b1;
         g_kind <= STEP_MIX;
-        g_old <= boundary_old[boundary];
+        g_old <= boundary_old;
       end else begin
         g_kind <= STEP_PLAIN;
       end
@@ -407,8 +350,7 @@ module lancelet_phase_gen #(
   // carry-save registers
   logic        loading;
   logic        loading_h1;
-  logic [39:0] f_start_sum_q;
-  logic [39:0] f_start_carry_q;
+  logic [39:0] f_start_q;
   logic [39:0] p_start_sum_q;
   logic [39:0] p_start_carry_q;
   logic [39:0] g_sum_q;
@@ -420,8 +362,7 @@ module lancelet_phase_gen #(
     if (rst) begin
       loading <= 1'b0;
       loading_h1 <= 1'b0;
-      f_start_sum_q <= '0;
-      f_start_carry_q <= '0;
+      f_start_q <= '0;
       p_start_sum_q <= '0;
       p_start_carry_q <= '0;
       h_sum_q <= '0;
@@ -433,8 +374,7 @@ module lancelet_phase_gen #(
     end else begin
       loading <= begin_chirp;
       loading_h1 <= loading;
-      f_start_sum_q <= f_start_sum;
-      f_start_carry_q <= f_start_carry;
+      f_start_q <= f0 + 40'(LANE) * slope[0];
       p_start_sum_q <= p_start_sum;
       p_start_carry_q <= p_start_carry;
       h_sum_q <= begin_chirp ? h_start_sum : h1_sum;
@@ -476,8 +416,8 @@ module lancelet_phase_gen #(
 
   assign select_start = loading | rst;
   assign select_h_start = loading | loading_h1 | rst;
-  assign f_operand_a = select_start ? (f_start_sum_q & {40{~rst}}) : frequency;
-  assign f_operand_b = select_start ? (f_start_carry_q & {40{~rst}}) : f_step;
+  assign f_operand_a = select_start ? (f_start_q & {40{~rst}}) : frequency;
+  assign f_operand_b = select_start ? 40'd0 : f_step;
   assign p_operand_a = select_start ? (p_start_sum_q & {40{~rst}}) : phase;
   assign p_operand_b = select_start ? (p_start_carry_q & {40{~rst}}) : lane_step;
   assign h_operand_a = select_h_start ? (h_sum_q & {40{~rst}}) : (frequency << 3);

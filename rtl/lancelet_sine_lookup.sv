@@ -1,5 +1,6 @@
 // Quarter-wave sine of one arm. The phase word is offset and folded into a table
-// address, and the entry is interpolated and given the quadrant sign over three stages.
+// address, and the entry is interpolated in one stage and given the quadrant sign two
+// stages later.
 module lancelet_sine_lookup (
   input  logic        clk,
   input  logic        rst,
@@ -52,53 +53,36 @@ module lancelet_sine_lookup (
     end
   end
 
-  // V * 256 + S * f in carry-save form
-  logic [8:0][23:0] terms;
-  logic [23:0]      terms_sum;
-  logic [23:0]      terms_carry;
+  // V + ((S f) >> 8), exact from the 24-bit sum because V * 256 has no low bits
+  logic signed [23:0] total;
+  logic [15:0]        interpolated;
+  logic               negative_p;
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      terms[i] = fraction_d[i] ? (24'({{8{slope_d[15]}}, slope_d}) << i) : 24'd0;
-    end
-    terms[8] = {value_d, 8'd0};
-  end
+  assign total = (24'(signed'(value_d)) <<< 8) + 24'(signed'(slope_d) * signed'({1'b0, fraction_d}));
 
-  lancelet_csa_tree #(.OPERANDS(9), .WIDTH(24)) u_csa (
-    .operand (terms),
-    .sum     (terms_sum),
-    .carry   (terms_carry)
-  );
-
-  logic [23:0] sum_p;
-  logic [23:0] carry_p;
-  logic        negative_p;
+  logic unused_low;
+  assign unused_low = ^total[7:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sum_p <= '0;
-      carry_p <= '0;
+      interpolated <= '0;
       negative_p <= 1'b0;
     end else begin
-      sum_p <= terms_sum;
-      carry_p <= terms_carry;
+      interpolated <= total[23:8];
       negative_p <= negative_d;
     end
   end
 
-  // interpolated magnitude
-  logic [23:0] total;
+  // magnitude
   logic [15:0] magnitude;
   logic        negative_m;
-
-  assign total = sum_p + carry_p;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       magnitude <= '0;
       negative_m <= 1'b0;
     end else begin
-      magnitude <= total[23:8];
+      magnitude <= interpolated;
       negative_m <= negative_p;
     end
   end
@@ -111,8 +95,5 @@ module lancelet_sine_lookup (
       sine <= negative_m ? -magnitude : magnitude;
     end
   end
-
-  logic unused_low;
-  assign unused_low = ^total[7:0];
 
 endmodule
