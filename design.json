@@ -58,7 +58,34 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "lancelet_tb",
+    "files": [
+      "tb/lancelet_tb_pkg.sv",
+      "tb/lancelet_tb_ring.sv",
+      "tb/lancelet_tb_dac.sv",
+      "tb/lancelet_tb_monitor.sv",
+      "tb/lancelet_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 25,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=boundary",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_mon",
+      "+test=reset_ring",
+      "+test=table",
+      "+test=bias",
+      "+test=retrigger",
+      "+test=split",
+      "+test=trace",
+      "+test=scan"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/run.py",
   "macros": [

@@ -70,3 +70,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched in the layout, and the RTL ties the scan outputs low until then"
+
+# Power from the workload run's chirps, without the table loading before them
+[power]
+workload = "test=workload"
+from_ns = "chirps_start_ns"
+to_ns = "chirps_end_ns"
