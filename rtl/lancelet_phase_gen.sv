@@ -70,6 +70,24 @@ module lancelet_phase_gen #(
   // P(0) uses signed digits of k and k(k-1)/2 to stay within six rows. Every negative
   // digit owes a one: the first goes into the free carry LSB, the rest into one row.
   localparam int PHASE_LANE = LANE * (LANE - 1) / 2;
+
+  // non-adjacent form digits of the start-value weights, two bits each (01 is +1, 11 is -1)
+  function automatic logic [15:0] naf_digits(int value);
+    logic [15:0] digits;
+    digits = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (naf_digit(value, i) == 1) begin
+        digits[2*i +: 2] = 2'b01;
+      end else if (naf_digit(value, i) == -1) begin
+        digits[2*i +: 2] = 2'b11;
+      end
+    end
+    return digits;
+  endfunction
+
+  localparam logic [15:0] LANE_DIGITS = naf_digits(LANE);
+  localparam logic [15:0] PHASE_LANE_DIGITS = naf_digits(PHASE_LANE);
+
   localparam int P_NEGATIVE = naf_count(LANE, -1) + naf_count(PHASE_LANE, -1);
   localparam int P_ROWS = 1 + naf_count(LANE, 1) + naf_count(LANE, -1) + naf_count(PHASE_LANE, 1)
                           + naf_count(PHASE_LANE, -1) + ((P_NEGATIVE > 1) ? 1 : 0);
@@ -90,19 +108,19 @@ module lancelet_phase_gen #(
     row = 1;
     p_start_terms[0] = p0;
     for (int i = 0; i < 8; i++) begin
-      if (naf_digit(LANE, i) == 1) begin
+      if (LANE_DIGITS[2*i +: 2] == 2'b01) begin
         p_start_terms[row] = f0 << i;
         row++;
-      end else if (naf_digit(LANE, i) == -1) begin
+      end else if (LANE_DIGITS[2*i +: 2] == 2'b11) begin
         p_start_terms[row] = ~(f0 << i);
         row++;
       end
     end
     for (int i = 0; i < 8; i++) begin
-      if (naf_digit(PHASE_LANE, i) == 1) begin
+      if (PHASE_LANE_DIGITS[2*i +: 2] == 2'b01) begin
         p_start_terms[row] = slope[0] << i;
         row++;
-      end else if (naf_digit(PHASE_LANE, i) == -1) begin
+      end else if (PHASE_LANE_DIGITS[2*i +: 2] == 2'b11) begin
         p_start_terms[row] = ~(slope[0] << i);
         row++;
       end
