@@ -1,0 +1,99 @@
+# Layout stages, from the synthesized netlist to a timing report at placement
+
+PNR_DIR := $(BUILD_DIR)/pnr
+PNR_RESULTS := $(PNR_DIR)/results
+PNR_REPORTS := $(PNR_DIR)/reports
+PNR_LOGS := $(PNR_DIR)/logs
+
+# Placement and repair results depend on the thread count, so the layout always runs on eight.
+PNR_THREADS := 8
+
+# Kit and flow settings
+PNR_TECH_LEF := $(filter %_tech_1x_201209.lef,$(LEF_FILES))
+PNR_CELL_LEFS := $(filter %_1x_220121a.lef,$(LEF_FILES))
+PNR_MACRO_LEFS := $(filter %/fakeram7_256x32.lef %/fakeram_256x64.lef,$(LEF_FILES))
+PNR_LIB_FILES = $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
+
+# Settings of the layout tool beyond OpenROAD's commands, kept in tools/
+PNR_HOOKS ?= $(wildcard tools/*_hooks.tcl)
+
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+MIN_CLK_ROUTING_LAYER := M4
+PLACE_DENSITY := 0.60
+
+PNR_ENV = \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	TECH_LEF="$(PNR_TECH_LEF)" \
+	SC_LEF="$(PNR_CELL_LEFS)" \
+	ADDITIONAL_LEFS="$(PNR_MACRO_LEFS)" \
+	LIB_FILES="$(PNR_LIB_FILES)" \
+	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+	DESIGN_NAME=$(DESIGN_TOP) \
+	SDC_FILE=$(FLOW_SDC) \
+	PNR_HOOKS="$(PNR_HOOKS)" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	PLACE_SITE=asap7sc7p5t \
+	MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+	TAP_CELL_NAME=TAPCELL_ASAP7_75t_$(FLOP_VT_TAG) \
+	MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
+	IO_PLACER_H=M4 \
+	IO_PLACER_V=M5 \
+	PLACE_DENSITY=$(PLACE_DENSITY) \
+	RESULTS_DIR=$(PNR_RESULTS) \
+	REPORTS_DIR=$(PNR_REPORTS)
+
+PNR_COMMON_INPUTS = flow/setup.tcl flow/stages.mk tools/tools.mk $(SDC_FILES) $(PNR_HOOKS) \
+	$(PNR_LIB_FILES) $(LEF_FILES)
+PNR_SETTINGS = $(PNR_VERSION) threads $(PNR_THREADS) $(PNR_ENV)
+
+# One stage: its name, its script, the file it starts from and the file it leaves last. The stage is redone
+# when the content of its inputs or settings changes.
+define pnr_stage
+$(PNR_RESULTS)/$(1).sha256: $(3) FORCE
+	$$(call content_stamp,$(2) $(3) $$(PNR_COMMON_INPUTS),'$$(PNR_SETTINGS)')
+
+$(4): override THREADS := $(PNR_THREADS)
+$(4): $(PNR_RESULTS)/$(1).sha256
+	@mkdir -p $(PNR_REPORTS) $(PNR_LOGS)
+	@echo "layout stage $(1)"
+	@start=$$$$(date +%s); \
+	$$(PNR_ENV) $$(PNR_RUN) $(2) > $(PNR_LOGS)/$(1).log 2>&1 || { tail -n 30 $(PNR_LOGS)/$(1).log; exit 1; }; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" >> $(PNR_LOGS)/runtimes.txt
+endef
+
+$(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),$(PNR_RESULTS)/1_floorplan.odb))
+$(eval $(call pnr_stage,2_power,flow/power.tcl,$(PNR_RESULTS)/1_floorplan.odb,$(PNR_RESULTS)/2_power.odb))
+$(eval $(call pnr_stage,3_taps,flow/taps.tcl,$(PNR_RESULTS)/2_power.odb,$(PNR_RESULTS)/3_taps.odb))
+$(eval $(call pnr_stage,4_scan,flow/scan.tcl,$(PNR_RESULTS)/3_taps.odb,$(PNR_RESULTS)/4_scan.odb))
+$(eval $(call pnr_stage,5_global_place,flow/place.tcl,$(PNR_RESULTS)/4_scan.odb,$(PNR_RESULTS)/5_global_place.odb))
+$(eval $(call pnr_stage,6_repair,flow/repair.tcl,$(PNR_RESULTS)/5_global_place.odb,$(PNR_RESULTS)/6_repair.odb))
+$(eval $(call pnr_stage,7_detail_place,flow/detail_place.tcl,$(PNR_RESULTS)/6_repair.odb,$(PNR_RESULTS)/7_detail_place.odb))
+$(eval $(call pnr_stage,8_place_report,flow/report_place.tcl,$(PNR_RESULTS)/7_detail_place.odb,$(PNR_REPORTS)/place_summary.rpt))
+
+.PHONY: floorplan place place-report
+floorplan: $(PNR_RESULTS)/3_taps.odb ## floorplan, power grid and taps
+place: $(PNR_RESULTS)/7_detail_place.odb ## scan swap and stitching, placement, repair
+place-report: $(PNR_REPORTS)/place_summary.rpt ## timing, area and congestion at placement
+	@cat $(PNR_REPORTS)/place_summary.rpt
+
+# Floorplan and scan rules on the placed DEF, and a bad case that the rules must refuse
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(addprefix --lef ,$(LEF_FILES)) --flow flow/stages.mk
+
+.PHONY: check-floorplan check-floorplan-case
+check-floorplan: $(PNR_RESULTS)/7_detail_place.odb ## floorplan, pin, macro and scan rules on the placed layout
+	$(CHECK_FLOORPLAN) $(PNR_RESULTS)/7_detail_place.def
+
+check-floorplan-case: ## the floorplan rules fail on tests/cases/bad_floorplan.def
+	@$(CHECK_FLOORPLAN) tests/cases/bad_floorplan.def; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "bad floorplan refused as expected"; else echo "bad floorplan not refused (exit $$status)"; exit 1; fi
+
+# Picture of the placed layout
+.PHONY: picture
+picture: $(PNR_REPORTS)/layout.png ## PNG of the placed layout
+
+$(PNR_REPORTS)/layout.png: $(PNR_RESULTS)/7_detail_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(PNR_RESULTS)/7_detail_place.def IMAGE_FILE=$@ \
+		openroad -no_init -exit flow/picture.tcl > $(PNR_LOGS)/picture.log 2>&1 || { tail -n 20 $(PNR_LOGS)/picture.log; exit 1; }
