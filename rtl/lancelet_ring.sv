@@ -477,8 +477,10 @@ module lancelet_ring #(
       if (ring_write && address_q[1:0] == 2'd3) begin
         scratch_q <= write_data_q;
       end
+      // A far reset shorter than a ring cycle can fall between two samples of its level, so the link's
+      // reset request, which is held until acknowledged, sets the flag as well.
       reset_flags_q <= (reset_flags_q & ~((ring_write && address_q[1:0] == 2'd1) ? write_data_q[2:0] : 3'd0))
-                     | {1'b0, mon_in_reset, core_in_reset};
+                     | {1'b0, mon_in_reset | mon_link_was_reset, core_in_reset | core_link_was_reset};
     end
   end
 

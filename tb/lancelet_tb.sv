@@ -687,7 +687,18 @@ module lancelet_tb;
     core_settle();
     for (int p = 0; p < 6; p++) trigger_next(p);
     dac.wait_idle();
-    expect_reg(A_CHIRP_COUNT, 24);
+
+    // Long segments with full-width slopes, where a small increment error builds up in the phase
+    write_reg(A_GAIN_I, 32'hC000);
+    write_reg(A_GAIN_Q, 32'hA000);
+    write_reg(A_OFFSET_I, 32'h0000_0100);
+    write_reg(A_OFFSET_Q, 32'hFFFF_FF00);
+    write_profile(0, make_profile(40'h3B_9AC6_1D05, 40'hC4_2F17_8E63, 16'hFFFF, 4, 40'h6E_1D29_C4B2, 23,
+                                  40'h91_7A3C_5E60, 60000, 40'h2C_F0B3_7151, 17, 40'hD3_58E6_0A94, 140000));
+    core_settle();
+    trigger_next(0);
+    dac.wait_idle();
+    expect_reg(A_CHIRP_COUNT, 25);
   endtask
 
   task automatic run_latency();
@@ -929,6 +940,56 @@ module lancelet_tb;
     monitor.dither_check = 1'b1;
     dac.wait_idle();
     check_reset_flags_cleared(3'b010);
+
+    // Reads started at every ring cycle as the link leaves a short monitor reset. The second sweep
+    // follows an odd number of started accesses, so that each offset also runs with the other tag.
+    begin
+      bit [7:0] status;
+      bit [31:0] data;
+      bit [7:0] first;
+      int started;
+      for (int sweep = 0; sweep < 2; sweep++) begin
+        started = 0;
+        for (int offset = 0; offset < 20; offset++) begin
+          mon_reset_pulse(1);
+          repeat (offset + 1) @(negedge clk_ring);
+          ring.align_now();
+          frame(CMD_READ, 4'(RING_ID), A_LOOP_GAIN, 32'h0, status, data);
+          if (status == ST_PENDING) begin
+            started++;
+            split_access(CMD_READ, A_LOOP_GAIN, 32'h0, 16, first, status, data);
+            if (status != ST_DONE || data != LOOP_GAIN_RESET)
+              fail($sformatf("reset_mon: read started %0d ring cycles after a short reset ended %s 0x%08h, expected done 0x%08h",
+                             offset, status_name(status), data, LOOP_GAIN_RESET));
+          end else if (status != ST_BUSY || offset >= 17) begin
+            fail($sformatf("reset_mon: read %0d ring cycles after a short reset returned %s", offset,
+                           status_name(status)));
+          end
+        end
+        if (started % 2 == 0) expect_monitor_register(A_DITHER_PERIOD);
+      end
+      $display("reset_mon: %0d reads started in the last sweep", started);
+    end
+
+    // A reset of one clk_mon cycle is seen, at either phase against the ring clock
+    for (int phase = 0; phase < 2; phase++) begin
+      bit [31:0] flags;
+      write_reg(A_LOOP_GAIN, 32'h0305);
+      expect_monitor_register(A_LOOP_GAIN);
+      write_reg(A_RESET_FLAGS, 32'h2);
+      expect_reg(A_RESET_FLAGS, 32'h0);
+      @(negedge clk_ring);
+      repeat (phase) @(negedge clk_mon);
+      mon_reset_pulse(1);
+      ring_after_rise(mon_rise);
+      expect_monitor_register(A_LOOP_GAIN);
+      read_reg(A_RESET_FLAGS, flags);
+      if (flags != 32'h2)
+        fail($sformatf("reset_mon: RESET_FLAGS reads 0x%08h after a monitor reset of one clk_mon cycle (phase %0d), expected 0x00000002",
+                       flags, phase));
+      write_reg(A_RESET_FLAGS, 32'h2);
+      expect_reg(A_RESET_FLAGS, 32'h0);
+    end
     repeat (100) @(negedge clk_mon);
   endtask
 
@@ -1027,6 +1088,25 @@ module lancelet_tb;
     expect_reg(A_GAIN_I, 32'h7000);
     check_reset_flags_cleared(3'b100);
     dac.wait_idle();
+
+    // Requests already served are not served again after a ring reset, so a flag cleared and set again stays set
+    for (int round = 0; round < 2; round++) begin
+      trigger_next(3);
+      dac.wait_idle();
+      expect_reg(A_CORE_STATUS, 32'h4);
+      repeat (round) write_reg(A_GAIN_Q, 32'h8000);
+      write_reg(A_CORE_STATUS, 32'h4);
+      expect_reg(A_CORE_STATUS, 32'h0);
+      trigger_next(3);
+      dac.wait_idle();
+      ring_reset_pulse(4);
+      wait_links();
+      expect_reg(A_CORE_STATUS, 32'h4);
+      expect_reg(A_GAIN_I, 32'h7000);
+      check_reset_flags_cleared(3'b100);
+    end
+    write_reg(A_CORE_STATUS, 32'h4);
+    expect_reg(A_CORE_STATUS, 32'h0);
   endtask
 
   task automatic run_table();
@@ -1143,6 +1223,11 @@ module lancelet_tb;
     expect_table(4 * 5 + 2, 78);
     expect_table(4 * 6 + 3, 79);
 
+    // All-ones words reach every macro of their class, and the other classes keep theirs
+    for (int c = 0; c < 3; c++) table_write_done(c, 200 + c, 32'hFFFF_FFFF);
+    for (int m = 0; m < 32; m++) expect_table(m, (m % 4 == 0) ? 200 : 199 + m % 4);
+    for (int m = 0; m < 32; m += 9) for (int e = 200; e < 203; e++) expect_table(m, e);
+
     // Chirps over the changed entries
     write_profile(2, make_profile(turns(0.003), 40'h0, 16'hFFFF, 1, turns(0.0002), 2048));
     core_settle();
@@ -1177,6 +1262,28 @@ module lancelet_tb;
     monitor.dither_check = 1'b1;
     repeat (600) @(negedge clk_mon);
     monitor.dither_check = 1'b0;
+
+    // Words written within d of a rail, and a dither amplitude raised near one, are centred at the clamp
+    write_reg(A_DITHER_AMPLITUDE0 + 2, 4095);
+    for (int rail = 0; rail < 2; rail++) begin
+      int written [3];
+      written = (rail == 0) ? '{100, 0, 1000} : '{65535 - 700, 65535, 62000};
+      for (int i = 0; i < 3; i++) write_reg(A_BIAS0 + 16'(i), written[i]);
+      monitor_settle();
+      for (int i = 0; i < 3; i++) begin
+        int d;
+        d = int'(mon_register[1 + i]);
+        monitor.dither_base[i] = written[i];
+        if (written[i] < d) monitor.dither_base[i] = d;
+        if (written[i] > 65535 - d) monitor.dither_base[i] = 65535 - d;
+        monitor.dither_amplitude[i] = d;
+      end
+      monitor.dither_check = 1'b1;
+      repeat (520) @(negedge clk_mon);
+      monitor.dither_check = 1'b0;
+      for (int i = 0; i < 3; i++) expect_monitor_register(A_BIAS0 + 16'(i));
+    end
+    write_reg(A_DITHER_AMPLITUDE0 + 2, 1500);
 
     // Every loop from a wrong start, loop 2 from 60 degrees
     core_run = 1'b0;
@@ -1478,6 +1585,24 @@ module lancelet_tb;
     core_run = 1'b1;
     expect_reg(A_GAIN_I, 32'h8);
     expect_core_register(A_OFFSET_I);
+
+    // Queued writes to different registers all take effect
+    core_run = 1'b0;
+    repeat (2) @(negedge clk_ring);
+    for (int k = 0; k < 5; k++) write_reg(A_GAIN_I + 16'(k), 32'h1111 * 32'(k + 1));
+    write_reg(A_PROFILE + 16'(32 * 2 + P_P0_LO), 32'h6666_0002);
+    write_reg(A_PROFILE + 16'(32 * 6 + P_P0_LO), 32'h7777_0006);
+    write_reg(A_PROFILE + 16'(32 * 6 + P_P0_HI), 32'h0000_0088);
+    core_run = 1'b1;
+    for (int k = 0; k < 5; k++) expect_core_register(A_GAIN_I + 16'(k));
+
+    // Profile words read right after an access to another profile
+    for (int k = 0; k < 16; k++) begin
+      int p;
+      p = (5 * k + 2) % 8;
+      expect_core_register(A_PROFILE + 16'(32 * p + ((k < 8) ? P_P0_LO : P_P0_HI)));
+      expect_core_register(A_PROFILE + 16'(32 * ((p + 3) % 8) + P_F0_LO));
+    end
 
     // Frames for other blocks pass unchanged and are not acted on
     for (int block = 0; block < 16; block += 5) begin
