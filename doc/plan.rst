@@ -263,7 +263,7 @@ Clocks and resets
      - West edge
      - Local tree over the ring interface
 
-The SRAM clock pins are scheduled early by about 40 ps at SS (about 22 ps at FF). An early macro clock gives the read data more time and moves part of the macros' 50 ps input hold into setup on the short address path. The written schedule gives each offset at SS and FF, and each routed arrival is held within 15 ps of its written value at that corner. Port registers stay within 30 ps of the tree mean, and other registers within 60 ps of each other.
+The first plan scheduled the SRAM clock pins early by about 40 ps at SS (about 22 ps at FF), to give the read data more time. In the RTL as built the read data reaches its register with more than 250 ps to spare, while the address path carries the Q arm's skew add and the fold and is the longest path into the macros. An early macro clock only moves that miss, so the schedule now starts with every SRAM clock pin at the tree mean at both corners. The written schedule gives each offset at SS and FF, and each routed arrival is held within 15 ps of its written value at that corner. Port registers stay within 30 ps of the tree mean, and other registers within 60 ps of each other.
 
 Clock gates are ICGx1_ASAP7_75t_R behind ``lancelet_clock_gate``, with the test enable on ``scan_en``. Each lane has one gate for its datapath, and each bank of ring-written registers has one on its write enable. Every gate enable includes the domain's synchronized reset, so a gated register always sees its reset.
 

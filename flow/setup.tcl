@@ -47,15 +47,17 @@ proc dbu {microns} {
 }
 
 # Clock estimate before the tree
-# Registers see clk_core at the 380 ps insertion budget. The macros' clock pins are scheduled 40 ps early,
-# and a clock gate sits above the buffers of its own branch, taken as two stages of about 40 ps at SS.
+# Registers see clk_core at the 380 ps insertion budget, and so do the macros' clock pins: their address
+# paths (phase, skew add and fold) are the long side, while their read data has over 250 ps to spare, so
+# an early macro clock would only move the miss. A clock gate sits above the buffers of its own branch,
+# taken as two stages of about 40 ps at SS.
 # An ideal latency on a pin passes to the sinks behind it, so the gated clock gets the budget back.
 # Port delays count from the same ideal latency, so port budgets keep their meaning.
 proc estimate_clock {} {
   set insertion 380.0
   set_clock_latency $insertion [get_clocks clk_core]
   set macros [get_cells -filter "ref_name =~ fakeram*"]
-  set_clock_latency -clock clk_core [expr {$insertion - 40.0}] [get_pins -of_objects $macros -filter "name == clk"]
+  set_clock_latency -clock clk_core $insertion [get_pins -of_objects $macros -filter "name == clk"]
   set gates [get_cells -filter "ref_name =~ ICG*"]
   set_clock_latency -clock clk_core [expr {$insertion - 80.0}] [get_pins -of_objects $gates -filter "name == CLK"]
   set_clock_latency -clock clk_core $insertion [get_pins -of_objects $gates -filter "name == GCLK"]
