@@ -100,9 +100,12 @@ rtl-read: ## check that Yosys reads the RTL with read_slang
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 EARLY_DIR := build/signoff_early_synth
 
-.PHONY: signoff-bench early-synth
+.PHONY: signoff-bench signoff-function early-synth
 signoff-bench: ## lock, design description and testbench runs on the RTL
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench -j $(THREADS)
+
+signoff-function: ## as signoff-bench, with the mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function -j $(THREADS)
 
 early-synth: $(SYNTH_NETLIST) ## check the constraints on the synthesized netlist
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(EARLY_DIR) -j $(THREADS)
@@ -115,10 +118,23 @@ model: ## run the reference model and its checks
 # Layout stages
 -include flow/stages.mk
 
+# Placed timing against the trial targets, and a bad summary that the check must refuse
+.PHONY: check-place-timing check-place-timing-case early-place
+check-place-timing: $(PNR_REPORTS)/place_summary.rpt ## setup slack at placement within the trial targets
+	python3 scripts/check_place_timing.py $(PNR_REPORTS)/place_summary.rpt
+
+check-place-timing-case: ## the placed-timing check fails on tests/cases/bad_place_summary.rpt
+	@python3 scripts/check_place_timing.py tests/cases/bad_place_summary.rpt; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "bad placed timing refused as expected"; else echo "bad placed timing not refused (exit $$status)"; exit 1; fi
+
+# Constraints and taps on the placed layout
+EARLY_PLACE_DIR := build/signoff_early_place
+early-place: $(PNR_RESULTS)/7_detail_place.odb ## sign-off's early checks on the placed DEF
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/7_detail_place.def --out $(EARLY_PLACE_DIR) -j $(THREADS)
+
 # Continuous integration
-# The layout rules may name their own checks in CI_LAYOUT_TARGETS.
 .PHONY: ci
-ci: check-tools rtl-read model signoff-bench synth equiv-synth early-synth $(CI_LAYOUT_TARGETS) ## what CI runs on every landing
+ci: check-tools rtl-read model signoff-function synth equiv-synth place-report check-place-timing check-place-timing-case check-floorplan check-floorplan-case early-place ## what CI runs on every landing
 
 .PHONY: help
 help: ## list the targets
