@@ -21,12 +21,12 @@ The plan was reviewed against the requirements by working concrete cases through
      - P += 8F + 28s adds the live F register of the other loop, so the phase loop had three operands.
      - serious
      - Feed-forward H register from the previous F
-     - placed timing at SS on the loop endpoints (trial run record)
+     - placed timing at SS, run trial-3: the phase loop's endpoints at -18.4 ps, set by the load select's fanout, not the adder
    * - DR-03
      - Band D needed 133.8 um of macro width in a 148 um core, and a 24 um middle band could not hold the profile flops and start-value adders.
      - serious
      - 56 um middle band with the trace macros, ring and sequencer; start values per lane
-     - floorplan check per band, placed layout picture
+     - run trial-3: placed utilization per band 61.4 to 69.5%, layout picture
    * - DR-04
      - The arcsine words of a tone carry a third harmonic of -51 dBc at amplitude 0.25 and up to -22.5 dBc at 0.95, so -60 dBc on the DAC words fails by construction.
      - serious
@@ -66,7 +66,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - Adding the specification's 1.8 mW estimate to the Liberty clock energy counted each macro twice.
      - serious
      - The drop analysis carries the Liberty figure; straps over the macro rows sized for about 11 W/mm2
-     - sign-off drop analysis (planned)
+     - flow estimate at placement, run trial-3: 1.81% VDD, 1.89% VSS; sign-off drop analysis (planned)
    * - DR-12
      - With scan_en held at 1 the timer passes no edge through the clock gates, so the flow repaired no shift hold behind them.
      - serious
@@ -81,7 +81,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - Sizing from placed area gave 56 to 60% at the floorplan instead of 63%.
      - serious
      - Core from scan netlist cells and macros at 63% plus the keep-out; utilization excludes the keep-out
-     - floorplan check at the floorplan
+     - run trial-3: 62.9% at the floorplan, 65.3% placed, keep-out outside the measure
    * - DR-15
      - A PI state of 65,535 plus a dither of 64 wrapped to 63.
      - minor

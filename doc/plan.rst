@@ -218,7 +218,7 @@ Bias controller
 
 The monitor sees the power of the modulator's output, P = a^2 + b^2 + 2ab cos(phi), where a and b are the arm fields and phi is the IQ phase set by the third bias. Each bias word carries a square-wave dither of amplitude d_i and period 2^p_i clk_mon cycles, r_i = +1 while bit p_i - 1 of the free-running cycle count is 0 and -1 otherwise. The dithered word is W_i + r_i d_i, limited as given below.
 
-The lock-ins accumulate the raw sample x (0 to 4095) signed by their references, delayed by D = ``REFERENCE_DELAY`` cycles to match the loop's latency:
+The lock-ins accumulate the raw sample x (0 to 4095) signed by their references, delayed by D = ``REFERENCE_DELAY`` cycles to match the loop's latency. With L the number of clk_mon cycles from the edge that launches a bias word to the edge that captures the first ADC sample showing it, the right delay is D = L + 1.
 
 * loop 0: r_0(t - D)
 * loop 1: r_1(t - D)
@@ -272,9 +272,9 @@ Every register has a synchronous reset, because no ASAP7 scan flop has an asynch
 Floorplan
 ---------
 
-The core outline follows from synthesis. With A_scan the standard-cell area of the synthesized netlist with scan flops and A_mac = 32 x 351.1 + 4 x 702.2 = 14,045 um2, the core is (A_scan + A_mac) / 0.63 plus the 720 um2 keep-out, twice as tall as it is wide. Utilization is cells and macros over the core less the keep-out. At 82,000 instances near 0.14 um2 each the cells take about 11,500 um2 and the core is near 144 x 287 um.
+The core outline follows from synthesis. With A_scan the standard-cell area of the synthesized netlist with scan flops and A_mac = 32 x 351.1 + 4 x 702.2 = 14,045 um2, the core is (A_scan + A_mac) / 0.63 plus the 720 um2 keep-out, twice as tall as it is wide. Utilization is cells and macros over the core less the keep-out. The first estimate of 82,000 instances near 0.14 um2 each gave about 11,500 um2 of cells and a core near 144 x 287 um. The synthesized netlist has 146,813 cells and 21,973 um2 with scan flops, so the core is (21,973 + 14,045) / 0.63 + 720 = 57,978 um2, or 170.2 x 340.7 um.
 
-From north to south the core has lane band A (lanes 0 and 1), band B (lanes 2 and 3), a middle band, band C (lanes 4 and 5) and band D (lanes 6 and 7). The middle band is about 56 um tall and centered on the keep-out, and the lane bands share the rest, about 58 um each. The 42 um macros leave a 16 um channel in each lane band.
+From north to south the core has lane band A (lanes 0 and 1), band B (lanes 2 and 3), a middle band, band C (lanes 4 and 5) and band D (lanes 6 and 7). The middle band is 56.2 um tall and centered on the keep-out, and the lane bands share the rest, 71.0 to 71.3 um each. The 42 um macros leave a channel of about 29 um in each lane band for the lane logic.
 
 * The keep-out is 30 um deep and 24 um tall, centered on the east edge, and blocks placement and routing on M1 to M7.
 * Each lane band holds one row of eight 256x32 macros. The four quarter-sine macros stand west of center and the four arcsine macros east of it, in back-to-back pairs with their pins facing the logic that drives and reads them (R0 or MY only). The phase generators sit west of the macros, the amplitude stages in the channel between the groups, and the output registers at the east edge.
@@ -286,7 +286,7 @@ From north to south the core has lane band A (lanes 0 and 1), band B (lanes 2 an
 Power
 -----
 
-M1 and M2 carry the rails, M5 and M6 the straps and M8 and M9 a mesh with the supply pins on M9. Signals use M1 to M7 only. The macros' Liberty charges 1.345 pJ on each clock edge, which is 3.97 mW a 256x32 macro at 1.475 GHz and 1.08 mW a 256x64 macro at 400 MHz, above the specification's estimates of 1.8 mW and 0.8 mW. The drop analysis carries the Liberty figure and adds nothing on top. The macros then draw about 131 mW and run near 11 W/mm2 over their rows, twice the block's average, so the straps over the macro rows are denser than the stock pitch. The static drop limit is 3% of the supply on each rail.
+M1 and M2 carry the rails, M5 and M6 the straps and M8 and M9 a mesh with the supply pins on M9. M6 and M8 both run east to west, so M7 straps join them, because stacked vias alone left most M6 straps cut off by the M8 straps and the keep-out (3.7% of drop in the first grid). Over the macros the M5 straps are four times denser than over the logic. Signals use M1 to M7 only. The macros' Liberty charges 1.345 pJ on each clock edge, which is 3.97 mW a 256x32 macro at 1.475 GHz and 1.08 mW a 256x64 macro at 400 MHz, above the specification's estimates of 1.8 mW and 0.8 mW. The drop analysis carries the Liberty figure and adds nothing on top. The macros then draw about 131 mW and run near 11 W/mm2 over their rows, twice the block's average, so the straps over the macro rows are denser than the stock pitch. The static drop limit is 3% of the supply on each rail.
 
 Timing budgets
 --------------
