@@ -76,3 +76,19 @@ reason = "the scan chains are stitched in the layout, and the RTL ties the scan 
 workload = "test=workload"
 from_ns = "chirps_start_ns"
 to_ns = "chirps_end_ns"
+
+# Coverage
+[[coverage.exclude]]
+module = "lancelet_mon_regs"
+text = ["default: read_value = '0;", "response_data <= read_command ? read_value : '0;"]
+reason = "the ring sends the monitor link only writes, register reads of the twelve mapped addresses and trace reads, so every read that arrives has its own case item and the zero arm of the response is never taken"
+
+[[coverage.exclude]]
+module = "lancelet_mon_regs"
+text = ["default: ;"]
+reason = "monitor writes arrive only for the eleven writable addresses, each with its own item in the write decoder, and the settings bank takes only the eight settings addresses that its case lists"
+
+[[coverage.exclude]]
+module = "lancelet_core_regs"
+text = ["far_rsp_data <= dec_read ? read_word : 32'd0;"]
+reason = "the ring sends the core link only writes, register reads and table accesses at 0x4000 to 0x5FFF, so a response that is neither a write nor a table access is always a register read and never takes the zero arm"

@@ -1107,6 +1107,29 @@ module lancelet_tb;
     end
     write_reg(A_CORE_STATUS, 32'h4);
     expect_reg(A_CORE_STATUS, 32'h0);
+
+    // Ring resets swept across a table read, so that one reaches the core link while the read is served.
+    // A late table word must not answer the register read that follows.
+    for (int offset = 6; offset < 11; offset++) begin
+      sync_ring();
+      ring.quiet = 1'b1;
+      fork
+        frame(CMD_READ, 4'(RING_ID), A_TABLE + 16'(256 * 6 + 32), 32'h0, status, data);
+        begin
+          repeat (offset) @(negedge clk_ring);
+          rst_ring_n = 1'b0;
+          repeat (4) @(negedge clk_ring);
+          rst_ring_n = 1'b1;
+        end
+      join
+      ring.quiet = 1'b0;
+      repeat (3) @(negedge clk_ring);
+      ring.align_now();
+      wait_links();
+      expect_reg(A_GAIN_I, 32'h7000);
+      expect_table(6, 32);
+      check_reset_flags_cleared(3'b100);
+    end
   endtask
 
   task automatic run_table();
@@ -1232,6 +1255,15 @@ module lancelet_tb;
     write_profile(2, make_profile(turns(0.003), 40'h0, 16'hFFFF, 1, turns(0.0002), 2048));
     core_settle();
     trigger_next(2);
+    dac.wait_idle();
+
+    // Arcsine entries beyond full scale, clipped to 511 on I and to -511 on the negative Q field
+    table_write_done(1, 32, 32'h0000_7FFF);
+    table_write_done(2, 16, 32'h0000_7FFF);
+    write_profile(3, flat_profile(1, 64));
+    flat_offsets();
+    core_settle();
+    trigger_next(3);
     dac.wait_idle();
   endtask
 
