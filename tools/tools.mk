@@ -29,3 +29,6 @@ check-tools: ## check that synthesis, layout, simulation and equivalence tools a
 	@for tool in $(EDA_TOOLS); do \
 		command -v $$tool > /dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
 	done
+
+# Four-state reset check
+include tools/reset.mk
