@@ -2,3 +2,4 @@ run,date,rtl_commit,flow_commit,stage_reached,cells_synth,clk_core_wns_ps,clk_co
 trial-1,2026-12-21,before b67ac0f area pass,before 7be2d25,placement,164161,4.3,0.0,0,not run,0,not run,26839,177.66x355.32,first full synthesis; macro clocks estimated 40 ps early
 trial-2,2026-12-21,1ac57ec,7be2d25,placement,146813,-51.6,-1931.8,206,not run,0,not run,23106,170.15x340.74,lane area pass; Q-arm address path into the quarter-sine macros misses with macro clocks 40 ps early
 trial-3,2026-12-21,1ac57ec,3a19a2a,placement,146813,-21.3,-184.8,22,not run,0,not run,23106,170.15x340.74,macro clocks at the register latency; within the -34 ps trial target
+trial-4,2026-12-21,23f9dd2,3a19a2a,placement,146859,2.2,0.0,0,not run,0,not run,23358,170.15x340.74,CI rehearsal on a clean clone of 0cccf4f; RESET_FLAGS fix in the ring moved placement

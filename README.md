@@ -2,9 +2,9 @@
 
 Lancelet-DDS is the transmit waveform generator of a lidar transceiver: an eight-lane serrodyne chirp synthesizer with modulator bias control. Each lane produces one I and one Q sample per 1.475 GHz core clock, so each arm of the optical IQ modulator gets 11.8 GS/s. A lane runs a quadratic-phase recursion, looks up cosine and sine in quarter-wave tables, scales and offsets the result and predistorts it through an arcsine table for the 10-bit DAC. A bias controller on the 400 MHz monitor clock holds the modulator at its operating point with three pilot dithers, and a byte-wide register ring at 200 MHz configures the block, loads its 32 table macros and reads back its 4 trace buffers. The block is one flat level on ASAP7.
 
-![Placed layout, run trial-3](runs/images/trial_placed_floorplan.png)
+![Placed layout, run trial-4](runs/images/trial_placed_floorplan.png)
 
-The picture shows the placed block of run trial-3 (182 x 360 um): four lane bands with one row of eight table macros each, the four trace macros in the middle band, the PLL keep-out on the east edge and the DAC pins along it. The full-resolution picture with the cells is `runs/images/trial_placed.png`.
+The picture shows the placed block of run trial-4 (174 x 345 um): four lane bands with one row of eight table macros each, the four trace macros in the middle band, the PLL keep-out on the east edge and the DAC pins along it. The full-resolution picture with the cells is `runs/images/trial_placed.png`.
 
 ## Status
 
@@ -14,20 +14,20 @@ The design is not signed off. The RTL, testbench, reference model, constraints a
 |---|---|---|
 | Per-arm sample rate at least 11.8 GS/s | 8 samples per cycle in the workload run, 11.8 GS/s at 677.966 ps | sign-off bench check, commit 23f9dd2 |
 | Trigger to first DAC sample at most 20 cycles, marker on the same cycle | 20 cycles pin to pin, every profile and after each reset | bench `latency` |
-| clk_core setup at SS, 5% OCV, 20 ps uncertainty | -21.3 ps worst, 22 of 63,219 endpoints (placement, estimated clock) | trial-3 |
-| clk_mon and clk_ring setup at SS | +38.2 ps and +2,233 ps (placement) | trial-3 |
+| clk_core setup at SS, 5% OCV, 20 ps uncertainty | +2.2 ps worst, no failing endpoint (placement, estimated clock); -21.3 ps in trial-3 before a small RTL change | trial-4 |
+| clk_mon and clk_ring setup at SS | +423.5 ps and +2,233 ps (placement) | trial-4 |
 | Hold 8 ps at SS and FF | not run (no clock tree yet) | |
 | clk_core insertion at most 380 ps, skew 60 ps | not run (estimated at 380 ps) | |
-| Starting utilization 63% | 63.0% at the floorplan, 65.3% placed | trial-3 |
-| SLVT at most 25% of instances | 0% (LVT and RVT only) | trial-3 |
+| Starting utilization 63% | 62.9% at the floorplan, 65.3% placed | trial-4 |
+| SLVT at most 25% of instances | 0% (LVT and RVT only) | trial-4 |
 | Hold buffers under 7% of cell area | not run | |
-| Static IR drop 3% per rail | 2.41% VDD, 2.32% VSS, estimate at placement with default activity | trial-1 |
+| Static IR drop 3% per rail | 2.18% VDD, 1.99% VSS, the flow's estimate at placement with default activity | trial-4 |
 | Spurs below -60 dBc in the bit-true model | -60.7 dBc worst at field 0.2 (tones of 2048 samples or longer) | `make model` |
-| About 82,000 instances | 146,813 cells synthesized | synthesis, commit 23f9dd2 |
+| About 82,000 instances | 146,859 cells synthesized | trial-4 |
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on every landing. It runs the reference model, the sign-off command's lock, design, bench and mutant checks, synthesis and its equivalence proof, the flow through placement at full size, the placed-timing and floorplan rule checks (each also seen to refuse a bad input from `tests/cases/`), and the sign-off command's early checks on the placed DEF. It takes about 35 minutes on this machine.
+The test command is `make ci`, which `.ci/run` calls on every landing. It runs the reference model, the sign-off command's lock, design, bench and mutant checks, synthesis and its equivalence proof, the flow through placement at full size, the placed-timing and floorplan rule checks (each also seen to refuse a bad input from `tests/cases/`), and the sign-off command's early checks on the placed DEF. It took 19 minutes on a clean clone of this machine (run trial-4).
 
 Other targets are listed by `make help`: `make model`, `make synth`, `make place`, `make place-report`, `make picture`.
 
