@@ -32,3 +32,6 @@ check-tools: ## check that synthesis, layout, simulation and equivalence tools a
 
 # Four-state reset check
 include tools/reset.mk
+
+# The testbench in the simulator
+include tools/bench.mk
