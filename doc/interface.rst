@@ -128,7 +128,7 @@ A trigger is accepted when all of the following hold, and is otherwise ignored w
 * The profile is valid: its segment count is 1 to 4, and each used segment is at least 16 samples long.
 * The engine is idle. After an accepted trigger captured at edge 0 for a chirp of C cycles, the engine is busy until a trigger captured at edge C + 13 is accepted again. A trigger captured at edge C + 12 or earlier is ignored.
 
-An ignored trigger sets a sticky flag in ``CORE_STATUS``, bit 1 when the engine was busy and bit 2 when the profile was invalid, and both when both hold. A trigger held high for several cycles is one trigger per cycle, and every cycle but the first is ignored as busy.
+An ignored trigger sets a sticky flag in ``CORE_STATUS``, bit 1 when the engine was busy and bit 2 when the profile was invalid, and both when both hold. A trigger that arrives while the core domain is in reset sets no flag. A core reset clears every profile, so the first trigger after it is ignored as invalid until a profile has been written. A trigger held high for several cycles is one trigger per cycle, and every cycle but the first is ignored as busy.
 
 Monitor and bias
 ----------------
@@ -248,7 +248,7 @@ Reads of core and monitor registers, table reads, table writes and trace reads a
    * - Different command or address
      - The outstanding access is cancelled and its result is discarded when it arrives. The new access starts as in the first row.
 
-The far domain refuses a table read or table write while the chirp engine is busy, and a trace read while a trace capture runs. A table access and a trigger that reach the sequencer in the same cycle are decided for the trigger, and the access is refused. A refused access has no effect. The host repeats the same frame until it gets done, busy or aborted.
+Posted writes, accesses to ring registers and frames answered with error leave an outstanding split access as it is. The far domain refuses a table read or table write while the chirp engine is busy, and a trace read while a trace capture runs. A table access and a trigger that reach the sequencer in the same cycle are decided for the trigger, and the access is refused. A refused access has no effect. The host repeats the same frame until it gets done, busy or aborted.
 
 When the monitor clock stops, requests stay in the monitor link. After eight queued requests further monitor accesses return busy, and ring traffic to other addresses goes on.
 
@@ -423,7 +423,7 @@ Monitor domain
    * - 0x2004
      - ``DITHER_PERIOD``
      - R/W
-     - [3:0] log2 period of dither 0, [7:4] of dither 1, [11:8] of dither 2, [15:12] log2 window. Each field is 1 to 14. Reset 0x8654.
+     - [3:0] log2 period of dither 0, [7:4] of dither 1, [11:8] of dither 2, [15:12] log2 window. Each field is 1 to 14, and a written 0 or 15 is stored and read back as 1 or 14. Reset 0x8654.
    * - 0x2005
      - ``REFERENCE_DELAY``
      - R/W
@@ -447,7 +447,7 @@ Monitor domain
    * - 0x200C
      - ``TRACE_CONTROL``
      - R/W
-     - [0] armed, [1] start now (write only, reads 0), [2] start on chirp
+     - [0] armed, [1] start now (write only, reads 0), [2] start on chirp. Start now takes effect only with armed set in the same write and no capture running. A chirp start begins a capture only when armed and start on chirp are set, no capture runs and done is clear. Clearing armed stops a running capture. Every write clears done.
    * - 0x200D
      - ``TRACE_STATUS``
      - RO
