@@ -8,7 +8,9 @@ The picture shows the placed block of run trial-4 (174 x 345 um): four lane band
 
 ## Status
 
-The design is not signed off. The RTL, testbench, reference model, constraints and flow are in place at full size, and the flow stops after placement. Clock trees, routing, GDS and the full sign-off have not been run yet, so every layout figure below is from placement with an estimated clock.
+The design is not signed off. The RTL, testbench, reference model, constraints and flow are in place at full size, and the committed flow stops after placement. Clock trees, routing, GDS and the full sign-off have not been run on a committed flow yet, so every layout figure below is from placement with an estimated clock. RTL freeze has not been declared.
+
+On the RTL, the sign-off command's bench check passes all twelve runs, its mutant check catches 29 of 30 mutants over all modules and 19 of 20 in control logic, and its coverage check reports 100% of lines and branches with three written exclusions. The twelve runs also pass in the simulator (`make bench-sim`). The project's four-state reset check passes on the RTL and fails on the synthesized netlist, which `signoff/pending` lists with its cause.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -29,7 +31,7 @@ The design is not signed off. The RTL, testbench, reference model, constraints a
 
 The test command is `make ci`, which `.ci/run` calls on every landing. It runs the reference model, the sign-off command's lock, design, bench and mutant checks, synthesis and its equivalence proof, the flow through placement at full size, the placed-timing and floorplan rule checks (each also seen to refuse a bad input from `tests/cases/`), and the sign-off command's early checks on the placed DEF. It took 19 minutes on a clean clone of this machine (run trial-4).
 
-Other targets are listed by `make help`: `make model`, `make synth`, `make place`, `make place-report`, `make picture`.
+Other targets are listed by `make help`: `make model`, `make synth`, `make place`, `make place-report`, `make picture`, `make bench-sim`, `make check-reset`.
 
 The project needs the installed `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), Verilator, OpenROAD, Yosys and KLayout, and the synthesis, layout, simulation and equivalence tools described in `tools/README.rst`. build/ may be a link to a folder elsewhere; everything under it is rebuilt from the committed files.
 
