@@ -8,3 +8,9 @@ set_opt_config -close_reachable 1
 proc route_scan_enable {nets} {
   set_net_routing -layers M6-M7 $nets
 }
+
+# The tree builder spends skew on data paths unless bounded. Registers are to stay within 60 ps of each
+# other, and the bound includes a reserve for routing.
+proc clock_tree_limits {} {
+  list -max_skew 50
+}
