@@ -31,6 +31,12 @@ SLOW_LIB_FILES = $(foreach vt,$(VT_LIST),\
 	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FAST_LIB_FILES = $(foreach vt,$(VT_LIST),\
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 MACRO_LIB_FILES = $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram_256x64.lib
 LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef) \
@@ -134,7 +140,7 @@ early-place: $(PNR_RESULTS)/7_detail_place.odb ## sign-off's early checks on the
 
 # Continuous integration
 .PHONY: ci
-ci: check-tools rtl-read model signoff-function synth equiv-synth place-report check-place-timing check-place-timing-case check-floorplan check-floorplan-case early-place ## what CI runs on every landing
+ci: check-tools rtl-read model signoff-function bench-sim check-reset-rtl check-reset-case synth equiv-synth place-report check-place-timing check-place-timing-case check-floorplan check-floorplan-case early-place ## what CI runs on every landing
 
 .PHONY: help
 help: ## list the targets

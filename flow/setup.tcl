@@ -8,7 +8,17 @@ proc report_file {name} {
   file join $::env(REPORTS_DIR) $name
 }
 
+# With CORNERS set, each corner reads its own list, NAME_LIB_FILES in capitals.
 proc read_libraries {} {
+  if {[info exists ::env(CORNERS)]} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+      foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+      }
+    }
+    return
+  }
   foreach lib $::env(LIB_FILES) {
     read_liberty $lib
   }
@@ -32,6 +42,43 @@ proc load_stage {name} {
 proc save_stage {name} {
   write_db [result_file $name.odb]
   write_def [result_file $name.def]
+}
+
+# After the tree the SDC counts port budgets from the registers' mean clock arrival, and clock wires are
+# estimated on M5, which the tree runs on, in place of the platform's far higher default.
+proc load_clocked_stage {name} {
+  set ::clock_tree_built 1
+  load_stage $name
+  set_wire_rc -clock -layer M5
+}
+
+# Insertion delay and skew of each clock at both corners
+proc report_clocks {stage} {
+  set name [report_file ${stage}_clocks.rpt]
+  report_clock_latency -corner slow -digits 1 > $name
+  report_clock_latency -corner fast -digits 1 >> $name
+  report_clock_skew -corner slow -digits 1 >> $name
+  report_clock_skew -corner fast -digits 1 >> $name
+  set report [open $name a]
+  foreach clock {clk_core clk_mon clk_ring} {
+    set line [format "%s mean register arrival %.1f ps slow, %.1f ps fast" $clock \
+      [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+    puts $line
+    puts $report $line
+  }
+  close $report
+}
+
+# Setup at the slow corner, hold at both
+proc report_corner_slack {stage} {
+  set report [open [report_file ${stage}_slack.rpt] w]
+  foreach {corner side check} {slow max setup slow min hold fast min hold} {
+    set line [format "%-16s %-5s %-4s WNS %8.1f ps  TNS %11.1f ps" $stage $check $corner \
+      [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+    puts $line
+    puts $report $line
+  }
+  close $report
 }
 
 proc plain_name {object} {

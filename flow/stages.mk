@@ -1,4 +1,4 @@
-# Layout stages, from the synthesized netlist to a timing report at placement
+# Layout stages, from the synthesized netlist to the routed layout and its GDS
 
 PNR_DIR := $(BUILD_DIR)/pnr
 PNR_RESULTS := $(PNR_DIR)/results
@@ -49,18 +49,18 @@ PNR_COMMON_INPUTS = flow/setup.tcl flow/stages.mk tools/tools.mk $(SDC_FILES) $(
 	$(PNR_LIB_FILES) $(LEF_FILES)
 PNR_SETTINGS = $(PNR_VERSION) threads $(PNR_THREADS) $(PNR_ENV)
 
-# One stage: its name, its script, the file it starts from and the file it leaves last. The stage is redone
-# when the content of its inputs or settings changes.
+# One stage: its name, its script, the file it starts from, the file it leaves last and, from the clock
+# tree on, the settings of its own. The stage is redone when the content of its inputs or settings changes.
 define pnr_stage
 $(PNR_RESULTS)/$(1).sha256: $(3) FORCE
-	$$(call content_stamp,$(2) $(3) $$(PNR_COMMON_INPUTS),'$$(PNR_SETTINGS)')
+	$$(call content_stamp,$(2) $(3) $$(PNR_COMMON_INPUTS),'$$(PNR_SETTINGS)$(if $(5), $(5))')
 
 $(4): override THREADS := $(PNR_THREADS)
 $(4): $(PNR_RESULTS)/$(1).sha256
 	@mkdir -p $(PNR_REPORTS) $(PNR_LOGS)
 	@echo "layout stage $(1)"
 	@start=$$$$(date +%s); \
-	$$(PNR_ENV) $$(PNR_RUN) $(2) > $(PNR_LOGS)/$(1).log 2>&1 || { tail -n 30 $(PNR_LOGS)/$(1).log; exit 1; }; \
+	$$(PNR_ENV) $(5) $$(PNR_RUN) $(2) > $(PNR_LOGS)/$(1).log 2>&1 || { tail -n 30 $(PNR_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" >> $(PNR_LOGS)/runtimes.txt
 endef
 
@@ -72,6 +72,54 @@ $(eval $(call pnr_stage,5_global_place,flow/place.tcl,$(PNR_RESULTS)/4_scan.odb,
 $(eval $(call pnr_stage,6_repair,flow/repair.tcl,$(PNR_RESULTS)/5_global_place.odb,$(PNR_RESULTS)/6_repair.odb))
 $(eval $(call pnr_stage,7_detail_place,flow/detail_place.tcl,$(PNR_RESULTS)/6_repair.odb,$(PNR_RESULTS)/7_detail_place.odb))
 $(eval $(call pnr_stage,8_place_report,flow/report_place.tcl,$(PNR_RESULTS)/7_detail_place.odb,$(PNR_REPORTS)/place_summary.rpt))
+
+# From the clock tree on, timing and repair see SS and FF together, each with the macros' typical view.
+CLOCK_BUFFER_TAG := ASAP7_75t_$(FLOP_VT_TAG)
+CTS_BUF_LIST := $(foreach size,4 6f 8 12f,BUFx$(size)_$(CLOCK_BUFFER_TAG))
+CTS_ROOT_BUF := BUFx16f_$(CLOCK_BUFFER_TAG)
+HOLD_SLACK_MARGIN := 5
+ROUTING_LAYER_ADJUSTMENT := 0.15
+# Each Vt in the rows needs fillers of its own implant.
+FILL_CELLS := $(foreach vt,$(VT_LIST),$(foreach size,FILLER FILLERxp5,$(size)_ASAP7_75t_$(call VT_TAG,$(vt))))
+
+PNR_CORNER_ENV = \
+	CORNERS="slow fast" \
+	SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)" \
+	FAST_LIB_FILES="$(FAST_LIB_FILES) $(MACRO_LIB_FILES)"
+PNR_CTS_ENV = $(PNR_CORNER_ENV) CTS_BUF_LIST="$(CTS_BUF_LIST)" CTS_ROOT_BUF=$(CTS_ROOT_BUF)
+PNR_HOLD_ENV = $(PNR_CORNER_ENV) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)
+PNR_GLOBAL_ROUTE_ENV = $(PNR_HOLD_ENV) ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT)
+PNR_FILL_ENV = $(PNR_CORNER_ENV) FILL_CELLS="$(FILL_CELLS)"
+
+$(eval $(call pnr_stage,9_cts,flow/cts.tcl,$(PNR_RESULTS)/7_detail_place.odb,$(PNR_RESULTS)/9_cts.odb,$(PNR_CTS_ENV)))
+$(eval $(call pnr_stage,10_setup_repair,flow/repair_setup.tcl,$(PNR_RESULTS)/9_cts.odb,$(PNR_RESULTS)/10_setup_repair.odb,$(PNR_CORNER_ENV)))
+$(eval $(call pnr_stage,11_hold_repair,flow/repair_hold.tcl,$(PNR_RESULTS)/10_setup_repair.odb,$(PNR_RESULTS)/11_hold_repair.odb,$(PNR_HOLD_ENV)))
+$(eval $(call pnr_stage,12_global_route,flow/global_route.tcl,$(PNR_RESULTS)/11_hold_repair.odb,$(PNR_RESULTS)/12_global_route.odb,$(PNR_GLOBAL_ROUTE_ENV)))
+$(eval $(call pnr_stage,13_detail_route,flow/detail_route.tcl,$(PNR_RESULTS)/12_global_route.odb,$(PNR_RESULTS)/13_detail_route.odb,$(PNR_CORNER_ENV)))
+$(eval $(call pnr_stage,14_fill,flow/fill.tcl,$(PNR_RESULTS)/13_detail_route.odb,$(PNR_RESULTS)/14_fill.odb,$(PNR_FILL_ENV)))
+$(eval $(call pnr_stage,15_final,flow/final.tcl,$(PNR_RESULTS)/14_fill.odb,$(PNR_REPORTS)/final_summary.rpt,$(PNR_FILL_ENV)))
+
+# GDS
+# KLayout finds the technology LEF through the .lyt, relative to the DEF's folder, so a run-time copy
+# names every LEF by its full path.
+PNR_LYT := $(PNR_DIR)/klayout/asap7.lyt
+GDS_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
+
+$(PNR_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt flow/stages.mk
+	@mkdir -p $(@D)
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(LEF_FILES),<lef-files>$(lef)</lef-files>)|' \
+		-e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM_DIR)/KLayout</base-path>|' $< > $@
+
+$(PNR_RESULTS)/final.gds: $(PNR_REPORTS)/final_summary.rpt $(PNR_LYT) flow/merge_gds.py $(GDS_FILES)
+	klayout -zz -rd tech=$(PNR_LYT) -rd def_file=$(PNR_RESULTS)/final.def -rd top=$(DESIGN_TOP) \
+		-rd gds="$(GDS_FILES)" -rd allow_empty='fakeram.*' -rd out=$@ \
+		-r flow/merge_gds.py > $(PNR_LOGS)/gds.log 2>&1 || { tail -n 20 $(PNR_LOGS)/gds.log; exit 1; }
+
+.PHONY: cts route gds
+cts: $(PNR_RESULTS)/9_cts.odb ## clock trees, with the SRAM clocks on the register trees
+route: $(PNR_REPORTS)/final_summary.rpt ## repair, routing, fill and the final DEF and netlist
+	@cat $(PNR_REPORTS)/final_summary.rpt
+gds: $(PNR_RESULTS)/final.gds ## GDS of the routed layout merged with the cells' GDS
 
 .PHONY: floorplan place place-report
 floorplan: $(PNR_RESULTS)/3_taps.odb ## floorplan, power grid and taps
