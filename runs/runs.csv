@@ -3,3 +3,4 @@ trial-1,2026-12-21,before b67ac0f area pass,before 7be2d25,placement,164161,4.3,
 trial-2,2026-12-21,1ac57ec,7be2d25,placement,146813,-51.6,-1931.8,206,not run,0,not run,23106,170.15x340.74,lane area pass; Q-arm address path into the quarter-sine macros misses with macro clocks 40 ps early
 trial-3,2026-12-21,1ac57ec,3a19a2a,placement,146813,-21.3,-184.8,22,not run,0,not run,23106,170.15x340.74,macro clocks at the register latency; within the -34 ps trial target
 trial-4,2026-12-21,23f9dd2,3a19a2a,placement,146859,2.2,0.0,0,not run,0,not run,23358,170.15x340.74,CI rehearsal on a clean clone of 0cccf4f; RESET_FLAGS fix in the ring moved placement
+trial-5,2026-12-21,1ac57ec,c524d53,routed and GDS,146813,-96.7,-73664.9,1797 scan_en + 284 functional,+14.5 SS / +1.5 FF,0,32,not recorded,170.15x340.74,first route of the trial-3 placement; scan_en into clock gate and flop enables misses; 32 M4 spacing violations between abutting macro rows

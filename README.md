@@ -8,7 +8,7 @@ The picture shows the placed block of run trial-4 (174 x 345 um): four lane band
 
 ## Status
 
-The design is not signed off. The RTL, testbench, reference model, constraints and flow are in place at full size, and the committed flow stops after placement. Clock trees, routing, GDS and the full sign-off have not been run on a committed flow yet, so every layout figure below is from placement with an estimated clock. RTL freeze has not been declared.
+The design is not signed off. The RTL, testbench, reference model, constraints and flow are in place at full size. CI runs the flow through placement. The flow also builds the clock trees, routes and writes the GDS (`make gds`), and its first routed layout (run trial-5) misses setup by 96.7 ps, mostly on scan_en at functional speed (see `runs/trial_route.rst`). The sign-off command has not been run on a routed layout yet, and RTL freeze has not been declared.
 
 On the RTL, the sign-off command's bench check passes all twelve runs, its mutant check catches 29 of 30 mutants over all modules and 19 of 20 in control logic, and its coverage check reports 100% of lines and branches with three written exclusions. The twelve runs also pass in the simulator (`make bench-sim`). The project's four-state reset check passes on the RTL and fails on the synthesized netlist, which `signoff/pending` lists with its cause.
 
@@ -18,11 +18,12 @@ On the RTL, the sign-off command's bench check passes all twelve runs, its mutan
 | Trigger to first DAC sample at most 20 cycles, marker on the same cycle | 20 cycles pin to pin, every profile and after each reset | bench `latency` |
 | clk_core setup at SS, 5% OCV, 20 ps uncertainty | +2.2 ps worst, no failing endpoint (placement, estimated clock); -21.3 ps in trial-3 before a small RTL change | trial-4 |
 | clk_mon and clk_ring setup at SS | +423.5 ps and +2,233 ps (placement) | trial-4 |
-| Hold 8 ps at SS and FF | not run (no clock tree yet) | |
-| clk_core insertion at most 380 ps, skew 60 ps | not run (estimated at 380 ps) | |
+| clk_core setup after routing | -96.7 ps worst, TNS -73.7 ns, 1,797 scan_en and 284 functional endpoints (flow's extraction, not sign-off) | trial-5 |
+| Hold 8 ps at SS and FF | +14.5 ps at SS, +1.5 ps at FF after routing (flow's extraction) | trial-5 |
+| clk_core insertion at most 380 ps, skew 60 ps | 257 to 340 ps, 83 ps between earliest and latest sink | trial-5 |
 | Starting utilization 63% | 62.9% at the floorplan, 65.3% placed | trial-4 |
 | SLVT at most 25% of instances | 0% (LVT and RVT only) | trial-4 |
-| Hold buffers under 7% of cell area | not run | |
+| Hold buffers under 7% of cell area | about 2.5% (7,800 buffers) | trial-5 |
 | Static IR drop 3% per rail | 2.18% VDD, 1.99% VSS, the flow's estimate at placement with default activity | trial-4 |
 | Spurs below -60 dBc in the bit-true model | -60.7 dBc worst at field 0.2 (tones of 2048 samples or longer) | `make model` |
 | About 82,000 instances | 146,859 cells synthesized | trial-4 |
