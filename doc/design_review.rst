@@ -75,8 +75,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - DR-13
      - A 40 ps SRAM clock offset at SS is about 22 ps at FF, outside a 15 ps tolerance checked against one value.
      - serious
-     - The schedule gives each offset at SS and FF and is checked per corner
-     - schedule check on the routed database (planned)
+     - The schedule gives each offset at SS and FF and is checked per corner. The RTL as built has its long path on the macro address, so the schedule now starts at zero offset.
+     - run trial-5: SRAM clock pins -2.7 to +23.6 ps from the register mean at SS and -0.7 to +13.2 ps at FF, four beyond 15 ps; the schedule check script is planned
    * - DR-14
      - Sizing from placed area gave 56 to 60% at the floorplan instead of 63%.
      - serious
