@@ -68,9 +68,23 @@ The failing endpoints after routing, by kind:
 
 The specification budgets the scan ports at 40% of their clock's period in every mode, so in the functional mode scan_en arrives 271 ps after the clock edge and must reach about 23,000 enables across the die within the rest of a 678 ps cycle. The clock gates fail worst because their enable setup is 64 to 86 ps and their clock pins are early. The placement estimate hid this, because it put the copied gates at the register latency and had no real tree. A pipelined scan enable, with registered copies near each region that are themselves outside the chains, would give each region a whole cycle. The functional misses are the lane control fanouts named in the trial placement record (``begin_chirp`` and ``loading`` into the phase generator, the scale products).
 
+Sign-off timing
+---------------
+
+The sign-off command's bench, slack, clocks and goals checks were started on the routed DEF of this run (``signoff run signoff/lancelet.toml --only bench,slack,clocks,goals``). The run was stopped by its 40-minute time-out after the slack check, so the clocks and goals checks gave no result. Its own extraction agrees with the flow's within 2 ps on the worst setup path. From its report:
+
+::
+
+   PASS  bench        17 of 17 items passed, 122 s
+   FAIL  slack        34 of 36 items passed, 1621 s
+           fail setup/func/SS: -0.098664 ns (at least 0), scan_en to gen_lane[1].u_lane.u_cg_datapath.u_icg_copy_111/SE; 1906 of 72630 endpoints miss, by 62.48 ns in all
+           fail hold/func/FF: -0.003063 ns (at least 0), scan_en to gen_lane[6].u_lane.u_qsine_i.u_ram/we_in; 1 of 69916 endpoints miss, by 0.003063 ns in all
+
+Setup and hold pass in the shift mode at every corner, and hold passes in the functional mode at SS and TT.
+
 Not run
 -------
 
-The sign-off command, the scan shift simulation, the schedule check, the SLVT and hold-buffer scripts and the equivalence proof of the routed netlist. The routed layout is not part of CI. The router's 32 spacing violations are not fixed; a small gap between the macro rows of neighbouring bands in the floorplan would remove them.
+The rest of the sign-off command's checks, the scan shift simulation, the schedule check, the SLVT and hold-buffer scripts and the equivalence proof of the routed netlist. The routed layout is not part of CI. The router's 32 spacing violations are not fixed; a small gap between the macro rows of neighbouring bands in the floorplan would remove them.
 
 The picture ``runs/images/trial5_routed.png`` was drawn by ``flow/picture.tcl`` from the routed DEF at 0.25 um per pixel.
