@@ -18,8 +18,8 @@ On the RTL, the sign-off command's bench check passes all twelve runs, its mutan
 | Trigger to first DAC sample at most 20 cycles, marker on the same cycle | 20 cycles pin to pin, every profile and after each reset | bench `latency` |
 | clk_core setup at SS, 5% OCV, 20 ps uncertainty | +2.2 ps worst, no failing endpoint (placement, estimated clock); -21.3 ps in trial-3 before a small RTL change | trial-4 |
 | clk_mon and clk_ring setup at SS | +423.5 ps and +2,233 ps (placement) | trial-4 |
-| clk_core setup after routing | -96.7 ps worst, TNS -73.7 ns, 1,797 scan_en and 284 functional endpoints (flow's extraction, not sign-off) | trial-5 |
-| Hold 8 ps at SS and FF | +14.5 ps at SS, +1.5 ps at FF after routing (flow's extraction) | trial-5 |
+| clk_core setup after routing | -98.7 ps worst over 1,906 endpoints by the sign-off command's slack check (-96.7 ps by the flow), mostly scan_en into scan enables | trial-5 |
+| Hold 8 ps at SS and FF | met at SS; one endpoint at -3.1 ps at FF (scan_en into an SRAM enable) by the sign-off command; shift mode met at every corner | trial-5 |
 | clk_core insertion at most 380 ps, skew 60 ps | 257 to 340 ps, 83 ps between earliest and latest sink | trial-5 |
 | Starting utilization 63% | 62.9% at the floorplan, 65.3% placed | trial-4 |
 | SLVT at most 25% of instances | 0% (LVT and RVT only) | trial-4 |
