@@ -1,25 +1,12 @@
 # Functional mode
 
-# Clock periods
-set core_period 677.966
-set monitor_period 2500.0
-set ring_period 5000.0
-
-# Setup margins
-set core_setup_uncertainty 20.0
-set monitor_setup_uncertainty 75.0
-set ring_setup_uncertainty 150.0
-
-# Budgets outside the block
-set trigger_in 340.0
-set marker_out 300.0
-set dac_out 240.0
-set monitor_in 1100.0
-set bias_out 1000.0
-set ring_in 2500.0
-set ring_out 2500.0
-
+source constraints/func_settings.sdc
 source constraints/clocks.sdc
+
+# The tester drives scan_en only in scan shift; in functional use it is held low, so the scan
+# multiplexers select their functional inputs and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
 source constraints/boundary.sdc
 source constraints/core_ports.sdc
 source constraints/monitor_ports.sdc
