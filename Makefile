@@ -25,22 +25,26 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VT_LIST ?= LVT RVT
 VT_TAG = $(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$(1))))
-SLOW_LIB_FILES = $(foreach vt,$(VT_LIST),\
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-FAST_LIB_FILES = $(foreach vt,$(VT_LIST),\
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+corner_lib_files = $(foreach vt,$(2),\
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+cell_lef_files = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef)
+SLOW_LIB_FILES = $(call corner_lib_files,SS,$(VT_LIST))
+FAST_LIB_FILES = $(call corner_lib_files,FF,$(VT_LIST))
 MACRO_LIB_FILES = $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram_256x64.lib
-LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	$(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+MACRO_LEF_FILES = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+TECH_LEF_FILE = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+LEF_FILES = $(TECH_LEF_FILE) $(call cell_lef_files,$(VT_LIST)) $(MACRO_LEF_FILES)
+
+# Timing repair in the layout may also take SLVT cells, which the specification allows on up to a
+# quarter of the instances. Synthesis maps to the other two.
+LAYOUT_VT_LIST := $(VT_LIST) SLVT
+LAYOUT_SLOW_LIB_FILES = $(call corner_lib_files,SS,$(LAYOUT_VT_LIST))
+LAYOUT_FAST_LIB_FILES = $(call corner_lib_files,FF,$(LAYOUT_VT_LIST))
+LAYOUT_LEF_FILES = $(TECH_LEF_FILE) $(call cell_lef_files,$(LAYOUT_VT_LIST)) $(MACRO_LEF_FILES)
 
 # Cells that synthesis and repair leave alone
 # Flip-flops of the second Vt, and those without a scan twin, are barred so that every register maps to
@@ -110,8 +114,8 @@ EARLY_DIR := build/signoff_early_synth
 signoff-bench: ## lock, design description and testbench runs on the RTL
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench -j $(THREADS)
 
-signoff-function: ## as signoff-bench, with the mutants
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function -j $(THREADS)
+signoff-function: ## as signoff-bench, with coverage and the mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(THREADS)
 
 early-synth: $(SYNTH_NETLIST) ## check the constraints on the synthesized netlist
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(EARLY_DIR) -j $(THREADS)
@@ -132,6 +136,31 @@ check-place-timing: $(PNR_REPORTS)/place_summary.rpt ## setup slack at placement
 check-place-timing-case: ## the placed-timing check fails on tests/cases/bad_place_summary.rpt
 	@python3 scripts/check_place_timing.py tests/cases/bad_place_summary.rpt; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "bad placed timing refused as expected"; else echo "bad placed timing not refused (exit $$status)"; exit 1; fi
+
+# Routed layout: router violations, unrouted nets and slack not listed as open
+ROUTE_CHECK = python3 scripts/check_route.py --pending signoff/pending
+.PHONY: check-route check-route-case
+check-route: $(PNR_REPORTS)/final_summary.rpt ## no router violation, no unrouted net, no unlisted negative slack
+	$(ROUTE_CHECK) --slack $(PNR_REPORTS)/final_slack.rpt --drc $(PNR_REPORTS)/eco_route_drc.rpt \
+		--nets $(PNR_REPORTS)/final_nets.rpt
+
+# Each bad report of tests/cases/bad_route is refused beside good ones, and the good set passes.
+check-route-case: ## the routed-layout check refuses each bad report of tests/cases/bad_route
+	@$(ROUTE_CHECK) $(foreach report,slack drc nets,--$(report) tests/cases/good_route/$(ROUTE_CASE_$(report))) > /dev/null \
+		|| { echo "good routed reports refused"; exit 1; }
+	@for report in slack drc nets; do \
+		args=""; \
+		for other in slack drc nets; do \
+			case $$other in slack) file=final_slack.rpt;; drc) file=detail_route_drc.rpt;; nets) file=final_nets.rpt;; esac; \
+			if [ $$other = $$report ]; then args="$$args --$$other tests/cases/bad_route/$$file"; \
+			else args="$$args --$$other tests/cases/good_route/$$file"; fi; \
+		done; \
+		if $(ROUTE_CHECK) $$args > /dev/null; then echo "bad $$report report not refused"; exit 1; fi; \
+		echo "bad $$report report refused as expected"; \
+	done
+ROUTE_CASE_slack := final_slack.rpt
+ROUTE_CASE_drc := detail_route_drc.rpt
+ROUTE_CASE_nets := final_nets.rpt
 
 # Constraints and taps on the placed layout
 EARLY_PLACE_DIR := build/signoff_early_place

@@ -162,13 +162,15 @@ set quarter_x [expr {$core_lx + $west_channel}]
 set arcsine_x [expr {$quarter_x + 4 * $small_width + $pair_gap + $middle_channel}]
 set pair_pitch [expr {2 * $small_width + $pair_gap}]
 
-# Bands A and C keep their macros at their south edge, B and D at their north edge,
-# so that the macro rows of A and B, and of C and D, meet.
+# Bands A and C keep their macros at their south edge, B and D at their north edge, so that the
+# macro rows of A and B, and of C and D, face each other. Abutting rows broke M4 spacing between
+# the pin shapes at their edges, so each row stands back from the band edge.
+set row_setback 0.2
 set band_rows [list \
-  A {0 1} [snap_up $ab_edge $pin_grid] \
-  B {2 3} [snap_down [expr {$ab_edge - $small_height}] $pin_grid] \
-  C {4 5} [snap_up $cd_edge $pin_grid] \
-  D {6 7} [snap_down [expr {$cd_edge - $small_height}] $pin_grid]]
+  A {0 1} [snap_up [expr {$ab_edge + $row_setback}] $pin_grid] \
+  B {2 3} [snap_down [expr {$ab_edge - $row_setback - $small_height}] $pin_grid] \
+  C {4 5} [snap_up [expr {$cd_edge + $row_setback}] $pin_grid] \
+  D {6 7} [snap_down [expr {$cd_edge - $row_setback - $small_height}] $pin_grid]]
 
 foreach {band lanes y} $band_rows {
   foreach lane $lanes {

@@ -9,10 +9,10 @@ PNR_LOGS := $(PNR_DIR)/logs
 PNR_THREADS := 8
 
 # Kit and flow settings
-PNR_TECH_LEF := $(filter %_tech_1x_201209.lef,$(LEF_FILES))
-PNR_CELL_LEFS := $(filter %_1x_220121a.lef,$(LEF_FILES))
-PNR_MACRO_LEFS := $(filter %/fakeram7_256x32.lef %/fakeram_256x64.lef,$(LEF_FILES))
-PNR_LIB_FILES = $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
+PNR_TECH_LEF := $(TECH_LEF_FILE)
+PNR_CELL_LEFS := $(call cell_lef_files,$(LAYOUT_VT_LIST))
+PNR_MACRO_LEFS := $(MACRO_LEF_FILES)
+PNR_LIB_FILES = $(LAYOUT_SLOW_LIB_FILES) $(MACRO_LIB_FILES)
 
 # Settings of the layout tool beyond OpenROAD's commands, kept in tools/
 PNR_HOOKS ?= $(wildcard tools/*_hooks.tcl)
@@ -46,7 +46,7 @@ PNR_ENV = \
 	REPORTS_DIR=$(PNR_REPORTS)
 
 PNR_COMMON_INPUTS = flow/setup.tcl flow/stages.mk tools/tools.mk $(SDC_FILES) $(PNR_HOOKS) \
-	$(PNR_LIB_FILES) $(LEF_FILES)
+	$(PNR_LIB_FILES) $(LAYOUT_LEF_FILES)
 PNR_SETTINGS = $(PNR_VERSION) threads $(PNR_THREADS) $(PNR_ENV)
 
 # One stage: its name, its script, the file it starts from, the file it leaves last and, from the clock
@@ -80,34 +80,39 @@ CTS_ROOT_BUF := BUFx16f_$(CLOCK_BUFFER_TAG)
 HOLD_SLACK_MARGIN := 5
 ROUTING_LAYER_ADJUSTMENT := 0.15
 # Each Vt in the rows needs fillers of its own implant.
-FILL_CELLS := $(foreach vt,$(VT_LIST),$(foreach size,FILLER FILLERxp5,$(size)_ASAP7_75t_$(call VT_TAG,$(vt))))
+FILL_CELLS := $(foreach vt,$(LAYOUT_VT_LIST),$(foreach size,FILLER FILLERxp5,$(size)_ASAP7_75t_$(call VT_TAG,$(vt))))
 
 PNR_CORNER_ENV = \
 	CORNERS="slow fast" \
-	SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)" \
-	FAST_LIB_FILES="$(FAST_LIB_FILES) $(MACRO_LIB_FILES)"
+	SLOW_LIB_FILES="$(LAYOUT_SLOW_LIB_FILES) $(MACRO_LIB_FILES)" \
+	FAST_LIB_FILES="$(LAYOUT_FAST_LIB_FILES) $(MACRO_LIB_FILES)"
 PNR_CTS_ENV = $(PNR_CORNER_ENV) CTS_BUF_LIST="$(CTS_BUF_LIST)" CTS_ROOT_BUF=$(CTS_ROOT_BUF)
 PNR_HOLD_ENV = $(PNR_CORNER_ENV) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)
 PNR_GLOBAL_ROUTE_ENV = $(PNR_HOLD_ENV) ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT)
 PNR_FILL_ENV = $(PNR_CORNER_ENV) FILL_CELLS="$(FILL_CELLS)"
+# The last hold misses on extracted wires are repaired to this margin, against the flow's 2 ps of
+# difference from the sign-off extraction.
+ECO_HOLD_MARGIN := 3
+PNR_ECO_ENV = $(PNR_CORNER_ENV) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 $(eval $(call pnr_stage,9_cts,flow/cts.tcl,$(PNR_RESULTS)/7_detail_place.odb,$(PNR_RESULTS)/9_cts.odb,$(PNR_CTS_ENV)))
 $(eval $(call pnr_stage,10_setup_repair,flow/repair_setup.tcl,$(PNR_RESULTS)/9_cts.odb,$(PNR_RESULTS)/10_setup_repair.odb,$(PNR_CORNER_ENV)))
 $(eval $(call pnr_stage,11_hold_repair,flow/repair_hold.tcl,$(PNR_RESULTS)/10_setup_repair.odb,$(PNR_RESULTS)/11_hold_repair.odb,$(PNR_HOLD_ENV)))
 $(eval $(call pnr_stage,12_global_route,flow/global_route.tcl,$(PNR_RESULTS)/11_hold_repair.odb,$(PNR_RESULTS)/12_global_route.odb,$(PNR_GLOBAL_ROUTE_ENV)))
 $(eval $(call pnr_stage,13_detail_route,flow/detail_route.tcl,$(PNR_RESULTS)/12_global_route.odb,$(PNR_RESULTS)/13_detail_route.odb,$(PNR_CORNER_ENV)))
-$(eval $(call pnr_stage,14_fill,flow/fill.tcl,$(PNR_RESULTS)/13_detail_route.odb,$(PNR_RESULTS)/14_fill.odb,$(PNR_FILL_ENV)))
-$(eval $(call pnr_stage,15_final,flow/final.tcl,$(PNR_RESULTS)/14_fill.odb,$(PNR_REPORTS)/final_summary.rpt,$(PNR_FILL_ENV)))
+$(eval $(call pnr_stage,14_eco,flow/eco.tcl,$(PNR_RESULTS)/13_detail_route.odb,$(PNR_RESULTS)/14_eco.odb,$(PNR_ECO_ENV)))
+$(eval $(call pnr_stage,15_fill,flow/fill.tcl,$(PNR_RESULTS)/14_eco.odb,$(PNR_RESULTS)/15_fill.odb,$(PNR_FILL_ENV)))
+$(eval $(call pnr_stage,16_final,flow/final.tcl,$(PNR_RESULTS)/15_fill.odb,$(PNR_REPORTS)/final_summary.rpt,$(PNR_FILL_ENV)))
 
 # GDS
 # KLayout finds the technology LEF through the .lyt, relative to the DEF's folder, so a run-time copy
 # names every LEF by its full path.
 PNR_LYT := $(PNR_DIR)/klayout/asap7.lyt
-GDS_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
+GDS_FILES := $(foreach vt,$(LAYOUT_VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
 
 $(PNR_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt flow/stages.mk
 	@mkdir -p $(@D)
-	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(LEF_FILES),<lef-files>$(lef)</lef-files>)|' \
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(LAYOUT_LEF_FILES),<lef-files>$(lef)</lef-files>)|' \
 		-e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM_DIR)/KLayout</base-path>|' $< > $@
 
 $(PNR_RESULTS)/final.gds: $(PNR_REPORTS)/final_summary.rpt $(PNR_LYT) flow/merge_gds.py $(GDS_FILES)
@@ -128,7 +133,7 @@ place-report: $(PNR_REPORTS)/place_summary.rpt ## timing, area and congestion at
 	@cat $(PNR_REPORTS)/place_summary.rpt
 
 # Floorplan and scan rules on the placed DEF, and a bad case that the rules must refuse
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(addprefix --lef ,$(LEF_FILES)) --flow flow/stages.mk
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(addprefix --lef ,$(LAYOUT_LEF_FILES)) --flow flow/stages.mk
 
 .PHONY: check-floorplan check-floorplan-case
 check-floorplan: $(PNR_RESULTS)/7_detail_place.odb ## floorplan, pin, macro and scan rules on the placed layout
@@ -143,5 +148,5 @@ check-floorplan-case: ## the floorplan rules fail on tests/cases/bad_floorplan.d
 picture: $(PNR_REPORTS)/layout.png ## PNG of the placed layout
 
 $(PNR_REPORTS)/layout.png: $(PNR_RESULTS)/7_detail_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(PNR_RESULTS)/7_detail_place.def IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEF_FILES)" DEF_FILE=$(PNR_RESULTS)/7_detail_place.def IMAGE_FILE=$@ \
 		openroad -no_init -exit flow/picture.tcl > $(PNR_LOGS)/picture.log 2>&1 || { tail -n 20 $(PNR_LOGS)/picture.log; exit 1; }

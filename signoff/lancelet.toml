@@ -1,13 +1,18 @@
 include = "signoff/lancelet.limits.toml"
 design = "design.json"
 
-# Synthesis gives about 164,000 cells, twice the planned size, so every tool gets more time.
+# Synthesis gives about 146,000 cells, 1.8 times the planned size, so every tool gets more time.
 patience = 3
 
+# A copy of a finished layout can be judged while the flow goes on: -D layout=FOLDER
+[vars]
+synthesis = "build/lancelet/synth"
+layout = "build/lancelet/pnr/results"
+
 [files]
-synth = "build/lancelet/synth/lancelet.v"
-def = "build/lancelet/pnr/results/final.def"
-gds = "build/lancelet/pnr/results/final.gds"
+synth = "$synthesis/lancelet.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
