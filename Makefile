@@ -127,6 +127,7 @@ model: ## run the reference model and its checks
 
 # Layout stages
 -include flow/stages.mk
+include flow/measure.mk
 
 # Placed timing against the trial targets, and a bad summary that the check must refuse
 .PHONY: check-place-timing check-place-timing-case early-place
