@@ -128,6 +128,7 @@ model: ## run the reference model and its checks
 # Layout stages
 -include flow/stages.mk
 include flow/measure.mk
+include flow/views.mk
 include tools/scan.mk
 
 # Placed timing against the trial targets, and a bad summary that the check must refuse

@@ -74,4 +74,6 @@ After power-up, hold all three resets low for at least four cycles of the slowes
 Views
 -----
 
-The hand-off views (GDS, LEF, Liberty at SS, TT and FF, the final netlist, SPEF and the SDC by mode) are built by the Makefile from the routed database. The flow currently ends at placement, so these views do not exist yet.
+``make views`` builds the hand-off views from the routed database into ``build/lancelet/views/``: the GDS, netlist and SPEF of the final stage, the SDC of each mode with the project files it sources put inline, an abstract LEF, and Liberty models at SS, TT and FF, each written in a session of its own from the functional constraints without the boundary's driving cell. The build ends with a check that every view is present and not empty and that the LEF and each Liberty file name every port of the netlist's top, and ``make check-views-case`` shows that this check refuses a Liberty file that lacks a port.
+
+The flattened SDCs still source the sign-off command's helper (``sdc.tcl``), which counts port budgets from the registers' mean clock arrival, so a receiving team needs that file or must replace the two lines that use it. The Liberty models leave out the crossing bounds, which the timer cannot carry into a model (they use ``-to``), so paths across clock domains are not bounded in them. The abstract LEF blocks every layer over the whole block, and the supply pins are on M9.
