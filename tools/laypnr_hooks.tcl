@@ -3,8 +3,9 @@
 # Setup repair goes on past the worst path and closes every end within reach.
 set_opt_config -close_reachable 1
 
-# The scan enable must cross the die within 60 % of the core period, so its nets keep to M6 and M7,
-# whose resistance is about a third of the lower layers'. Nets behind new buffers take the setting over.
+# The scan enable reaches every scan flop and clock gate across the die, so its trunk nets keep to M6
+# and M7, whose resistance is about a third of the lower layers'. Nets behind new buffers take the
+# setting over.
 proc route_scan_enable {nets} {
   set_net_routing -layers M6-M7 $nets
 }
