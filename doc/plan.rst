@@ -291,4 +291,6 @@ M1 and M2 carry the rails, M5 and M6 the straps and M8 and M9 a mesh with the su
 Timing budgets
 --------------
 
-The period is 677.966 ps. Setup is checked at SS (0.63 V, 100 C) with 5% OCV derates on cells and nets, 10% on the macros, which have a typical view only, and 20 ps of uncertainty on clk_core (75 ps on clk_mon and 150 ps on clk_ring). Hold is checked at SS and FF with 8 ps. The DAC outputs have 240 ps outside the block and the marker 300 ps, so the pin registers must launch near the tree mean. The flops and clock buffers use one Vt, the logic mixes LVT and RVT, and SLVT goes only on paths that still miss after logic fixes, at most 25% of instances. Hold buffers stay under 7% of the standard-cell area.
+The period is 677.966 ps. Setup is checked at SS (0.63 V, 100 C) with 5% OCV derates on cells and nets, 10% on the macros, which have a typical view only, and 20 ps of uncertainty on clk_core (75 ps on clk_mon and 150 ps on clk_ring). Hold is checked at SS and FF with 8 ps. The DAC outputs have 240 ps outside the block and the marker 300 ps, so the pin registers must launch near the tree mean. The flops and clock buffers use one Vt (LVT), and synthesis maps the logic to LVT and RVT. Timing repair in the layout may also use SLVT, which is capped at 25% of instances. Hold buffers stay under 7% of the standard-cell area.
+
+The two sign-off modes are ``func`` and ``shift``. In ``func`` the SDC holds ``scan_en`` at 0 by case analysis, as the tester does in functional use, so the scan multiplexers pass functional data and the clock gates follow their enables. In ``shift`` all three roots run at 5.0 ns and ``scan_en`` is held at 1. The flow's own SDC leaves ``scan_en`` free, so that hold is repaired on the shift paths behind clock gates too, and it bounds the enable's fan-out by the shift period less the port budget and margin (2,850 ps). The port budget of ``scan_en`` therefore never has to be met within one core cycle, which it could not be across 23,000 scan enables.

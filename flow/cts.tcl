@@ -59,7 +59,7 @@ foreach gate $gates {
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_gclk]
     [$copy findITerm GCLK] connect $net
     foreach item $group {
       set iterm [lindex $item 2]
@@ -154,7 +154,7 @@ dict for {inst root} $macro_clocks {
   }
   set name "clkbuf_macro_$index"
   set buffer [odb::dbInst_create $block $macro_buffer $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
   [$buffer findITerm Y] connect $net

@@ -7,7 +7,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTING_LAYER_ADJUSTMENT)
 
-global_route -verbose -congestion_report_file [report_file global_route_congestion.rpt]
+# The router's early end left ten gcell edges over the adjusted capacity (each with free tracks), so
+# it gets the full fifty rounds.
+global_route -verbose -congestion_iterations 50 -congestion_report_file [report_file global_route_congestion.rpt]
 estimate_parasitics -global_routing
 report_corner_slack 12_global_route_unrepaired
 

@@ -474,7 +474,7 @@ proc centre_of {items} {
 proc add_driver {master name input items} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   foreach item $items {

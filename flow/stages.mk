@@ -150,3 +150,11 @@ picture: $(PNR_REPORTS)/layout.png ## PNG of the placed layout
 $(PNR_REPORTS)/layout.png: $(PNR_RESULTS)/7_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEF_FILES)" DEF_FILE=$(PNR_RESULTS)/7_detail_place.def IMAGE_FILE=$@ \
 		openroad -no_init -exit flow/picture.tcl > $(PNR_LOGS)/picture.log 2>&1 || { tail -n 20 $(PNR_LOGS)/picture.log; exit 1; }
+
+.PHONY: picture-routed
+picture-routed: $(PNR_REPORTS)/routed.png ## PNG of the routed layout, 0.5 um a pixel
+
+$(PNR_REPORTS)/routed.png: $(PNR_REPORTS)/final_summary.rpt flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEF_FILES)" DEF_FILE=$(PNR_RESULTS)/final.def IMAGE_FILE=$@ \
+		IMAGE_RESOLUTION=0.5 openroad -no_init -exit flow/picture.tcl > $(PNR_LOGS)/picture_routed.log 2>&1 \
+		|| { tail -n 20 $(PNR_LOGS)/picture_routed.log; exit 1; }
