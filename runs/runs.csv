@@ -7,4 +7,4 @@ trial-5,2026-12-21,1ac57ec,c524d53,routed and GDS,146813,-96.7,-73664.9,1797 sca
 trial-6,2026-12-21,23f9dd2,7b87b33 with LVT and RVT only,routed and GDS,145950,2.6,0.0,0,+12.9 SS / +3.3 FF,10 edges over adjusted capacity,0,not recorded,170.15x340.74,scan_en held low in the functional mode and bounded by the shift period in the flow; macro rows set back 0.2 um
 trial-7,2026-12-21,23f9dd2,4d7c17f without the ECO stage,routed and GDS,145950,13.8,0.0,0,+12.3 SS / -0.9 FF,10 edges over adjusted capacity,0,38293,170.15x340.74,SLVT allowed in layout repair; one hold miss at FF into an SRAM write-data pin
 trial-8,2026-12-21,23f9dd2,4d7c17f,routed and GDS,145950,13.8,0.0,0,+12.3 SS / +4.6 FF,10 edges over adjusted capacity,0,38293,170.15x340.74,routed ECO stage repairs the FF hold miss; first full sign-off run
-trial-9,2026-12-21,23f9dd2,08809c8,routed and GDS,145950,13.8,0.0,0,+12.3 SS / +4.6 FF,10 edges over adjusted capacity,0,38293,170.15x340.74,distinct net names for added cells; full sign-off run
+trial-9,2026-12-21,23f9dd2,6e466d8,routed and GDS,145950,13.8,0.0,0,+12.3 SS / +4.6 FF,10 edges over adjusted capacity,0,38293,170.15x340.74,distinct net names for added cells; full sign-off run
