@@ -172,7 +172,11 @@ early-place: $(PNR_RESULTS)/7_detail_place.odb ## sign-off's early checks on the
 
 # Continuous integration
 .PHONY: ci
-ci: check-tools rtl-read model signoff-function bench-sim check-reset-rtl check-reset-case synth equiv-synth place-report check-place-timing check-place-timing-case check-floorplan check-floorplan-case early-place ## what CI runs on every landing
+CI_CASES = check-place-timing-case check-floorplan-case check-route-case check-clock-tree-case \
+	check-clock-schedule-case check-cells-case check-views-case check-reset-case
+CI_LAYOUT = place-report check-place-timing check-floorplan early-place route check-route gds \
+	check-clock-tree check-clock-schedule check-cells check-scan-shift check-scan-shift-case views
+ci: check-tools rtl-read model signoff-function bench-sim check-reset-rtl synth equiv-synth $(CI_LAYOUT) $(CI_CASES) ## what CI runs on every landing
 
 .PHONY: help
 help: ## list the targets
