@@ -8,3 +8,4 @@ trial-6,2026-12-21,23f9dd2,7b87b33 with LVT and RVT only,routed and GDS,145950,2
 trial-7,2026-12-21,23f9dd2,4d7c17f without the ECO stage,routed and GDS,145950,13.8,0.0,0,+12.3 SS / -0.9 FF,10 edges over adjusted capacity,0,38293,170.15x340.74,SLVT allowed in layout repair; one hold miss at FF into an SRAM write-data pin
 trial-8,2026-12-21,23f9dd2,4d7c17f,routed and GDS,145950,13.8,0.0,0,+12.3 SS / +4.6 FF,10 edges over adjusted capacity,0,38293,170.15x340.74,routed ECO stage repairs the FF hold miss; first full sign-off run
 trial-9,2026-12-21,23f9dd2,6e466d8,routed and GDS,145950,13.8,0.0,0,+12.3 SS / +4.6 FF,10 edges over adjusted capacity,0,38293,170.15x340.74,distinct net names for added cells; full sign-off run
+trial-10,2026-12-21,23f9dd2,67272b9,routed and GDS,145950,2.8,0.0,0,+18.7 SS / +4.0 FF,9 edges over adjusted capacity,0,38161,170.15x340.74,a buffer on every port (sign-off electrical check); SLVT 8.7%; SRAM clocks within 14.7 ps of the schedule
