@@ -11,11 +11,11 @@ foreach corner $::env(CORNERS) {
 report_corner_slack 14_eco_routed
 
 # Repair of the ends that still miss
-# Only cells on failing paths change, and new cells go into the nearest free sites. Their nets, and
+# Only cells on paths inside the margins change, and new cells go into the nearest free sites. Their nets, and
 # those of any cell that legalization moves, are routed again from the global routes on.
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
-repair_timing -setup -setup_margin 0 -few_cells -skip_cell_moves
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -few_cells -skip_cell_moves
 detailed_placement
 check_placement
 global_route -end_incremental

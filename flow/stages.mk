@@ -90,10 +90,11 @@ PNR_CTS_ENV = $(PNR_CORNER_ENV) CTS_BUF_LIST="$(CTS_BUF_LIST)" CTS_ROOT_BUF=$(CT
 PNR_HOLD_ENV = $(PNR_CORNER_ENV) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)
 PNR_GLOBAL_ROUTE_ENV = $(PNR_HOLD_ENV) ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT)
 PNR_FILL_ENV = $(PNR_CORNER_ENV) FILL_CELLS="$(FILL_CELLS)"
-# The last hold misses on extracted wires are repaired to this margin, against the flow's 2 ps of
+# The last misses on extracted wires are repaired to these margins, against the flow's 2 ps of
 # difference from the sign-off extraction.
 ECO_HOLD_MARGIN := 3
-PNR_ECO_ENV = $(PNR_CORNER_ENV) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+ECO_SETUP_MARGIN := 5
+PNR_ECO_ENV = $(PNR_CORNER_ENV) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 $(eval $(call pnr_stage,9_cts,flow/cts.tcl,$(PNR_RESULTS)/7_detail_place.odb,$(PNR_RESULTS)/9_cts.odb,$(PNR_CTS_ENV)))
 $(eval $(call pnr_stage,10_setup_repair,flow/repair_setup.tcl,$(PNR_RESULTS)/9_cts.odb,$(PNR_RESULTS)/10_setup_repair.odb,$(PNR_CORNER_ENV)))
