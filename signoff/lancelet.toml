@@ -29,17 +29,13 @@ name = "fakeram7_256x32"
 name = "fakeram_256x64"
 
 # Resets
+# The shift mode only shifts the chains, so crossings are searched in the functional mode alone.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_mon_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by its own domain's synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_mon_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flops shift their chains, so a reset pin reaches only the functional input of a scan multiplexer"
 
 # Synchronizers
 [[crossing]]
