@@ -131,6 +131,12 @@ include flow/measure.mk
 include flow/views.mk
 include tools/scan.mk
 
+# The whole sign-off of the routed layout, recorded in runs/signoff.csv; about two and a half hours
+.PHONY: signoff
+signoff: $(PNR_RESULTS)/final.gds ## every sign-off check on the routed layout, both modes
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full -j 4 --record
+
+
 # Placed timing against the trial targets, and a bad summary that the check must refuse
 .PHONY: check-place-timing check-place-timing-case early-place
 check-place-timing: $(PNR_REPORTS)/place_summary.rpt ## setup slack at placement within the trial targets
