@@ -126,6 +126,29 @@ proc driver_of {net} {
 # A macro clock pin loads a leaf as much as some fifty register pins do, so each macro gets the largest
 # tree buffer of its own beside its pin, driven from the same net as the nearest leaf buffer.
 set macro_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+# SRAM clock schedule
+# The written schedule gives each macro's clock offset from its tree's mean register arrival at SS and
+# FF. A buffer of its own beside a leaf of the register tree lands a macro at that mean, so the flow
+# takes zero offsets only and stops on any other, and on a macro that the schedule leaves out.
+set schedule {}
+set schedule_file [open $::env(CLOCK_SCHEDULE)]
+if {[gets $schedule_file] ne "instance,ss_offset_ps,ff_offset_ps"} {
+  error "$::env(CLOCK_SCHEDULE) has no header line"
+}
+while {[gets $schedule_file line] >= 0} {
+  lassign [split $line ,] instance ss_offset ff_offset
+  if {$ss_offset != 0 || $ff_offset != 0} {
+    error "$instance is scheduled at $ss_offset ps (SS) and $ff_offset ps (FF); the flow places macro clocks at the tree mean only"
+  }
+  dict set schedule $instance $line
+}
+close $schedule_file
+dict for {inst root} $macro_clocks {
+  if {![dict exists $schedule [plain_name $inst]]} {
+    error "[plain_name $inst] has no row in $::env(CLOCK_SCHEDULE)"
+  }
+}
+
 set report [open [report_file macro_clocks.txt] w]
 set leaves_of {}
 set index 0

@@ -86,7 +86,9 @@ PNR_CORNER_ENV = \
 	CORNERS="slow fast" \
 	SLOW_LIB_FILES="$(LAYOUT_SLOW_LIB_FILES) $(MACRO_LIB_FILES)" \
 	FAST_LIB_FILES="$(LAYOUT_FAST_LIB_FILES) $(MACRO_LIB_FILES)"
-PNR_CTS_ENV = $(PNR_CORNER_ENV) CTS_BUF_LIST="$(CTS_BUF_LIST)" CTS_ROOT_BUF=$(CTS_ROOT_BUF)
+# The SRAM clock schedule is read by the tree stage and held to the routed arrivals by make check-clock-schedule.
+CLOCK_SCHEDULE := flow/clock_schedule.csv
+PNR_CTS_ENV = $(PNR_CORNER_ENV) CTS_BUF_LIST="$(CTS_BUF_LIST)" CTS_ROOT_BUF=$(CTS_ROOT_BUF) CLOCK_SCHEDULE=$(CLOCK_SCHEDULE)
 PNR_HOLD_ENV = $(PNR_CORNER_ENV) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)
 PNR_GLOBAL_ROUTE_ENV = $(PNR_HOLD_ENV) ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT)
 PNR_FILL_ENV = $(PNR_CORNER_ENV) FILL_CELLS="$(FILL_CELLS)"
@@ -96,7 +98,7 @@ ECO_HOLD_MARGIN := 3
 ECO_SETUP_MARGIN := 5
 PNR_ECO_ENV = $(PNR_CORNER_ENV) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
-$(eval $(call pnr_stage,9_cts,flow/cts.tcl,$(PNR_RESULTS)/7_detail_place.odb,$(PNR_RESULTS)/9_cts.odb,$(PNR_CTS_ENV)))
+$(eval $(call pnr_stage,9_cts,flow/cts.tcl,$(PNR_RESULTS)/7_detail_place.odb $(CLOCK_SCHEDULE),$(PNR_RESULTS)/9_cts.odb,$(PNR_CTS_ENV)))
 $(eval $(call pnr_stage,10_setup_repair,flow/repair_setup.tcl,$(PNR_RESULTS)/9_cts.odb,$(PNR_RESULTS)/10_setup_repair.odb,$(PNR_CORNER_ENV)))
 $(eval $(call pnr_stage,11_hold_repair,flow/repair_hold.tcl,$(PNR_RESULTS)/10_setup_repair.odb,$(PNR_RESULTS)/11_hold_repair.odb,$(PNR_HOLD_ENV)))
 $(eval $(call pnr_stage,12_global_route,flow/global_route.tcl,$(PNR_RESULTS)/11_hold_repair.odb,$(PNR_RESULTS)/12_global_route.odb,$(PNR_GLOBAL_ROUTE_ENV)))
