@@ -181,7 +181,8 @@ early-place: $(PNR_RESULTS)/7_detail_place.odb ## sign-off's early checks on the
 CI_CASES = check-place-timing-case check-floorplan-case check-route-case check-clock-tree-case \
 	check-clock-schedule-case check-cells-case check-views-case check-reset-case
 CI_LAYOUT = place-report check-place-timing check-floorplan early-place route check-route gds \
-	check-clock-tree check-clock-schedule check-cells check-scan-shift check-scan-shift-case views
+	check-clock-tree check-clock-schedule check-cells check-scan-shift check-scan-shift-case views \
+	equiv-final equiv-final-case
 ci: check-tools rtl-read model signoff-function bench-sim check-reset-rtl synth equiv-synth $(CI_LAYOUT) $(CI_CASES) ## what CI runs on every landing
 
 .PHONY: help
