@@ -21,12 +21,12 @@ The plan was reviewed against the requirements by working concrete cases through
      - P += 8F + 28s adds the live F register of the other loop, so the phase loop had three operands.
      - serious
      - Feed-forward H register from the previous F
-     - placed timing at SS, run trial-3: the phase loop's endpoints at -18.4 ps, set by the load select's fanout, not the adder; routed timing at SS, run trial-9: clk_core met with +13.8 ps (``runs/route_closure.rst``)
+     - placed timing at SS, run trial-3: the phase loop's endpoints at -18.4 ps, set by the load select's fanout, not the adder; routed timing by the sign-off command, run trial-11: setup met with +11.1 ps at SS (``runs/signoff.rst``)
    * - DR-03
      - Band D needed 133.8 um of macro width in a 148 um core, and a 24 um middle band could not hold the profile flops and start-value adders.
      - serious
      - 56 um middle band with the trace macros, ring and sequencer; start values per lane
-     - run trial-3: placed utilization per band 61.4 to 69.5%; run trial-9 routed with no router violation and 67.1% utilization, layout picture
+     - run trial-3: placed utilization per band 61.4 to 69.5%; run trial-11 routed with no router violation and 66.8% utilization, layout picture
    * - DR-04
      - The arcsine words of a tone carry a third harmonic of -51 dBc at amplitude 0.25 and up to -22.5 dBc at 0.95, so -60 dBc on the DAC words fails by construction.
      - serious
@@ -66,22 +66,22 @@ The plan was reviewed against the requirements by working concrete cases through
      - Adding the specification's 1.8 mW estimate to the Liberty clock energy counted each macro twice.
      - serious
      - The drop analysis carries the Liberty figure; straps over the macro rows sized for about 11 W/mm2
-     - flow estimate at placement, run trial-3: 1.81% VDD, 1.89% VSS; the sign-off command's drop analysis on trial-9 (``runs/signoff.rst``)
+     - flow estimate at placement, run trial-3: 1.81% VDD, 1.89% VSS; the sign-off command's drop analysis on trial-11: 1.78% VDD, 1.81% VSS (``runs/signoff.rst``)
    * - DR-12
      - With scan_en held at 1 the timer passes no edge through the clock gates, so the flow repaired no shift hold behind them.
      - serious
      - The flow's SDC leaves scan_en free; only the sign-off shift mode holds it
-     - the sign-off command's shift-mode hold at SS and FF on trial-9 (``runs/signoff.rst``); scan shift simulation through all 16 chains of the routed netlist (``make check-scan-shift``)
+     - the sign-off command's shift-mode hold on trial-11, met at SS, TT and FF (``runs/signoff.rst``); scan shift simulation through all 16 chains of the routed netlist (``make check-scan-shift``)
    * - DR-13
      - A 40 ps SRAM clock offset at SS is about 22 ps at FF, outside a 15 ps tolerance checked against one value.
      - serious
      - The schedule gives each offset at SS and FF and is checked per corner. The RTL as built has its long path on the macro address, so the schedule now starts at zero offset.
-     - ``make check-clock-schedule`` on each routed layout: run trial-5 had four SRAM clock pins beyond 15 ps at SS (-2.7 to +23.6 ps); run trial-9 has -4.3 to +11.1 ps at SS and -3.3 to +14.9 ps at FF, all within 15 ps
+     - ``make check-clock-schedule`` on each routed layout: run trial-5 had four SRAM clock pins beyond 15 ps at SS (-2.7 to +23.6 ps); run trial-11 has -0.7 to +14.7 ps at SS and -1.1 to +12.1 ps at FF, all within 15 ps
    * - DR-14
      - Sizing from placed area gave 56 to 60% at the floorplan instead of 63%.
      - serious
      - Core from scan netlist cells and macros at 63% plus the keep-out; utilization excludes the keep-out
-     - ``make check-floorplan`` at the floorplan (62.9%) and ``make check-cells`` after routing (67.1% in trial-9), keep-out outside the measure
+     - ``make check-floorplan`` at the floorplan (62.9%) and ``make check-cells`` after routing (66.8% in trial-11), keep-out outside the measure
    * - DR-15
      - A PI state of 65,535 plus a dither of 64 wrapped to 63.
      - minor

@@ -1,5 +1,5 @@
-Routed timing closure, runs trial-6 to trial-9
-==============================================
+Routed timing closure, runs trial-6 to trial-11
+===============================================
 
 These runs took the RTL of commit 23f9dd2 from synthesis to a routed, filled and merged GDS at full size, on eight threads. Each was timed by the flow after routing with extracted parasitics at SS (setup and hold) and FF (hold), 5% OCV and the sign-off uncertainties. They follow trial-5, whose routed setup missed by 96.7 ps, mostly on ``scan_en`` (see ``trial_route.rst``).
 
@@ -87,7 +87,33 @@ Measured on trial-9
 
 The SRAM clock of the quarter-sine Q macro of lane 6 is 14.9 ps late at FF against a 15 ps tolerance, so the schedule has almost no margin. The picture ``runs/images/trial9_routed.png`` was drawn by ``flow/picture.tcl`` from the routed DEF of trial-9 at 0.5 um per pixel.
 
-Not run here
-------------
+Trial-10 and trial-11
+---------------------
 
-The sign-off command's own checks on trial-9 are recorded in ``signoff.rst``.
+The sign-off command's electrical check on trial-9 found 39 ports that met logic with no buffer between (``runs/signoff.rst``). Repair now starts by buffering every switching port, 280 buffers in all (trial-10). That took routed setup at SS from +13.8 ps to +2.8 ps, on the scale products of lane 4, inside the 2 ps by which the flow's extraction may differ from sign-off's. The routed ECO then repaired setup to a 5 ps margin on the extracted wires (trial-11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup SS (ps)
+     - Hold SS / FF (ps)
+     - SLVT share
+     - SRAM clocks against the schedule, SS / FF (ps)
+   * - trial-9
+     - +13.8
+     - +12.3 / +4.6
+     - 11.7%
+     - -4.3 to +11.1 / -3.3 to +14.9
+   * - trial-10
+     - +2.8
+     - +18.7 / +4.0
+     - 8.7%
+     - -0.7 to +14.7 / -1.1 to +12.1
+   * - trial-11
+     - +6.8
+     - +18.7 / +4.0
+     - 8.7%
+     - -0.7 to +14.7 / -1.1 to +12.1
+
+The sign-off command's own timing on trial-11 is +11.1 ps of setup at SS and +1.9 ps of hold at FF, and its whole run ends in SIGNOFF PASS (``runs/signoff.rst``). The picture ``runs/images/trial11_routed.png`` was drawn from the routed DEF of trial-11 at 0.5 um per pixel.

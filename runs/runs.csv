@@ -9,4 +9,4 @@ trial-7,2026-12-21,23f9dd2,4d7c17f without the ECO stage,routed and GDS,145950,1
 trial-8,2026-12-21,23f9dd2,4d7c17f,routed and GDS,145950,13.8,0.0,0,+12.3 SS / +4.6 FF,10 edges over adjusted capacity,0,38293,170.15x340.74,routed ECO stage repairs the FF hold miss; first full sign-off run
 trial-9,2026-12-21,23f9dd2,6e466d8,routed and GDS,145950,13.8,0.0,0,+12.3 SS / +4.6 FF,10 edges over adjusted capacity,0,38293,170.15x340.74,distinct net names for added cells; full sign-off run
 trial-10,2026-12-21,23f9dd2,67272b9,routed and GDS,145950,2.8,0.0,0,+18.7 SS / +4.0 FF,9 edges over adjusted capacity,0,38161,170.15x340.74,a buffer on every port (sign-off electrical check); SLVT 8.7%; SRAM clocks within 14.7 ps of the schedule
-trial-11,2026-12-21,23f9dd2,05f2750,routed and GDS,145950,6.8,0.0,0,+18.7 SS / +4.0 FF,9 edges over adjusted capacity,0,38161,170.15x340.74,ECO setup margin 5 ps; second full sign-off run
+trial-11,2026-12-21,23f9dd2,05f2750,routed and GDS,145950,6.8,0.0,0,+18.7 SS / +4.0 FF,9 edges over adjusted capacity,0,38161,170.15x340.74,ECO setup margin 5 ps; SIGNOFF PASS (full run, both modes)

@@ -2,37 +2,42 @@
 
 Lancelet-DDS is the transmit waveform generator of a lidar transceiver: an eight-lane serrodyne chirp synthesizer with modulator bias control. Each lane produces one I and one Q sample per 1.475 GHz core clock, so each arm of the optical IQ modulator gets 11.8 GS/s. A lane runs a quadratic-phase recursion, looks up cosine and sine in quarter-wave tables, scales and offsets the result and predistorts it through an arcsine table for the 10-bit DAC. A bias controller on the 400 MHz monitor clock holds the modulator at its operating point with three pilot dithers, and a byte-wide register ring at 200 MHz configures the block, loads its 32 table macros and reads back its 4 trace buffers. The block is one flat level on ASAP7.
 
-![Placed layout, run trial-4](runs/images/trial_placed_floorplan.png)
+![Routed layout, run trial-11](runs/images/trial11_routed.png)
 
-The picture shows the placed block of run trial-4 (174 x 345 um): four lane bands with one row of eight table macros each, the four trace macros in the middle band, the PLL keep-out on the east edge and the DAC pins along it. The full-resolution picture with the cells is `runs/images/trial_placed.png`.
+The picture shows the routed block of run trial-11 (174 x 345 um, 0.5 um a pixel): four lane bands with one row of eight table macros each, the four trace macros in the middle band, the PLL keep-out on the east edge and the DAC pins along it.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, reference model, constraints and flow are in place at full size. CI runs the flow through placement. The flow also builds the clock trees, routes and writes the GDS (`make gds`), and its first routed layout (run trial-5) misses setup by 96.7 ps, mostly on scan_en at functional speed (see `runs/trial_route.rst`). The sign-off command has not been run on a routed layout yet, and RTL freeze has not been declared.
+RTL freeze: the RTL of commit 23f9dd2 is frozen. From here an RTL change needs a reason from a report, a review or a failing test.
 
-On the RTL, the sign-off command's bench check passes all twelve runs, its mutant check catches 29 of 30 mutants over all modules and 19 of 20 in control logic, and its coverage check reports 100% of lines and branches with three written exclusions. The twelve runs also pass in the simulator (`make bench-sim`). The project's four-state reset check passes on the RTL and fails on the synthesized netlist, which `signoff/pending` lists with its cause.
+The block is routed at full size, with a GDS, and has been through the sign-off command in full, in both modes at the slow, typical and fast corners (run trial-11, whose layout the flow of commit b4ca390 rebuilds byte for byte; sign-off configuration of commit 9a65731). The verdict is **SIGNOFF PASS**: all 28 checks that apply pass, with no sign-off item on the pending list (`runs/signoff.rst`, figures in `runs/signoff.csv`).
+
+The flow meets timing on its own extraction: setup +6.8 ps at SS, hold +18.7 ps at SS and +4.0 ps at FF, with no router violation and no unrouted net. The project's own checks pass on trial-11: clock insertion and skew, the SRAM clock schedule, SLVT and hold-buffer shares, utilization, the floorplan and scan rules, the scan shift through all 16 chains and the hand-off views. The four-state reset check passes on the RTL and fails on the synthesized netlist, which `signoff/pending` lists with its cause.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Per-arm sample rate at least 11.8 GS/s | 8 samples per cycle in the workload run, 11.8 GS/s at 677.966 ps | sign-off bench check, commit 23f9dd2 |
+| Per-arm sample rate at least 11.8 GS/s | 8 samples per cycle, 11.8 GS/s at 677.966 ps | sign-off goals check, trial-11 |
 | Trigger to first DAC sample at most 20 cycles, marker on the same cycle | 20 cycles pin to pin, every profile and after each reset | bench `latency` |
-| clk_core setup at SS, 5% OCV, 20 ps uncertainty | +2.2 ps worst, no failing endpoint (placement, estimated clock); -21.3 ps in trial-3 before a small RTL change | trial-4 |
-| clk_mon and clk_ring setup at SS | +423.5 ps and +2,233 ps (placement) | trial-4 |
-| clk_core setup after routing | -98.7 ps worst over 1,906 endpoints by the sign-off command's slack check (-96.7 ps by the flow), mostly scan_en into scan enables | trial-5 |
-| Hold 8 ps at SS and FF | met at SS; one endpoint at -3.1 ps at FF (scan_en into an SRAM enable) by the sign-off command; shift mode met at every corner | trial-5 |
-| clk_core insertion at most 380 ps, skew 60 ps | 257 to 340 ps, 83 ps between earliest and latest sink | trial-5 |
-| Starting utilization 63% | 62.9% at the floorplan, 65.3% placed | trial-4 |
-| SLVT at most 25% of instances | 0% (LVT and RVT only) | trial-4 |
-| Hold buffers under 7% of cell area | about 2.5% (7,800 buffers) | trial-5 |
-| Static IR drop 3% per rail | 2.18% VDD, 1.99% VSS, the flow's estimate at placement with default activity | trial-4 |
+| Setup and hold in both modes at SS, TT and FF, 5% OCV, the specification's uncertainties | met everywhere: setup +11.1 ps and hold +18.3 ps at SS, hold +1.9 ps at FF in `func`; `shift` met by over 2.5 ns (setup) with the same hold | sign-off slack check, trial-11 |
+| clk_core insertion at most 380 ps at SS | 256.4 to 333.1 ps (early and late arrival) | `make check-clock-tree`, trial-11 |
+| Registers within 60 ps of each other, port registers within 30 ps of the mean | 26.7 ps at SS, port registers within 8.4 ps | `make check-clock-tree`, trial-11 |
+| SRAM clock pins within 15 ps of the written schedule at SS and FF | -0.7 to +14.7 ps at SS, -1.1 to +12.1 ps at FF (schedule: every pin at the tree mean) | `make check-clock-schedule`, trial-11 |
+| Starting utilization 63% | 62.9% at the floorplan, 66.8% after routing | `make check-floorplan`, `make check-cells`, trial-11 |
+| SLVT at most 25% of instances | 8.7% of 164,695 | `make check-cells`, trial-11 |
+| Hold buffers under 7% of cell area | 2.67% (8,235 buffers) | `make check-cells`, trial-11 |
+| Static IR drop 3% per rail | 1.78% VDD, 1.81% VSS at the workload's 228 mW (SRAM power from Liberty, so an estimate) | sign-off ir check, trial-11 |
+| Signals on M1 to M7, no router violation | M2 to M7, 0 violations, 0 unrouted nets | `make check-route`, trial-11 |
 | Spurs below -60 dBc in the bit-true model | -60.7 dBc worst at field 0.2 (tones of 2048 samples or longer) | `make model` |
-| About 82,000 instances | 146,859 cells synthesized | trial-4 |
+| Coverage of 90% of lines and branches | 100% and 100%, three written exclusions | sign-off coverage check |
+| About 82,000 instances | 145,950 cells synthesized, 164,695 instances routed (fill and taps aside) | trial-11 |
+
+The size is 1.8 times the planned 82,000 instances. Eight lanes are kept, because the per-arm rate of 11.8 GS/s needs eight samples per 677.966 ps cycle.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on every landing. It runs the reference model, the sign-off command's lock, design, bench and mutant checks, synthesis and its equivalence proof, the flow through placement at full size, the placed-timing and floorplan rule checks (each also seen to refuse a bad input from `tests/cases/`), and the sign-off command's early checks on the placed DEF. It took 19 minutes on a clean clone of this machine (run trial-4).
+The test command is `make ci`, which `.ci/run` calls on every landing. At full size it runs the reference model; the sign-off command's lock, design, bench, coverage and mutant checks; the testbench in the simulator; the four-state reset check on the RTL; synthesis and its equivalence proof; placement with the placed-timing and floorplan rule checks and the sign-off command's early checks on the placed DEF; the clock trees, routing, the routed ECO, fill and the GDS; the routed-layout, clock, schedule, cell-share and scan shift checks; the equivalence proof of the routed netlist; and the hand-off views. Each project check is also seen to refuse a bad input (the `-case` targets). CI fails on negative slack by the flow's extraction, a router violation or an unrouted net unless `signoff/pending` lists it. On a clean clone of this machine it took 28 minutes before the routed equivalence proof was added, and 48 minutes with it while a whole sign-off run shared the cores.
 
-Other targets are listed by `make help`: `make model`, `make synth`, `make place`, `make place-report`, `make picture`, `make bench-sim`, `make check-reset`.
+`make signoff` is not part of CI: the whole sign-off run takes about two and a half hours at this size. Other targets are listed by `make help`: `make model`, `make synth`, `make place`, `make route`, `make gds`, `make views`, `make measure`, `make picture-routed`, `make bench-sim`, `make check-reset`, `make check-scan-shift`.
 
 The project needs the installed `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), Verilator, OpenROAD, Yosys and KLayout, and the synthesis, layout, simulation and equivalence tools described in `tools/README.rst`. build/ may be a link to a folder elsewhere; everything under it is rebuilt from the committed files.
 
@@ -48,6 +53,6 @@ The project needs the installed `signoff` command, which is its sign-off (only S
 | `constraints/` | SDC by clock and interface, for the `func` and `shift` modes and the flow |
 | `flow/` | One layout script per stage, driven by `flow/stages.mk` |
 | `tools/` | Tool-specific make settings, synthesis script and notes |
-| `scripts/` | The project's own checks: floorplan and scan rules, placed timing |
+| `scripts/` | The project's own checks: floorplan and scan rules, placed and routed timing, clocks and schedule, cell shares, views |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | The table of runs and a record of each run that decided something |
