@@ -1,7 +1,7 @@
 // Lancelet-DDS top: pin registers, reset synchronizers, the lanes, the core control,
 // the two ring links, the ring interface and the monitor units, in one flat level.
 module lancelet #(
-  parameter int         LANES   = 8,
+  parameter int         LANES   = 4,
   parameter logic [3:0] RING_ID = 4'd1
 ) (
   input  logic                clk_core,

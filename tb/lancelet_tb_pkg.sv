@@ -3,7 +3,7 @@
 
 package lancelet_tb_pkg;
 
-  localparam int LANES = 8;
+  localparam int LANES = 4;
   localparam int RING_ID = 1;
   localparam real PI = 3.14159265358979323846;
 
