@@ -14,8 +14,8 @@ module lancelet_tb;
   logic        trig_start;
   logic [2:0]  trig_profile;
   logic        mark_start;
-  logic [79:0] dac_i;
-  logic [79:0] dac_q;
+  logic [DAC_BITS-1:0] dac_i;
+  logic [DAC_BITS-1:0] dac_q;
   logic        clk_mon;
   logic        rst_mon_n;
   logic [11:0] mon_adc;
@@ -594,6 +594,17 @@ module lancelet_tb;
 
   // Profiles
 
+  // The last segment is stretched to fill the last cycle, so that every cycle of a chirp carries LANES samples
+  function automatic profile_t full_cycles(profile_t profile);
+    int total;
+    int last;
+    total = 0;
+    for (int j = 0; j < int'(profile.segments); j++) total += int'(profile.length[j]);
+    last = int'(profile.segments) - 1;
+    profile.length[last] += 24'((LANES - total % LANES) % LANES);
+    return profile;
+  endfunction
+
   function automatic profile_t workload_profile(int index);
     case (index)
       0: return make_profile(turns(0.013), 40'h12_3456_789A, 16'hFFFF, 1, turns(0.00031), 512);
@@ -620,7 +631,7 @@ module lancelet_tb;
     int order [20] = '{0, 1, 2, 3, 4, 2, 0, 4, 1, 3, 0, 1, 2, 3, 4, 4, 3, 2, 1, 0};
     power_up();
     load_tables();
-    for (int p = 0; p < 5; p++) write_profile(p, workload_profile(p));
+    for (int p = 0; p < 5; p++) write_profile(p, full_cycles(workload_profile(p)));
     workload_gains();
     core_settle();
     dac.samples_checked = 0;
@@ -642,21 +653,22 @@ module lancelet_tb;
 
   task automatic run_boundary();
     profile_t profile [8];
-    // Boundaries T of 16 33 50, 19 36 53, 22 39 64, 1000 2001, 23, 21 39 59, 8 apart
+    // Boundaries T of 16 33 50, 19 36 53, 22 39 64, 1000 2005, 23, 21 39 59, 16 32 48 and 4097, which
+    // give every residue T mod LANES for any lane count from 4 to 10
     profile[0] = make_profile(turns(0.1), 40'h00_1234_5678, 16'hF000, 4, 40'h7F_0000_0001, 16, 40'h81_0000_0003,
                               17, 40'h00_0100_0000, 17, 40'hFF_FF00_0000, 30);
     profile[1] = make_profile(turns(-0.3), 40'hAB_CDEF_0123, 16'hFFFF, 4, 40'h01_2345_6789, 19, 40'hFE_DCBA_9877,
                               17, 40'h3C_0000_0000, 17, 40'h00_0000_0001, 27);
     profile[2] = make_profile(turns(0.25), 40'h55_5555_5555, 16'hE000, 4, 40'hC0_0000_0000, 22, 40'h40_0000_0000,
                               17, 40'h00_00AB_CDEF, 25, 40'hFF_FFFF_FFFF, 40);
-    profile[3] = make_profile(turns(0.001), 40'h0, 16'hFFFF, 3, turns(0.00002), 1000, turns(-0.00003), 1001,
+    profile[3] = make_profile(turns(0.001), 40'h0, 16'hFFFF, 3, turns(0.00002), 1000, turns(-0.00003), 1005,
                               turns(0.01), 40);
     profile[4] = make_profile(turns(0.45), 40'hFF_FFFF_FFFF, 16'hA000, 2, 40'h7F_FFFF_FFFF, 23, 40'h80_0000_0000, 16);
     profile[5] = make_profile(turns(-0.05), 40'h01_0000_0000, 16'hFFFF, 4, turns(0.003), 21, turns(-0.006), 18,
                               turns(0.009), 20, turns(-0.012), 16);
     profile[6] = make_profile(turns(0.2), 40'h0, 16'hFFFF, 4, turns(0.0013), 16, turns(-0.0017), 16,
                               turns(0.0019), 16, turns(-0.0023), 16);
-    profile[7] = make_profile(turns(0.0), 40'h0, 16'h8000, 2, turns(0.0001), 4096, turns(-0.0001), 4096);
+    profile[7] = make_profile(turns(0.0), 40'h0, 16'h8000, 2, turns(0.0001), 4097, turns(-0.0001), 4095);
     power_up();
     load_tables();
     for (int p = 0; p < 8; p++) write_profile(p, profile[p]);
@@ -668,6 +680,8 @@ module lancelet_tb;
     end
     for (int p = 0; p < 8; p++) trigger_next(7 - p);
     dac.wait_idle();
+    foreach (dac.boundary_seen[r])
+      if (!dac.boundary_seen[r]) fail($sformatf("boundary: no chirp has a boundary at T mod %0d = %0d", LANES, r));
 
     // Writes during a chirp are taken by the next chirp
     trigger_next(7);
@@ -840,7 +854,7 @@ module lancelet_tb;
     core_reset_end(release_edge);
     ring_after_rise(core_rise);
     expect_table(6, 32);
-    expect_table(31, 16);
+    expect_table(MACROS - 1, 16);
     write_profile(0, flat_profile(1, 4096));
     flat_offsets();
     core_settle();
@@ -1141,7 +1155,7 @@ module lancelet_tb;
     load_tables();
 
     // Read-back from every macro
-    for (int m = 0; m < 32; m++) begin
+    for (int m = 0; m < MACROS; m++) begin
       expect_table(m, 0);
       expect_table(m, 255);
       expect_table(m, (m * 37 + 11) % 256);
@@ -1151,6 +1165,7 @@ module lancelet_tb;
     expect_frame(CMD_TABLE, A_TABLE + 16'h0300, 32'h1, ST_ERROR, "table: table write above class 2");
     expect_frame(CMD_TABLE, A_GAIN_I, 32'h1, ST_ERROR, "table: table write to a register");
     expect_frame(CMD_WRITE, A_TABLE + 16'h0010, 32'h1, ST_ERROR, "table: register write to a table");
+    expect_frame(CMD_READ, A_TABLE + 16'(256 * MACROS), 32'h0, ST_ERROR, "table: read above the last macro");
     expect_frame(CMD_READ, 16'h6000, 32'h0, ST_ERROR, "table: read above the tables");
     expect_frame(CMD_TRACE, A_TABLE, 32'h0, ST_ERROR, "table: trace read of a table");
 
@@ -1195,7 +1210,7 @@ module lancelet_tb;
     if (!dac.busy_now()) fail("bench: chirp ended before the busy checks");
     dac.wait_idle();
     expect_table(2, 10);
-    expect_table(30, 10);
+    expect_table(MACROS - 2, 10);
 
     // Accesses swept across the end of the busy window and across the trigger's acceptance
     busy_seen = 0;
@@ -1210,7 +1225,7 @@ module lancelet_tb;
       word = dac.arcsine_table[0][entry] | 32'h0001_0001;
       sync_ring();
       arrival = $realtime + 7.0 * 2.0 * ring_half + ring_half + 3.0;
-      if (k < 14) at = arrival - real'(20 + 14 + 8 - k) * 2.0 * core_half;
+      if (k < 14) at = arrival - real'(chirp_cycles(160) + 14 + 8 - k) * 2.0 * core_half;
       else at = arrival - real'(2 + 8 - (k - 14)) * 2.0 * core_half;
       fork
         frame(CMD_TABLE, 4'(RING_ID), A_TABLE + 16'h0100 + 16'(entry), word, first, data);
@@ -1230,7 +1245,7 @@ module lancelet_tb;
         fail($sformatf("table: sweep %0d ended %s", k, status_name(status)));
       end
       dac.wait_idle();
-      expect_table(2 + 4 * (k % 8), entry);
+      expect_table(2 + 4 * (k % LANES), entry);
     end
     if (busy_seen == 0 || done_seen == 0)
       fail($sformatf("table: sweep saw %0d busy and %0d done, expected both", busy_seen, done_seen));
@@ -1240,16 +1255,16 @@ module lancelet_tb;
     table_write_done(0, 77, dac.sine_table[77] | 32'h0100_0000);
     table_write_done(1, 78, dac.arcsine_table[0][78] | 32'h0002_0000);
     table_write_done(2, 79, dac.arcsine_table[1][79] | 32'h0004_0000);
-    foreach (dac.sine_table[e]) if (e >= 77 && e <= 79) for (int lane = 0; lane < 8; lane += 7)
+    foreach (dac.sine_table[e]) if (e >= 77 && e <= 79) for (int lane = 0; lane < LANES; lane += LANES - 1)
       for (int c = 0; c < 4; c++) expect_table(4 * lane + c, e);
-    expect_table(4 * 3 + 1, 77);
-    expect_table(4 * 5 + 2, 78);
-    expect_table(4 * 6 + 3, 79);
+    expect_table(4 * 1 + 1, 77);
+    expect_table(4 * (LANES / 2) + 2, 78);
+    expect_table(4 * (LANES - 2) + 3, 79);
 
     // All-ones words reach every macro of their class, and the other classes keep theirs
     for (int c = 0; c < 3; c++) table_write_done(c, 200 + c, 32'hFFFF_FFFF);
-    for (int m = 0; m < 32; m++) expect_table(m, (m % 4 == 0) ? 200 : 199 + m % 4);
-    for (int m = 0; m < 32; m += 9) for (int e = 200; e < 203; e++) expect_table(m, e);
+    for (int m = 0; m < MACROS; m++) expect_table(m, (m % 4 == 0) ? 200 : 199 + m % 4);
+    for (int m = 0; m < MACROS; m += 9) for (int e = 200; e < 203; e++) expect_table(m, e);
 
     // Chirps over the changed entries
     write_profile(2, make_profile(turns(0.003), 40'h0, 16'hFFFF, 1, turns(0.0002), 2048));
@@ -1448,7 +1463,7 @@ module lancelet_tb;
 
     // Ignored while busy, and the exact spacing edges
     start = dac.cycle + 4;
-    cycles = 25;
+    cycles = chirp_cycles(200);
     dac.trigger_at(start, 0);
     dac.trigger_at(start + 5, 0);
     dac.trigger_at(start + cycles + 1, 5);
@@ -1844,7 +1859,7 @@ module lancelet_tb;
     check_reset_flags_cleared(3'b111);
 
     // Tables unchanged
-    for (int m = 0; m < 32; m++) begin
+    for (int m = 0; m < MACROS; m++) begin
       expect_table(m, entries[m % 8]);
       expect_table(m, entries[(m + 3) % 8]);
       expect_table(m, entries[(m + 6) % 8]);

@@ -2,13 +2,13 @@
 `timescale 1ns/1ps
 
 module lancelet_tb_dac (
-  input  logic        clk,
-  input  logic        rst_n,
-  output logic        trig_start,
-  output logic [2:0]  trig_profile,
-  input  logic        mark_start,
-  input  logic [79:0] dac_i,
-  input  logic [79:0] dac_q
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  output logic                                 trig_start,
+  output logic [2:0]                           trig_profile,
+  input  logic                                 mark_start,
+  input  logic [lancelet_tb_pkg::DAC_BITS-1:0] dac_i,
+  input  logic [lancelet_tb_pkg::DAC_BITS-1:0] dac_q
 );
 
   import lancelet_tb_pkg::*;
@@ -34,8 +34,8 @@ module lancelet_tb_dac (
   bit        arcsine_loaded [2][256];
 
   // Expected DAC words by cycle
-  logic [79:0] expect_i [longint];
-  logic [79:0] expect_q [longint];
+  logic [DAC_BITS-1:0] expect_i [longint];
+  logic [DAC_BITS-1:0] expect_q [longint];
   bit          expect_mark [longint];
   int          expect_count [longint];
   int          expect_chirp [longint];
@@ -53,6 +53,7 @@ module lancelet_tb_dac (
   longint samples_checked;
   longint cycles_checked;
   bit     arcsine_missing;
+  bit     boundary_seen [LANES];
 
   initial begin
     trig_start = 1'b0;
@@ -69,6 +70,7 @@ module lancelet_tb_dac (
     samples_checked = 0;
     cycles_checked = 0;
     arcsine_missing = 1'b0;
+    foreach (boundary_seen[r]) boundary_seen[r] = 1'b0;
     for (int i = 0; i < 256; i++) begin
       sine_table[i] = 32'h0;
       arcsine_table[0][i] = 32'h0;
@@ -187,7 +189,7 @@ module lancelet_tb_dac (
   endfunction
 
   function automatic longint profile_cycles(int p);
-    return (profile_samples(p) + 7) / 8;
+    return chirp_cycles(profile_samples(p));
   endfunction
 
   // Quarter-wave lookup with complement fold
@@ -250,15 +252,16 @@ module lancelet_tb_dac (
     bit [17:0] skew_word;
     int segment;
     longint segment_end;
+    longint boundary;
     int scale_i;
     int scale_q;
-    logic [79:0] word_i;
-    logic [79:0] word_q;
+    logic [DAC_BITS-1:0] word_i;
+    logic [DAC_BITS-1:0] word_q;
     longint t;
     longint at;
     int count;
     total = profile_samples(p);
-    cycles = (total + 7) / 8;
+    cycles = chirp_cycles(total);
     frequency = f0[p];
     phase = p0[p];
     segment = 0;
@@ -267,10 +270,15 @@ module lancelet_tb_dac (
     scale_q = int'((32'(amplitude[p]) * 32'(gain_q)) >> 16);
     skew_word = {{2{skew[15]}}, skew};
     arcsine_missing = 1'b0;
+    boundary = 0;
+    for (int j = 0; j + 1 < int'(segments[p]); j++) begin
+      boundary += longint'(length[p][j]);
+      boundary_seen[boundary % LANES] = 1'b1;
+    end
     t = 0;
     for (longint n = 0; n < cycles; n++) begin
-      word_i = 80'h0;
-      word_q = 80'h0;
+      word_i = '0;
+      word_q = '0;
       count = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (t < total) begin
@@ -293,7 +301,7 @@ module lancelet_tb_dac (
       expect_mark[at] = (n == 0);
       expect_count[at] = count;
       expect_chirp[at] = chirps;
-      expect_first[at] = 8 * n;
+      expect_first[at] = LANES * n;
     end
     if (arcsine_missing)
       fail($sformatf("bench: chirp %0d of profile %0d needs an arcsine entry that was not loaded", chirps, p));
@@ -404,16 +412,16 @@ module lancelet_tb_dac (
 
   // Every lane of both arms and the marker, every cycle
   always @(negedge clk) begin
-    logic [79:0] want_i;
-    logic [79:0] want_q;
+    logic [DAC_BITS-1:0] want_i;
+    logic [DAC_BITS-1:0] want_q;
     bit want_mark;
     int count;
     int chirp;
     longint first;
     longint n;
     n = cycle;
-    want_i = 80'h0;
-    want_q = 80'h0;
+    want_i = '0;
+    want_q = '0;
     want_mark = 1'b0;
     count = 0;
     chirp = -1;

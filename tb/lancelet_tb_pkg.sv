@@ -4,6 +4,8 @@
 package lancelet_tb_pkg;
 
   localparam int LANES = 4;
+  localparam int DAC_BITS = 10 * LANES;
+  localparam int MACROS = 4 * LANES;
   localparam int RING_ID = 1;
   localparam real PI = 3.14159265358979323846;
 
@@ -101,6 +103,10 @@ package lancelet_tb_pkg;
                                             int length3 = 0);
     return make_profile(40'h0, 40'h0, 16'h0000, segments, 40'h0, length0, 40'h0, length1, 40'h0, length2, 40'h0,
                         length3);
+  endfunction
+
+  function automatic longint chirp_cycles(longint samples);
+    return (samples + LANES - 1) / LANES;
   endfunction
 
   // Frequency in turns per sample, as a 40-bit word
