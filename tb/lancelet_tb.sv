@@ -592,6 +592,364 @@ module lancelet_tb;
     dac.trigger_at(at, p);
   endtask
 
+  // Link resets during register traffic
+
+  localparam int CORE_LINK = 0;
+  localparam int MONITOR_LINK = 1;
+  localparam int RING_RESET = 2;
+
+  typedef struct {
+    int        link;
+    bit [15:0] address;
+    bit [31:0] data;
+    bit [31:0] earlier;
+    bit [7:0]  status;
+    realtime   last_byte;
+  } posted_t;
+
+  posted_t   posted [$];
+  bit [15:0] watched [$];
+  bit        resets_started;
+  bit        resets_done;
+  realtime   reset_first_fall;
+  realtime   reset_last_fall;
+  realtime   reset_rise;
+  realtime   ring_first_frame;
+  int        traffic_count [string];
+
+  function automatic bit [31:0] model_value(bit [15:0] address);
+    if (address >= 16'h2000) return mon_register[address - 16'h2000];
+    return dac.register_value(address);
+  endfunction
+
+  function automatic bit [15:0] traffic_address(int link, int index);
+    bit [15:0] monitor_list [8];
+    bit [15:0] profile_offset [6];
+    monitor_list = '{A_LOOP_CONTROL, A_DITHER_AMPLITUDE0, A_DITHER_AMPLITUDE0 + 16'd1, A_DITHER_AMPLITUDE0 + 16'd2,
+                     A_DITHER_PERIOD, A_BIAS0, A_BIAS0 + 16'd1, A_BIAS0 + 16'd2};
+    profile_offset = '{P_F0_LO, P_P0_LO, P_SLOPE_LO, P_SLOPE_LO + 16'd4, P_SLOPE_LO + 16'd8, P_SLOPE_LO + 16'd12};
+    if (link == MONITOR_LINK) return monitor_list[index % 8];
+    return A_PROFILE + 16'(32 * ((index / 6) % 8)) + profile_offset[index % 6];
+  endfunction
+
+  // Values that differ from every reset value and read back as written
+  function automatic bit [31:0] traffic_data(bit [15:0] address, int round, int index);
+    if (address == A_LOOP_CONTROL) return 32'(16 << ((round + index) % 3));
+    if (address >= A_DITHER_AMPLITUDE0 && address < A_DITHER_PERIOD) return 32'(12'h100 + 12'(16 * round + index));
+    if (address == A_DITHER_PERIOD) return {16'h0, 4'(1 + (round + index) % 7), 12'h532};
+    if (address >= A_BIAS0 && address < A_BIAS0 + 16'd3) return 32'(16'h9000 + 16'(16 * round + index));
+    return {8'hA5, 8'(round), 8'(index), 8'h3C};
+  endfunction
+
+  // Posted writes to one link, or to both in turn for a ring reset, until the resets call them off
+  task automatic register_traffic(input int link, input int round, input int limit);
+    bit [31:0] returned;
+    int index;
+    posted.delete();
+    index = 0;
+    while (index < limit) begin
+      posted_t item;
+      if (link == RING_RESET && resets_started) break;
+      if (link != RING_RESET && resets_done && $realtime + 16.0 * ring_half > reset_rise) break;
+      item.link = (link == RING_RESET) ? index % 2 : link;
+      item.address = traffic_address(item.link, 5 * round + ((link == RING_RESET) ? index / 2 : index));
+      item.data = traffic_data(item.address, round, index);
+      item.earlier = model_value(item.address);
+      ring.access(CMD_WRITE, 4'(RING_ID), item.address, item.data, item.status, returned);
+      item.last_byte = ring.byte0_time + 15.0 * ring_half;
+      traffic_count[status_name(item.status)]++;
+      posted.push_back(item);
+      index++;
+    end
+  endtask
+
+  // Two pulses on one reset pin, low for first_ns, high for gap_ns and low for second_ns. The core's
+  // pulses follow its own negative edges, the others start 0.4 ns after one, so no pin moves on an edge
+  // of the clock that samples it.
+  task automatic reset_twice(input int link, input int lead, input real first_ns, input real gap_ns,
+                             input real second_ns);
+    int cycles [3];
+    resets_started = 1'b0;
+    resets_done = 1'b0;
+    repeat (lead) @(negedge clk_ring);
+    case (link)
+      CORE_LINK: begin
+        cycles[0] = $rtoi(first_ns / (2.0 * core_half) + 0.5);
+        cycles[1] = $rtoi(gap_ns / (2.0 * core_half) + 0.5);
+        cycles[2] = $rtoi(second_ns / (2.0 * core_half) + 0.5);
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+        reset_first_fall = $realtime;
+        resets_started = 1'b1;
+        repeat (cycles[0]) @(negedge clk_core);
+        rst_core_n = 1'b1;
+        repeat (cycles[1]) @(negedge clk_core);
+        rst_core_n = 1'b0;
+        reset_last_fall = $realtime;
+        repeat (cycles[2]) @(negedge clk_core);
+        rst_core_n = 1'b1;
+        core_rise = $realtime;
+      end
+      MONITOR_LINK: begin
+        @(negedge clk_mon);
+        #0.4;
+        rst_mon_n = 1'b0;
+        reset_first_fall = $realtime;
+        resets_started = 1'b1;
+        #(first_ns);
+        rst_mon_n = 1'b1;
+        #(gap_ns);
+        rst_mon_n = 1'b0;
+        reset_last_fall = $realtime;
+        #(second_ns);
+        rst_mon_n = 1'b1;
+        mon_rise = $realtime;
+        monitor_registers_reset();
+      end
+      default: begin
+        @(negedge clk_ring);
+        #0.4;
+        rst_ring_n = 1'b0;
+        reset_first_fall = $realtime;
+        resets_started = 1'b1;
+        #(first_ns);
+        rst_ring_n = 1'b1;
+        #(gap_ns);
+        rst_ring_n = 1'b0;
+        reset_last_fall = $realtime;
+        #(second_ns);
+        rst_ring_n = 1'b1;
+      end
+    endcase
+    reset_rise = $realtime;
+    resets_done = 1'b1;
+
+    // The first ring edge that samples the pin high is R, and byte 0 at R + 3 is the first acted on
+    if (link == RING_RESET) begin
+      @(posedge clk_ring);
+      repeat (3) @(negedge clk_ring);
+      ring_first_frame = $realtime;
+    end
+  endtask
+
+  // Registers of earlier cases hold what the model says
+  task automatic check_watched();
+    foreach (watched[k]) begin
+      bit listed;
+      listed = 1'b0;
+      foreach (posted[j]) if (posted[j].address == watched[k]) listed = 1'b1;
+      if (!listed) expect_reg(watched[k], model_value(watched[k]));
+    end
+  endtask
+
+  // Traffic registers get new values, which must still be there after a pause
+  task automatic rewrite_traffic(input int round);
+    foreach (posted[k]) write_reg(posted[k].address, traffic_data(posted[k].address, round + 64, k));
+    foreach (posted[k]) expect_reg(posted[k].address, model_value(posted[k].address));
+    repeat (40) @(negedge clk_ring);
+    foreach (posted[k]) expect_reg(posted[k].address, model_value(posted[k].address));
+    watched.delete();
+    foreach (posted[k]) watched.push_back(posted[k].address);
+  endtask
+
+  function automatic void report_traffic(string run);
+    int other;
+    other = 0;
+    foreach (traffic_count[name]) if (name != "ok" && name != "busy" && name != "taken") other += traffic_count[name];
+    $display("%s: posted writes across link resets answered %0d ok, %0d busy and %0d cut, %0d of them taken", run,
+             traffic_count["ok"], traffic_count["busy"], other, traffic_count["taken"]);
+    traffic_count.delete();
+  endfunction
+
+  // Two resets of the core or monitor domain a few ns apart, with posted writes running and a split read
+  // outstanding on the link
+  task automatic domain_reset_twice(input int link, input int round, input real first_ns, input real gap_ns,
+                                    input real second_ns);
+    bit [15:0] read_address;
+    bit [15:0] probe_address;
+    bit [31:0] data;
+    string     where;
+    where = $sformatf("%s reset %0d (low %0.1f ns, high %0.1f ns, low %0.1f ns)",
+                      (link == CORE_LINK) ? "core" : "monitor", round, first_ns, gap_ns, second_ns);
+    read_address = (link == CORE_LINK) ? A_GAIN_Q : A_LOOP_GAIN;
+    probe_address = (link == CORE_LINK) ? A_GAIN_I : A_REFERENCE_DELAY;
+    write_reg(read_address, (link == CORE_LINK) ? 32'h1000 + 32'(round) : 32'h0300 + 32'(round));
+    if (round % 2 == 1) expect_reg(read_address, model_value(read_address));
+    expect_frame(CMD_READ, read_address, 32'h0, ST_PENDING, {where, ": split read before the resets"});
+
+    sync_ring();
+    fork
+      reset_twice(link, 11 + (3 * round) % 11, first_ns, gap_ns, second_ns);
+      register_traffic(link, round, (link == CORE_LINK) ? 24 : 8);
+    join
+
+    // First accepted ring cycle, then the read that the resets cancelled
+    ring_after_rise(reset_rise);
+    write_reg(probe_address, 32'h0000_0011 + 32'(round));
+    expect_frame(CMD_READ, read_address, 32'h0, ST_ABORTED, {where, ": split read across the resets"});
+    expect_reg(read_address, model_value(read_address));
+    expect_reg(probe_address, model_value(probe_address));
+
+    // A write may take effect only when it was answered ok after the last reset began
+    foreach (posted[k]) begin
+      read_reg(posted[k].address, data);
+      if (data == posted[k].data) begin
+        if (posted[k].status != ST_OK)
+          fail($sformatf("%s: write 0x%04h = 0x%08h answered %s took effect", where, posted[k].address,
+                         posted[k].data, status_name(posted[k].status)));
+        else if (posted[k].last_byte < reset_last_fall)
+          fail($sformatf("%s: write 0x%04h = 0x%08h, whose frame ended %0.1f ns before the last reset, took effect after it",
+                         where, posted[k].address, posted[k].data, reset_last_fall - posted[k].last_byte));
+        note_write(posted[k].address, data);
+        traffic_count["taken"]++;
+      end else if (data != model_value(posted[k].address)) begin
+        fail($sformatf("%s: register 0x%04h reads 0x%08h, expected its reset value 0x%08h or the write 0x%08h",
+                       where, posted[k].address, data, model_value(posted[k].address), posted[k].data));
+      end
+    end
+    check_watched();
+    rewrite_traffic(round);
+    check_reset_flags_cleared((link == CORE_LINK) ? 3'b001 : 3'b010);
+  endtask
+
+  // Two ring resets a few ns apart while posted writes run on both links, each with a split read outstanding
+  task automatic ring_reset_twice(input int round, input real first_ns, input real gap_ns, input real second_ns);
+    bit [31:0] data;
+    bit [7:0]  first;
+    bit [7:0]  status;
+    bit        lost [2];
+    string     where;
+    where = $sformatf("ring reset %0d (low %0.1f ns, high %0.1f ns, low %0.1f ns)", round, first_ns, gap_ns,
+                      second_ns);
+    write_reg(A_GAIN_Q, 32'h2000 + 32'(round));
+    write_reg(A_LOOP_GAIN, 32'h0400 + 32'(round));
+    if (round % 2 == 1) begin
+      expect_reg(A_GAIN_Q, model_value(A_GAIN_Q));
+      expect_reg(A_LOOP_GAIN, model_value(A_LOOP_GAIN));
+    end
+    expect_frame(CMD_READ, A_GAIN_Q, 32'h0, ST_PENDING, {where, ": core read before the resets"});
+    expect_frame(CMD_READ, A_LOOP_GAIN, 32'h0, ST_PENDING, {where, ": monitor read before the resets"});
+
+    sync_ring();
+    ring.quiet = 1'b1;
+    fork
+      reset_twice(RING_RESET, 3 + (5 * round) % 19, first_ns, gap_ns, second_ns);
+      register_traffic(RING_RESET, round, 16);
+    join
+    ring.quiet = 1'b0;
+
+    // Byte 0 at R + 3
+    if ($realtime == ring_first_frame) begin
+      ring.align_now();
+      write_reg(A_SCRATCH, 32'h5C00_0000 + 32'(round));
+    end else begin
+      fail($sformatf("%s: the traffic ran past R + 3", where));
+    end
+    expect_reg(A_SCRATCH, 32'h5C00_0000 + 32'(round));
+    wait_links();
+
+    // The outstanding reads were forgotten, so the same frames start anew, and no late answer shows
+    split_access(CMD_READ, A_GAIN_Q, 32'h0, 16, first, status, data);
+    if (first != ST_PENDING || status != ST_DONE || data != model_value(A_GAIN_Q))
+      fail($sformatf("%s: core read repeated after the resets gave %s then %s 0x%08h, expected pending then done 0x%08h",
+                     where, status_name(first), status_name(status), data, model_value(A_GAIN_Q)));
+    split_access(CMD_READ, A_LOOP_GAIN, 32'h0, 16, first, status, data);
+    if (first != ST_PENDING || status != ST_DONE || data != model_value(A_LOOP_GAIN))
+      fail($sformatf("%s: monitor read repeated after the resets gave %s then %s 0x%08h, expected pending then done 0x%08h",
+                     where, status_name(first), status_name(status), data, model_value(A_LOOP_GAIN)));
+    expect_reg(A_OFFSET_Q, model_value(A_OFFSET_Q));
+    expect_reg(A_REFERENCE_DELAY, model_value(A_REFERENCE_DELAY));
+
+    // Writes queued before the resets take effect in order or not at all. The ring sees its reset pin through
+    // a synchronizer, so a frame whose byte 7 came more than three ring cycles into the reset has no effect.
+    lost = '{1'b0, 1'b0};
+    foreach (posted[k]) begin
+      read_reg(posted[k].address, data);
+      if (data == posted[k].data && data != posted[k].earlier) begin
+        if (posted[k].status == ST_BUSY)
+          fail($sformatf("%s: write 0x%04h = 0x%08h answered busy took effect", where, posted[k].address,
+                         posted[k].data));
+        if (posted[k].last_byte > reset_first_fall + 6.0 * ring_half)
+          fail($sformatf("%s: write 0x%04h = 0x%08h, whose byte 7 came %0.1f ns into the reset, took effect", where,
+                         posted[k].address, posted[k].data, posted[k].last_byte - reset_first_fall));
+        if (lost[posted[k].link])
+          fail($sformatf("%s: write 0x%04h = 0x%08h took effect after an earlier write of its link was lost", where,
+                         posted[k].address, posted[k].data));
+        note_write(posted[k].address, data);
+        traffic_count["taken"]++;
+      end else if (data == posted[k].earlier) begin
+        if (posted[k].status == ST_OK) lost[posted[k].link] = 1'b1;
+      end else begin
+        fail($sformatf("%s: register 0x%04h reads 0x%08h, expected 0x%08h before the write or 0x%08h", where,
+                       posted[k].address, data, posted[k].earlier, posted[k].data));
+      end
+    end
+    check_watched();
+    rewrite_traffic(round);
+    check_reset_flags_cleared(3'b100);
+  endtask
+
+  // A ring reset that lands in the handshake of a short core or monitor reset, after posted writes and with
+  // a split read outstanding
+  task automatic ring_reset_in_handshake(input int link, input int round, input int ring_cycles);
+    bit [15:0] read_address;
+    bit [31:0] data;
+    bit [7:0]  first;
+    bit [7:0]  status;
+    string     where;
+    where = $sformatf("ring reset %0d ring cycles into a %s reset", ring_cycles,
+                      (link == CORE_LINK) ? "core" : "monitor");
+    read_address = (link == CORE_LINK) ? A_GAIN_Q : A_LOOP_GAIN;
+    write_reg(read_address, (link == CORE_LINK) ? 32'h3000 + 32'(round) : 32'h0500 + 32'(round));
+    if (round % 2 == 1) expect_reg(read_address, model_value(read_address));
+    expect_frame(CMD_READ, read_address, 32'h0, ST_PENDING, {where, ": split read before the resets"});
+    sync_ring();
+    resets_started = 1'b0;
+    resets_done = 1'b0;
+    register_traffic(link, round, 3);
+
+    fork
+      begin
+        if (link == CORE_LINK) begin
+          @(negedge clk_core);
+          rst_core_n = 1'b0;
+          repeat (4) @(negedge clk_core);
+          rst_core_n = 1'b1;
+          core_rise = $realtime;
+        end else begin
+          @(negedge clk_mon);
+          #0.4;
+          rst_mon_n = 1'b0;
+          #3.0;
+          rst_mon_n = 1'b1;
+          mon_rise = $realtime;
+          monitor_registers_reset();
+        end
+      end
+      begin
+        #0.1;
+        repeat (ring_cycles) @(negedge clk_ring);
+        ring_reset_pulse(5);
+      end
+    join
+    wait_links();
+
+    // Forgotten by the ring reset, so the same read starts anew and returns the reset value
+    split_access(CMD_READ, read_address, 32'h0, 16, first, status, data);
+    if (first != ST_PENDING || status != ST_DONE || data != model_value(read_address))
+      fail($sformatf("%s: read repeated after the resets gave %s then %s 0x%08h, expected pending then done 0x%08h",
+                     where, status_name(first), status_name(status), data, model_value(read_address)));
+    foreach (posted[k]) begin
+      read_reg(posted[k].address, data);
+      if (data != model_value(posted[k].address))
+        fail($sformatf("%s: register 0x%04h reads 0x%08h after the reset, expected 0x%08h", where,
+                       posted[k].address, data, model_value(posted[k].address)));
+    end
+    check_watched();
+    rewrite_traffic(round);
+    check_reset_flags_cleared(3'b100);
+  endtask
+
   // Profiles
 
   // The last segment is stretched to fill the last cycle, so that every cycle of a chirp carries LANES samples
@@ -871,6 +1229,15 @@ module lancelet_tb;
     trigger_next(0);
     dac.wait_idle();
     check_reset_flags_cleared(3'b001);
+
+    // Two core resets during posted writes, the second landing in the first one's link handshake
+    begin
+      real pulses [8][3];
+      pulses = '{'{2.0, 2.0, 5.0}, '{2.0, 7.0, 5.0}, '{7.0, 2.0, 7.0}, '{7.0, 7.0, 3.0}, '{3.0, 12.0, 5.0},
+                 '{3.0, 20.0, 5.0}, '{3.0, 30.0, 5.0}, '{20.0, 45.0, 10.0}};
+      foreach (pulses[k]) domain_reset_twice(CORE_LINK, k, pulses[k][0], pulses[k][1], pulses[k][2]);
+    end
+    report_traffic("reset_core");
   endtask
 
   task automatic run_reset_mon();
@@ -1005,6 +1372,16 @@ module lancelet_tb;
       expect_reg(A_RESET_FLAGS, 32'h0);
     end
     repeat (100) @(negedge clk_mon);
+
+    // Two monitor resets during posted writes, the second landing in the first one's link handshake
+    monitor.dither_check = 1'b0;
+    begin
+      real pulses [8][3];
+      pulses = '{'{3.0, 2.0, 3.0}, '{3.0, 7.0, 3.0}, '{8.0, 2.0, 8.0}, '{8.0, 7.0, 3.0}, '{3.0, 12.0, 5.0},
+                 '{3.0, 20.0, 5.0}, '{3.0, 30.0, 5.0}, '{20.0, 45.0, 10.0}};
+      foreach (pulses[k]) domain_reset_twice(MONITOR_LINK, k, pulses[k][0], pulses[k][1], pulses[k][2]);
+    end
+    report_traffic("reset_mon");
   endtask
 
   task automatic run_reset_ring();
@@ -1144,6 +1521,24 @@ module lancelet_tb;
       expect_table(6, 32);
       check_reset_flags_cleared(3'b100);
     end
+
+    // Two ring resets during posted writes on both links, the second landing in the first one's handshakes
+    monitor.dither_check = 1'b0;
+    dac.wait_idle();
+    begin
+      real pulses [8][3];
+      pulses = '{'{6.0, 2.0, 60.0}, '{6.0, 7.0, 60.0}, '{12.0, 2.0, 60.0}, '{12.0, 7.0, 60.0}, '{6.0, 13.0, 60.0},
+                 '{6.0, 21.0, 60.0}, '{6.0, 34.0, 60.0}, '{25.0, 50.0, 60.0}};
+      foreach (pulses[k]) ring_reset_twice(k, pulses[k][0], pulses[k][1], pulses[k][2]);
+    end
+
+    // A ring reset landing in the handshake of a short core or monitor reset
+    for (int link = CORE_LINK; link <= MONITOR_LINK; link++) begin
+      int delays [5];
+      delays = '{0, 1, 2, 3, 5};
+      foreach (delays[k]) ring_reset_in_handshake(link, 8 + 5 * link + k, delays[k]);
+    end
+    report_traffic("reset_ring");
   endtask
 
   task automatic run_table();

@@ -28,6 +28,7 @@ module lancelet_tb_ring (
   bit      for_us;
   longint  frames;
   realtime frame_end_time;
+  realtime byte0_time;
 
   mode_t      history_mode [16];
   logic [7:0] history_data [16];
@@ -126,6 +127,7 @@ module lancelet_tb_ring (
     for (int k = 0; k < count + 3; k++) begin
       if (k > 0) @(negedge clk);
       if (k >= 3) replies[k - 3] = {out_frame, out_data};
+      if (k == 0) byte0_time = $realtime;
       if (k < count) begin
         in_frame = items[k][8];
         in_data = items[k][7:0];
