@@ -75,22 +75,56 @@ set core_uy [expr {$margin + $core_height}]
 set center_y [expr {$core_ly + $core_height / 2.0}]
 
 # Bands
-# The middle band holds the trace macros (42 um) and a 14 um row channel, centred on the keep-out.
-# The four lane bands share the rest, A and B to the north, C and D to the south.
-set middle_rows 208
-set core_rows [expr {int(round($core_height / $row_height))}]
-set lane_rows [expr {($core_rows - $middle_rows) / 4}]
-set half_rows [expr {($core_rows - $middle_rows) / 2}]
-set band_edges [list \
-  $core_uy \
-  [expr {$core_uy - $lane_rows * $row_height}] \
-  [expr {$core_uy - $half_rows * $row_height}] \
-  [expr {$core_ly + $half_rows * $row_height}] \
-  [expr {$core_ly + $lane_rows * $row_height}] \
-  $core_ly]
-lassign $band_edges a_top ab_edge middle_top middle_bottom cd_edge d_bottom
-odb::dbStringProperty_create $block lane_bands [list A $ab_edge $a_top B $middle_top $ab_edge \
-  middle $middle_bottom $middle_top C $cd_edge $middle_bottom D $d_bottom $cd_edge]
+# From north to south: one band a lane for the northern half of the lanes, the middle band, then one band
+# a lane for the southern half. Each band is as tall as the synthesized area of what it holds needs at the
+# target utilization, and never shorter than a macro row with its setback. The bias controller sits in
+# the southernmost band under the monitor pins; every other shared unit is in the middle band.
+set row_setback 0.2
+set lane_count [llength [lsort -unique [lmap inst $macros {
+  if {[regexp {^gen_lane\W*(\d+)\W} [plain_name $inst] -> lane]} { set lane } else continue }]]]
+set band_names [lrange {A B C D E F G H I J} 0 [expr {$lane_count - 1}]]
+set north_lanes [expr {$lane_count / 2}]
+set last_band [lindex $band_names end]
+
+set band_area {}
+dict for {inst band} [band_of_cells $band_names] {
+  if {![dict exists $band_area $band]} {
+    dict set band_area $band 0.0
+  }
+  dict set band_area $band [expr {[dict get $band_area $band] + [placed_area [$inst getMaster]]}]
+}
+
+set macro_height [microns [[[lindex $macros 0] getMaster] getHeight]]
+set lowest_band [expr {$macro_height + 2.0 * $row_setback}]
+set band_height {}
+set lane_total 0.0
+foreach band $band_names {
+  set height [expr {[dict get $band_area $band] / ($target_utilization * $core_width)}]
+  set height [expr {max($height, $lowest_band)}]
+  set height [expr {ceil($height / (2.0 * $row_height)) * 2.0 * $row_height}]
+  dict set band_height $band $height
+  set lane_total [expr {$lane_total + $height}]
+}
+dict set band_height middle [expr {$core_height - $lane_total}]
+
+set band_order [concat [lrange $band_names 0 [expr {$north_lanes - 1}]] middle [lrange $band_names $north_lanes end]]
+set band_edges {}
+set top $core_uy
+foreach band $band_order {
+  set bottom [expr {$band eq [lindex $band_order end] ? $core_ly : $top - [dict get $band_height $band]}]
+  lappend band_edges $band $bottom $top
+  set top $bottom
+}
+odb::dbStringProperty_create $block lane_bands $band_edges
+set middle_bottom [lindex $band_edges [expr {3 * $north_lanes + 1}]]
+set middle_top [lindex $band_edges [expr {3 * $north_lanes + 2}]]
+
+set report [open [report_file bands.csv] w]
+puts $report "band,bottom_um,top_um,area_um2"
+foreach {band bottom top} $band_edges {
+  puts $report [format "%s,%.3f,%.3f,%.1f" $band $bottom $top [dict get $band_area $band]]
+}
+close $report
 
 # Keep-out
 set keepout_lx [expr {$core_ux - $keepout_width}]
@@ -129,8 +163,8 @@ foreach inst $macros {
     error "macro $name belongs to no lane or trace buffer"
   }
 }
-if {[dict size $lane_macros] != 8 || [dict size $trace_macros] != 4} {
-  error "found [dict size $lane_macros] lanes and [dict size $trace_macros] trace buffers of macros, expected 8 and 4"
+if {[dict size $lane_macros] != $lane_count || [dict size $trace_macros] != 4} {
+  error "found [dict size $lane_macros] lanes and [dict size $trace_macros] trace buffers of macros, expected $lane_count and 4"
 }
 
 proc snap_up {value step} {
@@ -149,46 +183,37 @@ proc place_fixed {inst x y orient} {
 }
 
 # Lane macro rows
-# West to east: quarter-sine pairs of the even and the odd lane, the amplitude channel,
-# then the arcsine pairs. Each pair stands back to back, I in R0 with pins west, Q in MY with pins east.
+# West to east in each lane band: the phase generator, the quarter-sine pair, the interpolation and
+# amplitude channel, the arcsine pair, then the arcsine interpolation and the output registers by the DAC
+# pins. Each pair stands back to back, I in R0 with pins west, Q in MY with pins east. A row is centred
+# in its band, which keeps it clear of the rows of the bands next to it: abutting rows broke M4 spacing
+# between the pin shapes at their edges.
 set small_width [microns [[[dict get $lane_macros 0 qsine i] getMaster] getWidth]]
 set small_height [microns [[[dict get $lane_macros 0 qsine i] getMaster] getHeight]]
-set free_width [expr {$core_width - 8 * $small_width}]
-set west_channel [snap_down [expr {0.20 * $free_width}] $site_width]
-set pair_gap [snap_down [expr {0.08 * $free_width}] $site_width]
+set free_width [expr {$core_width - 4 * $small_width}]
+set west_channel [snap_down [expr {0.25 * $free_width}] $site_width]
 set middle_channel [snap_down [expr {0.40 * $free_width}] $site_width]
 
 set quarter_x [expr {$core_lx + $west_channel}]
-set arcsine_x [expr {$quarter_x + 4 * $small_width + $pair_gap + $middle_channel}]
-set pair_pitch [expr {2 * $small_width + $pair_gap}]
+set arcsine_x [expr {$quarter_x + 2 * $small_width + $middle_channel}]
 
-# Bands A and C keep their macros at their south edge, B and D at their north edge, so that the
-# macro rows of A and B, and of C and D, face each other. Abutting rows broke M4 spacing between
-# the pin shapes at their edges, so each row stands back from the band edge.
-set row_setback 0.2
-set band_rows [list \
-  A {0 1} [snap_up [expr {$ab_edge + $row_setback}] $pin_grid] \
-  B {2 3} [snap_down [expr {$ab_edge - $row_setback - $small_height}] $pin_grid] \
-  C {4 5} [snap_up [expr {$cd_edge + $row_setback}] $pin_grid] \
-  D {6 7} [snap_down [expr {$cd_edge - $row_setback - $small_height}] $pin_grid]]
-
-foreach {band lanes y} $band_rows {
-  foreach lane $lanes {
-    set pair [lsearch $lanes $lane]
-    foreach {table x0} [list qsine $quarter_x asine $arcsine_x] {
-      set x [expr {$x0 + $pair * $pair_pitch}]
-      place_fixed [dict get $lane_macros $lane $table i] $x $y R0
-      place_fixed [dict get $lane_macros $lane $table q] [expr {$x + $small_width}] $y MY
-    }
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set band [lindex $band_names $lane]
+  set at [lsearch -exact $band_edges $band]
+  lassign [lrange $band_edges [expr {$at + 1}] [expr {$at + 2}]] bottom top
+  set y [snap_down [expr {($bottom + $top - $small_height) / 2.0}] $pin_grid]
+  foreach {table x} [list qsine $quarter_x asine $arcsine_x] {
+    place_fixed [dict get $lane_macros $lane $table i] $x $y R0
+    place_fixed [dict get $lane_macros $lane $table q] [expr {$x + $small_width}] $y MY
   }
-  puts [format "band %s: lanes %s, macro row at y %.3f" $band $lanes $y]
+  puts [format "band %s: lane %d, %.2f um tall, macro row at y %.3f" $band $lane [expr {$top - $bottom}] $y]
 }
 
 # Trace macro row
 # West of the row stands the ring interface, east of it the sequencer and the profile registers.
 set large_width [microns [[[dict get $trace_macros 0] getMaster] getWidth]]
 set trace_x [snap_down [expr {$core_lx + 0.15 * $core_width}] $site_width]
-set trace_y [snap_up $middle_bottom $pin_grid]
+set trace_y [snap_up [expr {$middle_bottom + $row_setback}] $pin_grid]
 set trace_gap [snap_down [expr {0.05 * $core_width}] $site_width]
 foreach buffer {0 1 2 3} {
   set pair [expr {$buffer / 2}]
@@ -245,24 +270,22 @@ proc spread_pins {pins edge start end} {
   }
 }
 
-# DAC bus on the east edge: lane 0 at the top, I before Q, bit 9 first,
-# each lane in front of its own half of its band.
-set band_spans [list $a_top $ab_edge $ab_edge $middle_top $middle_bottom $cd_edge $cd_edge $d_bottom]
-for {set lane 0} {$lane < 8} {incr lane} {
-  lassign [lrange $band_spans [expr {2 * ($lane / 2)}] [expr {2 * ($lane / 2) + 1}]] top bottom
-  set half [expr {($top - $bottom) / 2.0}]
-  set lane_top [expr {$top - ($lane % 2) * $half}]
+# DAC bus on the east edge: lane 0 at the top, I before Q, bit 9 first, each lane in front of its own band
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set at [lsearch -exact $band_edges [lindex $band_names $lane]]
+  lassign [lrange $band_edges [expr {$at + 1}] [expr {$at + 2}]] bottom top
+  set span [expr {$top - $bottom}]
   set pins [concat \
     [bit_range dac_i [expr {10 * $lane + 9}] [expr {10 * $lane}]] \
     [bit_range dac_q [expr {10 * $lane + 9}] [expr {10 * $lane}]]]
-  spread_pins $pins east [expr {$lane_top - 0.1 * $half}] [expr {$lane_top - 0.9 * $half}]
+  spread_pins $pins east [expr {$top - 0.05 * $span}] [expr {$bottom + 0.05 * $span}]
 }
 
 # Core clock beside the keep-out, where the trunk enters the middle band
 spread_pins clk_core east [expr {$keepout_uy + 2.0}] [expr {$keepout_uy + 2.0}]
 
 # Trigger and marker on the north edge, over the amplitude channel
-set amplitude_x [expr {$quarter_x + 4 * $small_width + $pair_gap + $middle_channel / 2.0}]
+set amplitude_x [expr {$quarter_x + 2 * $small_width + $middle_channel / 2.0}]
 spread_pins [concat trig_start [port_bits trig_profile*] mark_start] north \
   [expr {$amplitude_x - 3.0}] [expr {$amplitude_x + 3.0}]
 
@@ -287,8 +310,8 @@ proc chain_pins {chains} {
   }
   return $pins
 }
-spread_pins [chain_pins {0 1 2 3 4 5}] west [expr {$a_top - 4.0}] [expr {$middle_top + 4.0}]
-spread_pins [chain_pins {6 7 8 9 10 11 12 13}] west [expr {$middle_bottom - 4.0}] [expr {$d_bottom + 4.0}]
+spread_pins [chain_pins {0 1 2 3 4 5}] west [expr {$core_uy - 4.0}] [expr {$middle_top + 4.0}]
+spread_pins [chain_pins {6 7 8 9 10 11 12 13}] west [expr {$middle_bottom - 4.0}] [expr {$core_ly + 4.0}]
 
 # Figures
 set core_area [expr {$core_width * $core_height}]
@@ -297,8 +320,8 @@ puts [format "die %.3f x %.3f um, core %.3f x %.3f um (%.1f um2)" \
   $die_width $die_height $core_width $core_height $core_area]
 puts [format "utilization %.1f %% of the core less the keep-out" \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepout_area)}]]
-puts [format "bands north to south: A %.2f, B %.2f, middle %.2f, C %.2f, D %.2f um" \
-  [expr {$a_top - $ab_edge}] [expr {$ab_edge - $middle_top}] [expr {$middle_top - $middle_bottom}] \
-  [expr {$middle_bottom - $cd_edge}] [expr {$cd_edge - $d_bottom}]]
+foreach {band bottom top} $band_edges {
+  puts [format "band %-6s %6.2f um tall, %8.1f um2 of cells and macros" $band [expr {$top - $bottom}] [dict get $band_area $band]]
+}
 
 save_stage 1_floorplan

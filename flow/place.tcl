@@ -7,74 +7,17 @@ set block [ord::get_db_block]
 
 # Band guides
 # The lanes are alike, so placement alone spreads their logic over the whole die, far from their tables.
-# A first placement therefore keeps every cell in a band: a lane's cells in its own band, the bias
-# controller in band D, and the rest in the middle band. Named cells, macros and the cells at the ports
-# set the bands, and each other cell takes the band of the nearest of them, through nets of up to 24 pins.
+# A first placement therefore keeps every cell in the band that the floorplan sized for it.
 set bands [[odb::dbStringProperty_find $block lane_bands] getValue]
-set band_of_lane {0 A 1 A 2 B 3 B 4 C 5 C 6 D 7 D}
-set band_of {}
-set queue {}
-foreach inst [$block getInsts] {
-  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set name [plain_name $inst]
-  if {[regexp {^gen_lane\W*(\d+)\W} $name -> lane]} {
-    dict set band_of $inst [dict get $band_of_lane $lane]
-  } elseif {[regexp {^u_bias\W} $name]} {
-    dict set band_of $inst D
-  } elseif {[regexp {^u_\w+\W} $name]} {
-    dict set band_of $inst middle
-  } else {
-    continue
-  }
-  lappend queue $inst
-}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set name [$bterm getName]
-  set band middle
-  if {[regexp {^dac_[iq]\[(\d+)\]} $name -> bit]} {
-    set band [dict get $band_of_lane [expr {$bit / 10}]]
-  } elseif {[regexp {^(trig_|mark_)} $name]} {
-    set band A
-  } elseif {[regexp {^(mon_adc|bias_)} $name]} {
-    set band D
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![dict exists $band_of $inst]} {
-      dict set band_of $inst $band
-      lappend queue $inst
-    }
+set band_of_lane {}
+set lane 0
+foreach {band low high} $bands {
+  if {$band ne "middle"} {
+    dict set band_of_lane $lane $band
+    incr lane
   }
 }
-set walked {}
-for {set head 0} {$head < [llength $queue]} {incr head} {
-  set inst [lindex $queue $head]
-  set band [dict get $band_of $inst]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [dict exists $walked $net]} {
-      continue
-    }
-    dict set walked $net 1
-    set pins [$net getITerms]
-    if {[$net getSigType] ne "SIGNAL" || [llength $pins] > 24} {
-      continue
-    }
-    foreach pin $pins {
-      set other [$pin getInst]
-      if {![dict exists $band_of $other]} {
-        dict set band_of $other $band
-        lappend queue $other
-      }
-    }
-  }
-}
+set band_of [band_of_cells [dict values $band_of_lane]]
 
 set groups {}
 foreach {band low high} $bands {

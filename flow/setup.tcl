@@ -109,3 +109,75 @@ proc estimate_clock {} {
   set_clock_latency -clock clk_core [expr {$insertion - 80.0}] [get_pins -of_objects $gates -filter "name == CLK"]
   set_clock_latency -clock clk_core $insertion [get_pins -of_objects $gates -filter "name == GCLK"]
 }
+
+# Band of every cell
+# A lane's cells go to its own band, the bias controller to the southernmost lane band, and the rest to
+# the middle band. Named cells, macros and the cells at the ports set the bands, and each other cell takes
+# the band of the nearest of them, through nets of up to 24 pins. lane_bands names the band of each lane.
+proc band_of_cells {lane_bands} {
+  set block [ord::get_db_block]
+  set band_of {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [plain_name $inst]
+    if {[regexp {^gen_lane\W*(\d+)\W} $name -> lane]} {
+      dict set band_of $inst [lindex $lane_bands $lane]
+    } elseif {[regexp {^u_bias\W} $name]} {
+      dict set band_of $inst [lindex $lane_bands end]
+    } elseif {[regexp {^u_\w+\W} $name]} {
+      dict set band_of $inst middle
+    } else {
+      continue
+    }
+    lappend queue $inst
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [$bterm getName]
+    set band middle
+    if {[regexp {^dac_[iq]\[(\d+)\]} $name -> bit]} {
+      set band [lindex $lane_bands [expr {$bit / 10}]]
+    } elseif {[regexp {^(trig_|mark_)} $name]} {
+      set band [lindex $lane_bands 0]
+    } elseif {[regexp {^(mon_adc|bias_)} $name]} {
+      set band [lindex $lane_bands end]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $band_of $inst]} {
+        dict set band_of $inst $band
+        lappend queue $inst
+      }
+    }
+  }
+  set walked {}
+  for {set head 0} {$head < [llength $queue]} {incr head} {
+    set inst [lindex $queue $head]
+    set band [dict get $band_of $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $walked $net]} {
+        continue
+      }
+      dict set walked $net 1
+      set pins [$net getITerms]
+      if {[$net getSigType] ne "SIGNAL" || [llength $pins] > 24} {
+        continue
+      }
+      foreach pin $pins {
+        set other [$pin getInst]
+        if {![dict exists $band_of $other]} {
+          dict set band_of $other $band
+          lappend queue $other
+        }
+      }
+    }
+  }
+  return $band_of
+}

@@ -139,11 +139,11 @@ place-report: $(PNR_REPORTS)/place_summary.rpt ## timing, area and congestion at
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(addprefix --lef ,$(LAYOUT_LEF_FILES)) --flow flow/stages.mk
 
 .PHONY: check-floorplan check-floorplan-case
-check-floorplan: $(PNR_RESULTS)/7_detail_place.odb ## floorplan, pin, macro and scan rules on the placed layout
-	$(CHECK_FLOORPLAN) $(PNR_RESULTS)/7_detail_place.def
+check-floorplan: $(PNR_RESULTS)/7_detail_place.odb ## floorplan, pin, macro, band and scan rules on the placed layout
+	$(CHECK_FLOORPLAN) --bands $(PNR_REPORTS)/bands.csv $(PNR_RESULTS)/7_detail_place.def
 
 check-floorplan-case: ## the floorplan rules fail on tests/cases/bad_floorplan.def
-	@$(CHECK_FLOORPLAN) tests/cases/bad_floorplan.def; status=$$?; \
+	@$(CHECK_FLOORPLAN) --bands tests/cases/bad_floorplan_bands.csv tests/cases/bad_floorplan.def; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "bad floorplan refused as expected"; else echo "bad floorplan not refused (exit $$status)"; exit 1; fi
 
 # Picture of the placed layout

@@ -16,7 +16,6 @@ PIN_SIDES = [
     ("west", r"ring_\w+(\[\d+\])?|rst_\w+|scan_\w+(\[\d+\])?|clk_ring"),
     ("east", r"dac_[iq]\[\d+\]|clk_core"),
 ]
-LANE_BANDS = {0: "A", 1: "A", 2: "B", 3: "B", 4: "C", 5: "C", 6: "D", 7: "D"}
 REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP = re.compile(r"^SDF")
@@ -331,10 +330,18 @@ class Checker:
                 faults.append(f"clk_core is {gap:.1f} um from the keep-out")
         self.result("pin sides", faults)
 
+    def lane_count(self):
+        bits = [int(m.group(1)) for m in (re.fullmatch(r"dac_i\[(\d+)\]", name) for name in self.layout.pins) if m]
+        return max(bits) // 10 + 1 if bits else 0
+
     def check_dac_order(self, keepout):
         faults = []
+        lanes = self.lane_count()
+        if lanes == 0:
+            self.result("DAC pin order", ["the layout has no dac_i port"])
+            return
         expected = []
-        for lane in range(8):
+        for lane in range(lanes):
             for bus in ("dac_i", "dac_q"):
                 expected += [f"{bus}[{10 * lane + bit}]" for bit in range(9, -1, -1)]
         missing = [name for name in expected if name not in self.layout.pins or not self.layout.pins[name]["location"]]
@@ -347,27 +354,72 @@ class Checker:
                 faults.append(f"position {index} from the top holds {got}, expected {want}")
                 break
         if keepout:
-            for lane in range(8):
+            for lane in range(lanes):
                 for name in expected[20 * lane:20 * lane + 20]:
                     y = self.layout.pins[name]["location"][1]
-                    if lane < 4 and y < keepout[3] or lane >= 4 and y > keepout[1]:
+                    if lane < lanes // 2 and y < keepout[3] or lane >= lanes // 2 and y > keepout[1]:
                         faults.append(f"{name} of lane {lane} is on the wrong side of the keep-out")
-        self.result("DAC pin order", faults, "lane 0 at the top, I before Q, bit 9 first")
+        bands = self.bands()
+        if bands:
+            lane_bands = [band for band in bands if band != "middle"]
+            for lane in range(min(lanes, len(lane_bands))):
+                low, high = bands[lane_bands[lane]]
+                for name in expected[20 * lane:20 * lane + 20]:
+                    y = self.layout.pins[name]["location"][1]
+                    if not low <= y <= high:
+                        faults.append(f"{name} of lane {lane} is not in front of band {lane_bands[lane]}")
+        self.result("DAC pin order", faults,
+                    f"{lanes} lanes, lane 0 at the top, I before Q, bit 9 first, each lane in front of its band")
 
-    def bands(self, keepout):
+    def bands(self):
+        """Band edges written by the floorplan, north to south."""
+        if not self.arguments.bands:
+            return {}
+        bands = {}
+        with open(self.arguments.bands) as table:
+            if table.readline().strip() != "band,bottom_um,top_um,area_um2":
+                raise CheckError(f"{self.arguments.bands} has no header line")
+            for line in table:
+                band, bottom, top, _ = line.strip().split(",")
+                bands[band] = (float(bottom), float(top))
+        if "middle" not in bands:
+            raise CheckError(f"{self.arguments.bands} has no middle band")
+        return bands
+
+    def check_bands(self, keepout):
+        bands = self.bands()
+        if not bands:
+            self.result("band utilization", ["no band table given (--bands)"])
+            return
         core = self.layout.core()
-        centre = (keepout[1] + keepout[3]) / 2 if keepout else (core[1] + core[3]) / 2
-        bottom, top = centre - self.arguments.middle_band / 2, centre + self.arguments.middle_band / 2
-        north = (core[3] - top) / 2
-        south = (bottom - core[1]) / 2
-        return {"A": (top + north, core[3]), "B": (top, top + north), "middle": (bottom, top),
-                "C": (bottom - south, bottom), "D": (core[1], bottom - south)}
+        area = dict.fromkeys(bands, 0.0)
+        for name, (master, status) in self.layout.components.items():
+            if self.layout.masters[master]["class"].startswith("CORE SPACER"):
+                continue
+            box = self.layout.box(name)
+            if box is None:
+                continue
+            for band, (low, high) in bands.items():
+                area[band] += overlap(box, (core[0], low, core[2], high))
+        faults = []
+        figures = []
+        for band, (low, high) in bands.items():
+            region = (core[0], low, core[2], high)
+            free = (core[2] - core[0]) * (high - low) - (overlap(region, keepout) if keepout else 0.0)
+            utilization = 100.0 * area[band] / free
+            figures.append(f"{band} {utilization:.1f} %")
+            if not self.arguments.min_band_utilization <= utilization <= self.arguments.max_band_utilization:
+                faults.append(f"band {band} is at {utilization:.1f} %, outside "
+                              f"{self.arguments.min_band_utilization} to {self.arguments.max_band_utilization} %")
+        self.result("band utilization", faults, ", ".join(figures))
 
     def check_macros(self, keepout):
         faults = []
         core = self.layout.core()
         centre_x = (core[0] + core[2]) / 2
-        bands = self.bands(keepout)
+        bands = self.bands()
+        lane_bands = [band for band in bands if band != "middle"]
+        lanes = self.lane_count()
         tolerance = self.arguments.tolerance
         tables = defaultdict(dict)
         trace = {}
@@ -386,7 +438,10 @@ class Checker:
             lane = re.search(r"gen_lane\W*(\d+)\W.*u_(qsine|asine)_(i|q)\W", label)
             buffer = re.search(r"gen_buffer\W*(\d+)\W", label)
             if lane:
-                band = LANE_BANDS[int(lane.group(1))]
+                if int(lane.group(1)) >= len(lane_bands):
+                    faults.append(f"{label} belongs to lane {lane.group(1)}, which has no band")
+                    continue
+                band = lane_bands[int(lane.group(1))]
                 tables[(int(lane.group(1)), lane.group(2))][lane.group(3)] = (box, status[3], label)
                 if lane.group(2) == "qsine" and box[2] > centre_x + tolerance:
                     faults.append(f"{label} is a quarter-sine macro east of the core's centre")
@@ -397,6 +452,9 @@ class Checker:
                 trace[int(buffer.group(1))] = (box, status[3], label)
             else:
                 faults.append(f"{label} is neither a lane table nor a trace buffer")
+                continue
+            if band not in bands:
+                faults.append(f"{label} belongs to band {band}, which the band table does not hold")
                 continue
             low, high = bands[band]
             if box[1] < low - tolerance or box[3] > high + tolerance:
@@ -413,8 +471,9 @@ class Checker:
         rows = {round(item[0][1], 3) for item in trace.values()}
         if len(rows) > 1:
             faults.append("the trace macros are not in one row")
-        if count != 36 or len(tables) != 16 or len(trace) != 4:
-            faults.append(f"found {count} macros ({len(tables)} lane tables, {len(trace)} trace buffers), expected 36")
+        if count != 4 * lanes + 4 or len(tables) != 2 * lanes or len(trace) != 4:
+            faults.append(f"found {count} macros ({len(tables)} lane tables, {len(trace)} trace buffers), "
+                          f"expected {4 * lanes + 4}")
         self.result("macros", faults, "R0 and MY only, in their bands, back to back in pairs")
 
     def check_layers(self):
@@ -553,6 +612,7 @@ class Checker:
         self.check_keepout_free(keepout)
         self.check_pin_sides(keepout)
         self.check_dac_order(keepout)
+        self.check_bands(keepout)
         self.check_macros(keepout)
         self.check_layers()
         self.check_chains()
@@ -568,7 +628,9 @@ def main():
     parser.add_argument("--max-utilization", type=float, default=75.0)
     parser.add_argument("--keepout-width", type=float, default=30.0)
     parser.add_argument("--keepout-height", type=float, default=24.0)
-    parser.add_argument("--middle-band", type=float, default=56.0)
+    parser.add_argument("--bands", help="band table that the floorplan wrote (band,bottom_um,top_um,area_um2)")
+    parser.add_argument("--min-band-utilization", type=float, default=45.0)
+    parser.add_argument("--max-band-utilization", type=float, default=80.0)
     parser.add_argument("--clock-distance", type=float, default=10.0)
     parser.add_argument("--tolerance", type=float, default=0.5)
     arguments = parser.parse_args()
