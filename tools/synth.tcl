@@ -28,7 +28,14 @@ set_design_rules -same_polarity
 set_tie_cells -per_port
 
 # Sources
-read_slang -top $top {*}$::env(RTL_FILES)
+# A top parameter may be set for a sizing run, such as LANES=5.
+set parameters {}
+if {[info exists ::env(TOP_PARAMETERS)]} {
+  foreach setting $::env(TOP_PARAMETERS) {
+    lappend parameters -G $setting
+  }
+}
+read_slang -top $top {*}$parameters {*}$::env(RTL_FILES)
 
 # Constraints
 # Port budgets count from the mean clock arrival at the registers, so the clocks are taken as ideal here
