@@ -73,7 +73,8 @@ endef
 SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_INPUTS = $(RTL_FILES) $(filter-out constraints/shift.sdc,$(SDC_FILES)) $(SYNTH_SCRIPT) tools/tools.mk $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(LEF_FILES)
-SYNTH_SETTINGS = "$(SYNTH_VERSION)" "$(DESIGN_TOP)" "$(RESET_PORTS)" "$(RTL_FILES)" "$(FLOW_SDC)" "$(VT_LIST)" "$(DONT_USE_CELLS)"
+SYNTH_SETTINGS = "$(SYNTH_VERSION)" "$(DESIGN_TOP)" "$(RESET_PORTS)" "$(RTL_FILES)" "$(FLOW_SDC)" "$(VT_LIST)" "$(DONT_USE_CELLS)" \
+	"$(TOP_PARAMETERS)"
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
@@ -83,6 +84,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@test -n "$(RTL_FILES)" || { echo "no RTL sources found" >&2; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages
 	DESIGN_TOP=$(DESIGN_TOP) \
+	TOP_PARAMETERS="$(TOP_PARAMETERS)" \
 	RESET_PORTS="$(RESET_PORTS)" \
 	RTL_FILES="$(RTL_FILES)" \
 	SDC_FILE=$(FLOW_SDC) \
