@@ -251,7 +251,7 @@ module lancelet #(
   logic [10*LANES-1:0] code_q;
 
   for (genvar k = 0; k < LANES; k++) begin : gen_lane
-    lancelet_lane #(.LANE(k)) u_lane (
+    lancelet_lane #(.LANES(LANES), .LANE(k)) u_lane (
       .clk       (clk_core),
       .rst       (rst_core),
       .scan_en   (scan_en),

@@ -1,9 +1,10 @@
-// One DDS lane: sample 8n + LANE of every chirp in cycle n, I and Q. The broadcast is
+// One DDS lane: sample L n + LANE of every chirp in cycle n (L = LANES), I and Q. The broadcast is
 // captured at edge 3, the accumulators hold cycle 0 after edge 5 and the codes leave at
 // edge 18. The datapath runs on one gated clock that is open from the chirp start until
 // the last code has cleared, and during reset. The four tables stay on the free clock
 // for the table port, which is served only while the lane is idle.
 module lancelet_lane #(
+  parameter int LANES = 4,
   parameter int LANE = 0
 ) (
   input  logic        clk,
@@ -119,7 +120,7 @@ module lancelet_lane #(
   // phase
   logic [39:0] phase;
 
-  lancelet_phase_gen #(.LANE(LANE)) u_phase_gen (
+  lancelet_phase_gen #(.LANES(LANES), .LANE(LANE)) u_phase_gen (
     .clk          (datapath_clk),
     .rst          (rst),
     .begin_chirp  (begin_chirp),

@@ -6,7 +6,7 @@
 // split accesses, one outstanding per link, matched by kind and address and tagged.
 module lancelet_ring #(
   parameter logic [3:0] RING_ID = 4'd1,
-  parameter int         LANES   = 8
+  parameter int         LANES   = 4
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -3,7 +3,7 @@
 // read for the whole chirp. It also prepares the arm scales, counts out the busy window,
 // delays the start pulse for the marker and runs table accesses between chirps.
 module lancelet_sequencer #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -200,11 +200,13 @@ module lancelet_sequencer #(
     end
   end
 
-  // busy window: set at edge 2, cleared at edge C + 14
-  logic [23:0] busy_load;
-  logic [23:0] busy_count;
+  // busy window: set at edge 2, cleared at edge C + 14, with C = ceil(length / LANES)
+  localparam int BUSY_BITS = $clog2((1 << 26) / LANES + 12);
 
-  assign busy_load = 24'((27'(length) + 27'd95) >> 3);
+  logic [BUSY_BITS-1:0] busy_load;
+  logic [BUSY_BITS-1:0] busy_count;
+
+  assign busy_load = BUSY_BITS'((27'(length) + 27'(12 * LANES - 1)) / 27'(LANES));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -216,12 +218,12 @@ module lancelet_sequencer #(
         busy_count  <= busy_load;
         chirp_count <= chirp_count + 16'd1;
       end else if (engine_busy) begin
-        busy_count <= busy_count - 24'd1;
+        busy_count <= busy_count - BUSY_BITS'(1);
       end
 
       if (accept) begin
         engine_busy <= 1'b1;
-      end else if (!start && busy_count == 24'd1) begin
+      end else if (!start && busy_count == BUSY_BITS'(1)) begin
         engine_busy <= 1'b0;
       end
     end

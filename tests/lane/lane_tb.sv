@@ -1,9 +1,9 @@
-// Unit testbench for lancelet_lane: eight lanes, tables through the table port,
-// every code of every chirp checked cycle by cycle against a per-sample model
+// Unit testbench for lancelet_lane: every code and phase checked against a per-sample model
 
-module lane_tb;
+module lane_tb #(
+  parameter int LANES = 4
+);
 
-  localparam int LANES = 8;
   localparam int ARCSINE_FULL_I = 511;
   // above 511 on Q so that the clip is exercised
   localparam int ARCSINE_FULL_Q = 530;
@@ -43,9 +43,10 @@ module lane_tb;
   logic [9:0]  code_i [LANES];
   logic [9:0]  code_q [LANES];
   logic [39:0] lane_phase [LANES];
+  logic [39:0] lane_frequency [LANES];
 
   for (genvar k = 0; k < LANES; k++) begin : gen_lane
-    lancelet_lane #(.LANE(k)) u_lane (
+    lancelet_lane #(.LANES(LANES), .LANE(k)) u_lane (
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
@@ -78,6 +79,7 @@ module lane_tb;
 
     // the full 40-bit phase is checked too, since the codes see only its top 18 bits
     assign lane_phase[k] = u_lane.phase;
+    assign lane_frequency[k] = u_lane.u_phase_gen.frequency;
   end
 
   // table contents
@@ -284,6 +286,30 @@ module lane_tb;
     chirps++;
   endtask
 
+  // Last lane after a 16-sample first segment with slopes 1 then 3 from zero. At ten lanes
+  // it mixes in its first step and must hold f = 25 and p = 177 in cycle 1.
+  task automatic check_last_lane_start(int first_edge);
+    int          t;
+    int          f;
+    int          p;
+    logic [39:0] want_f;
+    logic [39:0] want_p;
+    t = 2 * LANES - 1;
+    f = (t <= 16) ? t : 16 + 3 * (t - 16);
+    p = (t <= 16) ? t * (t - 1) / 2 : 120 + (t - 16) * (16 + 16 + 3 * (t - 17)) / 2;
+    want_f = 40'(f);
+    want_p = 40'(p);
+    wait_until(first_edge + 6);
+    if (lane_frequency[LANES-1] !== want_f || lane_phase[LANES-1] !== want_p) begin
+      errors++;
+      $display("ERROR lane %0d sample %0d: f %0d p %0d, expected %0d %0d", LANES - 1, t,
+               lane_frequency[LANES-1], lane_phase[LANES-1], want_f, want_p);
+    end else begin
+      $display("lane %0d sample %0d after a 16-sample first segment: f %0d p %0d", LANES - 1, t,
+               lane_frequency[LANES-1], lane_phase[LANES-1]);
+    end
+  endtask
+
   function automatic logic [39:0] random40();
     return {8'($urandom), 32'($urandom)};
   endfunction
@@ -419,15 +445,37 @@ module lane_tb;
     end
     wait_until(edge0 + chirp_cycles() + 20);
 
-    // a boundary at every T mod 8, with the first boundary at 16 to 23
-    for (int r = 0; r < 8; r++) begin
+    // a boundary at every T mod L, with the first boundary at 16 to 15 + L
+    for (int r = 0; r < LANES; r++) begin
       random_chirp(4);
       chirp_length[0] = 16 + r;
-      chirp_length[1] = 16 + (r * 3 + 1) % 8;
-      chirp_length[2] = 21 + (r * 5 + 2) % 8;
+      chirp_length[1] = 16 + (r * 3 + 1) % LANES;
+      chirp_length[2] = 21 + (r * 5 + 2) % LANES;
       chirp_length[3] = 16 + r;
       edge0 = cycle + 3;
       launch_chirp(edge0);
+      wait_until(edge0 + chirp_cycles() + 20);
+    end
+
+    // Shortest segments: above eight lanes some lanes mix in cycle 0 and two boundaries
+    // can fall in adjacent cycles. The first chirp is the slope 1 then 3 case from zero.
+    for (int r = 0; r < LANES + 1; r++) begin
+      random_chirp(4);
+      for (int j = 0; j < 4; j++) chirp_length[j] = 16;
+      if (r == 0) begin
+        chirp_f0 = '0;
+        chirp_p0 = '0;
+        chirp_slope[0] = 40'd1;
+        chirp_slope[1] = 40'd3;
+        chirp_segments = 2;
+      end else begin
+        chirp_length[0] = 16 + (r - 1) % 4;
+        chirp_length[1] = 16 + (r - 1) % 3;
+        chirp_length[2] = 16 + (r - 1);
+      end
+      edge0 = cycle + 3;
+      launch_chirp(edge0);
+      if (r == 0) check_last_lane_start(edge0);
       wait_until(edge0 + chirp_cycles() + 20);
     end
 
