@@ -11,6 +11,7 @@ import tables
 import timing
 
 MASK40 = core.MASK40
+LANE_COUNTS = (4, 8, 10)
 
 
 def random_profile(rng, count, lengths=None, amplitude=0x8000):
@@ -63,44 +64,65 @@ def check_tables(results):
 def check_recursion(results):
     rng = random.Random(20240601)
 
-    # boundary at T = 19
-    steps = [core.boundary_step(19, k) for k in range(8)]
+    # boundary at T = 19 at eight lanes
+    steps = [core.boundary_step(19, k, 8) for k in range(8)]
     expected = [(2, 3), (2, 2), (2, 1), (2, 0), (1, 7), (1, 6), (1, 5), (1, 4)]
-    results.check("boundary at T=19: lanes 4-7 mix in cycle 1, 0-2 in cycle 2, lane 3 clean",
+    results.check("boundary at T=19, 8 lanes: lanes 4-7 mix in cycle 1, 0-2 in cycle 2, lane 3 clean",
                   steps == expected, str(steps))
 
-    # boundaries at every T mod 8, then random profiles
+    for lanes in LANE_COUNTS:
+        check_lane_count(results, rng, lanes)
+
+    # A 16-sample first segment at ten lanes: lanes 7 to 9 mix in their first step, and
+    # lane 9 holds sample 19 in cycle 1.
+    profile = core.Profile(f0=0, p0=0, amplitude=0x8000, slopes=[1, 3], lengths=[16, 24])
+    first = [k for k in range(10) if core.boundary_step(16, k, 10)[0] == 0]
+    frequency, phase = core.lane_recursion(profile, 10)
+    results.check("10 lanes, 16-sample first segment: lane 9 starts cycle 1 at f=25, p=177",
+                  first == [7, 8, 9] and (int(frequency[19]), int(phase[19])) == (25, 177),
+                  f"lanes mixing in cycle 0 {first}, f={int(frequency[19])} p={int(phase[19])}")
+
+    wrong = core.lane_recursion(profile, 10, plain_first_step=True)
+    results.check("comparison catches in-segment start values at a first-step mix",
+                  (int(wrong[0][19]), int(wrong[1][19])) == (19, 171)
+                  and not np.array_equal(core.sequential_recursion(profile)[1], wrong[1]),
+                  f"f={int(wrong[0][19])} p={int(wrong[1][19])}")
+
+
+def check_lane_count(results, rng, lanes):
+    # boundaries at every T mod L, then random profiles, then the shortest segments
     profiles = []
-    for residue in range(8):
+    for residue in range(lanes):
         for count in (2, 3, 4):
-            lengths = [16 + residue + 8 * rng.randint(0, 4)] + [rng.randint(16, 60) for _ in range(count - 1)]
+            lengths = [16 + residue + lanes * rng.randint(0, 4)] + [rng.randint(16, 60) for _ in range(count - 1)]
             profiles.append(random_profile(rng, count, lengths))
     profiles += [random_profile(rng, rng.randint(1, 4)) for _ in range(300)]
-    profiles.append(random_profile(rng, 4, [16, 16, 16, 16]))
+    profiles += [random_profile(rng, 4, [16 + r % 4, 16 + r % 3, 16 + r, 16]) for r in range(lanes)]
     profiles.append(random_profile(rng, 2, [16, 17]))
 
     mismatches, residues = 0, set()
     for profile in profiles:
         sequential = core.sequential_recursion(profile)
-        lanes = core.lane_recursion(profile)
+        lane_values = core.lane_recursion(profile, lanes)
         closed = spurs.closed_form_phase(profile)
-        if not (np.array_equal(sequential[0], lanes[0]) and np.array_equal(sequential[1], lanes[1])
+        if not (np.array_equal(sequential[0], lane_values[0]) and np.array_equal(sequential[1], lane_values[1])
                 and np.array_equal(sequential[1], closed)):
             mismatches += 1
-        residues.update(t % 8 for t in profile.boundaries())
-    results.check("per-lane recursion equals the sequential one (DR-01)",
-                  mismatches == 0 and residues == set(range(8)),
-                  f"{len(profiles)} profiles, boundaries at T mod 8 = {sorted(residues)}, {mismatches} mismatches")
+        residues.update(t % lanes for t in profile.boundaries())
+    results.check(f"{lanes} lanes: per-lane recursion equals the sequential one (DR-01)",
+                  mismatches == 0 and residues == set(range(lanes)),
+                  f"{len(profiles)} profiles, boundaries at every T mod {lanes}, {mismatches} mismatches")
 
-    # mixing every lane in one cycle must be caught, except at T mod 8 = 7
+    # mixing every lane in one cycle must be caught, except at T mod L = L - 1
     # where every lane does cross in the same cycle
     differs = []
-    for residue in range(8):
-        profile = random_profile(rng, 2, [16 + residue, 40])
-        wrong = core.lane_recursion(profile, shared_boundary_cycle=True)
+    for residue in range(lanes):
+        profile = random_profile(rng, 2, [16 + (residue - 16) % lanes, 40])
+        wrong = core.lane_recursion(profile, lanes, shared_boundary_cycle=True)
         differs.append(not np.array_equal(core.sequential_recursion(profile)[0], wrong[0]))
-    results.check("comparison catches every lane mixing in one cycle", differs == [True] * 7 + [False],
-                  f"differs at T mod 8 = {[r for r in range(8) if differs[r]]}")
+    results.check(f"{lanes} lanes: comparison catches every lane mixing in one cycle",
+                  differs == [True] * (lanes - 1) + [False],
+                  f"differs at T mod {lanes} = {[r for r in range(lanes) if differs[r]]}")
 
 
 def check_validity(results):
@@ -155,12 +177,13 @@ def check_datapath(results):
 
 def check_timing(results):
     profiles = {
-        0: core.Profile(f0=1 << 35, p0=0, amplitude=0x8000, slopes=[1000, -1000], lengths=[50, 50]),
+        0: core.Profile(f0=1 << 35, p0=0, amplitude=0x8000, slopes=[1000, -1000], lengths=[50, 51]),
         1: core.Profile(f0=0, p0=0, amplitude=0x8000, slopes=[0], lengths=[15]),
         2: core.Profile(f0=1 << 34, p0=0, amplitude=0x4000, slopes=[0, 5, 6, 7, 8], lengths=[16] * 5),
     }
     chirp = profiles[0]
-    cycles = chirp.cycles
+    lanes = core.LANES
+    cycles = chirp.cycles(lanes)
     codes_i, codes_q = core.dac_words(chirp)
 
     # one chirp, then triggers around the earliest accepted one
@@ -174,12 +197,13 @@ def check_timing(results):
                   and trace.ignored_invalid == [500, 600],
                   f"C={cycles}, accepted {trace.accepted}, busy {trace.ignored_busy}, invalid {trace.ignored_invalid}")
 
-    launched_ok = all(trace.dac_i[start + 19 + t // 8][t % 8] == codes_i[t]
-                      and trace.dac_q[start + 19 + t // 8][t % 8] == codes_q[t] for t in range(chirp.length))
+    launched_ok = all(trace.dac_i[start + 19 + t // lanes][t % lanes] == codes_i[t]
+                      and trace.dac_q[start + 19 + t // lanes][t % lanes] == codes_q[t] for t in range(chirp.length))
     last = trace.dac_i[start + 19 + cycles - 1]
-    idle_ok = last[chirp.length % 8:] == [0] * (8 - chirp.length % 8)
+    idle = -chirp.length % lanes
+    idle_ok = last[lanes - idle:] == [0] * idle
     quiet_ok = all(edge not in trace.dac_i for edge in range(start, start + 19))
-    results.check("sample t launched at edge 19 + floor(t/8), idle lanes drive 0",
+    results.check(f"sample t launched at edge 19 + floor(t/{lanes}), idle lanes drive 0",
                   launched_ok and idle_ok and quiet_ok,
                   f"L={chirp.length}, last cycle lanes {last}")
     results.check("marker with sample 0 only",

@@ -17,8 +17,13 @@ def tone_profile(cycles, record_log2, field):
                         slopes=[0], lengths=[1 << record_log2])
 
 
+def lane_phase(profile):
+    """Phase as the built lane count steps it."""
+    return core.lane_recursion(profile, core.LANES)[1]
+
+
 def tone_spurs(profile, cycles):
-    codes_i, codes_q = core.dac_words(profile)
+    codes_i, codes_q = core.dac_words(profile, phase=lane_phase(profile))
     field_i, field_q = core.optical_field(codes_i), core.optical_field(codes_q)
     worst = [spurs.worst_tone_spur(field_i, cycles), spurs.worst_tone_spur(field_q, cycles),
              spurs.worst_tone_spur(field_i + 1j * field_q, cycles)]
@@ -34,6 +39,7 @@ def ideal_quantizer_spur(profile, cycles):
 
 
 def check_tones(results):
+    results.note(f"phases from the {core.LANES}-lane recursion")
     # cycles in the record, log2 record length, field amplitude
     cases = [
         (301, 16, 0.20),
@@ -86,6 +92,7 @@ def check_chirp(results):
     profile = core.Profile(f0=3277 << 24, p0=PHASE, amplitude=round(0.5 * 65536),
                            slopes=[slope, -slope], lengths=[half, half])
     frequency, phase = core.sequential_recursion(profile)
+    same_phase = np.array_equal(lane_phase(profile), phase)
     periodic = ((int(frequency[-1]) - slope) & core.MASK40 == profile.f0
                 and (int(phase[-1]) + int(frequency[-1])) & core.MASK40 == profile.p0)
 
@@ -94,6 +101,6 @@ def check_chirp(results):
     field = core.optical_field(codes_i) + 1j * core.optical_field(codes_q)
     level, spur_bin = spurs.worst_tone_spur(spurs.dechirp(field, ideal_phase), 0)
     low, high = profile.f0 / 2 ** 40, (profile.f0 + slope * half) / 2 ** 40
-    results.check("triangle chirp, dechirped complex field", periodic and level < LIMIT,
+    results.check(f"triangle chirp, dechirped complex field, {core.LANES} lanes", same_phase and periodic and level < LIMIT,
                   f"{low:.4f} to {high:.4f} of the sample rate, field 0.50, "
                   f"worst spur {level:.1f} dBc at bin {spur_bin}")

@@ -6,7 +6,7 @@ import numpy as np
 
 import tables
 
-LANES = 8
+LANES = 4
 MASK40 = (1 << 40) - 1
 QUARTER_TURN = 0x10000
 PHASE_WORD_MASK = 0x3FFFF
@@ -33,9 +33,8 @@ class Profile:
     def length(self):
         return sum(self.lengths)
 
-    @property
-    def cycles(self):
-        return -(-self.length // LANES)
+    def cycles(self, lanes=LANES):
+        return -(-self.length // lanes)
 
     def boundaries(self):
         """Samples T_1 .. T_(N-1) at which the slope changes."""
@@ -66,9 +65,9 @@ def profile_valid(count, lengths):
 
 # sample recursion
 
-def boundary_step(boundary, lane):
-    """Cycle in which a lane crosses the boundary, and how many of its eight steps use the old slope."""
-    return (boundary - lane) // LANES, (boundary - lane) % LANES
+def boundary_step(boundary, lane, lanes=LANES):
+    """Cycle in which a lane crosses the boundary, and how many of its steps in that cycle use the old slope."""
+    return (boundary - lane) // lanes, (boundary - lane) % lanes
 
 
 def sequential_recursion(profile):
@@ -83,44 +82,49 @@ def sequential_recursion(profile):
     return frequency, phase
 
 
-def lane_recursion(profile, shared_boundary_cycle=False):
+def lane_recursion(profile, lanes=LANES, shared_boundary_cycle=False, plain_first_step=False):
     """Per-lane registers as the lanes step them, gathered back into sample order.
 
-    shared_boundary_cycle makes every lane mix in cycle floor(T/8), which is the
-    known-wrong scheme kept only to show that the comparison catches it.
+    Two known-wrong schemes are kept only to show that the comparison catches them:
+    shared_boundary_cycle makes every lane mix in cycle floor(T/L), and
+    plain_first_step starts every lane with in-segment steps, as if no lane could
+    mix in cycle 0.
     """
     length, s1, f0, p0 = profile.length, profile.slopes[0], profile.f0, profile.p0
     frequency = np.zeros(length, dtype=np.uint64)
     phase = np.zeros(length, dtype=np.uint64)
     boundaries = profile.boundaries()
+    step_sum = lanes * (lanes - 1) // 2
 
-    for k in range(LANES):
+    for k in range(lanes):
         f = (f0 + k * s1) & MASK40
         p = (p0 + k * f0 + k * (k - 1) // 2 * s1) & MASK40
         slope, next_boundary = s1, 0
 
-        for n in range(profile.cycles):
-            t = LANES * n + k
+        for n in range(profile.cycles(lanes)):
+            t = lanes * n + k
             if t < length:
                 frequency[t], phase[t] = f, p
 
             # step increments for this cycle
-            step_f, step_p = 8 * slope, 28 * slope
+            step_f, step_p = lanes * slope, step_sum * slope
             if next_boundary < len(boundaries):
                 boundary = boundaries[next_boundary]
                 old, new = profile.slopes[next_boundary], profile.slopes[next_boundary + 1]
                 if shared_boundary_cycle:
-                    mix_cycle, c = boundary // LANES, max(0, boundary % LANES - k)
+                    mix_cycle, c = boundary // lanes, max(0, boundary % lanes - k)
                 else:
-                    mix_cycle, c = boundary_step(boundary, k)
+                    mix_cycle, c = boundary_step(boundary, k, lanes)
+                if plain_first_step and mix_cycle == 0:
+                    mix_cycle, c = 1, 0
                 if n == mix_cycle:
-                    mixed = 7 * c - c * (c - 1) // 2
-                    step_f = c * old + (8 - c) * new
-                    step_p = mixed * old + (28 - mixed) * new
+                    mixed = c * (lanes - 1) - c * (c - 1) // 2
+                    step_f = c * old + (lanes - c) * new
+                    step_p = mixed * old + (step_sum - mixed) * new
                     slope = new
                     next_boundary += 1
 
-            p = (p + 8 * f + step_p) & MASK40
+            p = (p + lanes * f + step_p) & MASK40
             f = (f + step_f) & MASK40
 
     return frequency, phase

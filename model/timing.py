@@ -19,7 +19,7 @@ class EngineTrace:
     mark: set = field(default_factory=set)
 
 
-def run_engine(triggers, profiles, settings=None):
+def run_engine(triggers, profiles, settings=None, lanes=core.LANES):
     """triggers maps a capture edge to a profile number.
 
     A trigger on an invalid profile that also meets a busy engine sets both flags.
@@ -40,19 +40,19 @@ def run_engine(triggers, profiles, settings=None):
             continue
 
         trace.accepted.append(edge)
-        busy_through = arrival + profile.cycles + BUSY_AFTER_ACCEPT
+        busy_through = arrival + profile.cycles(lanes) + BUSY_AFTER_ACCEPT
         codes_i, codes_q = core.dac_words(profile, settings)
 
-        for n in range(profile.cycles):
+        for n in range(profile.cycles(lanes)):
             launch = edge + FIRST_SAMPLE_EDGE + n
-            lanes = range(core.LANES * n, core.LANES * n + core.LANES)
-            trace.dac_i[launch] = [int(codes_i[t]) if t < profile.length else 0 for t in lanes]
-            trace.dac_q[launch] = [int(codes_q[t]) if t < profile.length else 0 for t in lanes]
+            samples = range(lanes * n, lanes * n + lanes)
+            trace.dac_i[launch] = [int(codes_i[t]) if t < profile.length else 0 for t in samples]
+            trace.dac_q[launch] = [int(codes_q[t]) if t < profile.length else 0 for t in samples]
         trace.mark.add(edge + FIRST_SAMPLE_EDGE)
 
     return trace
 
 
 def bus_value(codes):
-    """Pack eight lane codes into the 80-bit DAC bus, lane k in bits [10k+9:10k]."""
+    """Pack the lane codes into the DAC bus, lane k in bits [10k+9:10k]."""
     return sum((code & 0x3FF) << (10 * k) for k, code in enumerate(codes))
