@@ -125,6 +125,38 @@ early-synth: $(SYNTH_NETLIST) ## check the constraints on the synthesized netlis
 model: ## run the reference model and its checks
 	python3 model/run.py
 
+# Unit benches of the lane and of the sequencer with the core registers, at each lane count
+UNIT_LANES := 4 8 10
+UNIT_CASE_DIR := build/units_case
+
+.PHONY: units units-case
+units: ## lane and core unit benches at 4, 8 and 10 lanes
+	@for lanes in $(UNIT_LANES); do \
+		$(MAKE) --no-print-directory -C tests/lane LANES=$$lanes > build/lane_$$lanes.log 2>&1 \
+			&& grep -q "LANE TB PASS" build/lane_$$lanes.log \
+			&& echo "PASS  lane bench, $$lanes lanes" \
+			|| { echo "FAIL  lane bench, $$lanes lanes, log in build/lane_$$lanes.log"; exit 1; }; \
+		$(MAKE) --no-print-directory -C tests/core LANES=$$lanes > build/core_$$lanes.log 2>&1 \
+			&& echo "PASS  core bench, $$lanes lanes" \
+			|| { echo "FAIL  core bench, $$lanes lanes, log in build/core_$$lanes.log"; exit 1; }; \
+	done
+
+# The lane bench must refuse a phase generator that never mixes in cycle 0.
+units-case: ## lane bench at 10 lanes on the bad case in tests/cases/lanes, which it must fail
+	@rm -rf $(UNIT_CASE_DIR) && mkdir -p $(UNIT_CASE_DIR)
+	cp -r rtl $(UNIT_CASE_DIR)/rtl
+	sed -i -f tests/cases/lanes/plain_first_step.sed $(UNIT_CASE_DIR)/rtl/lancelet_phase_gen.sv
+	@! cmp -s rtl/lancelet_phase_gen.sv $(UNIT_CASE_DIR)/rtl/lancelet_phase_gen.sv \
+		|| { echo "FAIL  the bad case changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory -C tests/lane LANES=10 RTL_DIR=$(abspath $(UNIT_CASE_DIR))/rtl \
+			BUILD=$(abspath $(UNIT_CASE_DIR))/lane > $(UNIT_CASE_DIR)/lane.log 2>&1; then \
+		echo "FAIL  lane bench passed the bad case"; exit 1; \
+	elif grep -q "LANE TB FAIL" $(UNIT_CASE_DIR)/lane.log; then \
+		echo "PASS  lane bench refuses the bad case: $$(grep '^chirps' $(UNIT_CASE_DIR)/lane.log)"; \
+	else \
+		echo "FAIL  lane bench did not run on the bad case, log in $(UNIT_CASE_DIR)/lane.log"; exit 1; \
+	fi
+
 # Layout stages
 -include flow/stages.mk
 include flow/measure.mk
@@ -183,7 +215,7 @@ CI_CASES = check-place-timing-case check-floorplan-case check-route-case check-c
 CI_LAYOUT = place-report check-place-timing check-floorplan early-place route check-route gds \
 	check-clock-tree check-clock-schedule check-cells check-scan-shift check-scan-shift-case views \
 	equiv-final equiv-final-case
-ci: check-tools rtl-read model signoff-function bench-sim check-reset-rtl synth equiv-synth $(CI_LAYOUT) $(CI_CASES) ## what CI runs on every landing
+ci: check-tools rtl-read model units units-case signoff-function bench-sim check-reset-rtl synth equiv-synth $(CI_LAYOUT) $(CI_CASES) ## what CI runs on every landing
 
 .PHONY: help
 help: ## list the targets

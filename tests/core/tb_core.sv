@@ -1,9 +1,9 @@
 // Unit testbench for the sequencer and the core registers
 `timescale 1ns / 1ps
 
-module tb_core;
-
-  localparam int LANES = 8;
+module tb_core #(
+  parameter int LANES = 4
+);
 
   logic clk = 1'b0;
   logic rst_n_pin = 1'b0;
@@ -354,7 +354,7 @@ module tb_core;
   always @(negedge clk) begin
     if (start) begin
       start_edges.push_back(edge_n);
-      busy_until = edge_n + (int'(length) + 7) / 8 + 12;
+      busy_until = edge_n + (int'(length) + LANES - 1) / LANES + 12;
     end
     if (mark_start_q) begin
       mark_edges.push_back(edge_n);
@@ -529,7 +529,7 @@ module tb_core;
     logic [31:0] k_i;
     logic [31:0] k_q;
     total  = chirp_length(profiles[p]);
-    cycles = (total + 7) / 8;
+    cycles = (total + LANES - 1) / LANES;
 
     while (edge_n < e0 + 20) begin
       @(negedge clk);
@@ -690,7 +690,7 @@ module tb_core;
 
     // retrigger spacing: C + 12 is ignored as busy, C + 13 is accepted
     for (int p = 0; p < 4; p++) begin
-      cycles = (chirp_length(profiles[p]) + 7) / 8;
+      cycles = (chirp_length(profiles[p]) + LANES - 1) / LANES;
       fire(p, e0);
       fire_at(p, e0 + cycles + 12);
       fire_at(p, e0 + cycles + 13);
@@ -699,6 +699,17 @@ module tb_core;
       reg_check(16'h1105, 32'h2);
       reg_write(16'h1105, 32'h2);
       reg_check(16'h1105, 32'h0);
+    end
+
+    // a first boundary at every T mod L, and the shortest segments
+    for (int r = 0; r < LANES + 1; r++) begin
+      if (r < LANES) begin
+        load_profile(7, make_profile(20 + r, 4, 16 + r, 16 + (r * 3 + 1) % LANES, 21 + r, 16));
+      end else begin
+        load_profile(7, make_profile(20 + r, 4, 16, 16, 16, 16));
+      end
+      fire(7, e0);
+      check_chirp(e0, 7);
     end
 
     // a trigger held for three cycles is one chirp and two busy ignores
@@ -760,8 +771,8 @@ module tb_core;
         fail($sformatf("lane %0d arcsine Q readback %08h", k, rsp.data));
       end
     end
-    split(3'd3, 16'h4000 + 16'(256 * 21) + 16'h033, 32'd0, rsp);
-    if (rsp.busy || rsp.data != {8'hA5, 8'd1, 8'h33, 8'h5A}) begin
+    split(3'd3, 16'h4000 + 16'(256 * (4 * (LANES - 1) + 1)) + 16'h033, 32'd0, rsp);
+    if (rsp.busy || rsp.data != {8'hA0 + 8'(LANES - 1), 8'd1, 8'h33, 8'h5A}) begin
       fail($sformatf("untouched entry readback %08h", rsp.data));
     end
 

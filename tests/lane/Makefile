@@ -2,7 +2,8 @@
 ROOT  := $(abspath ../..)
 LANES ?= 4
 BUILD ?= $(ROOT)/build/lane/lanes_$(LANES)
-RTL   := $(addprefix $(ROOT)/rtl/,lancelet_lane.sv lancelet_phase_gen.sv lancelet_sine_lookup.sv \
+RTL_DIR ?= $(ROOT)/rtl
+RTL   := $(addprefix $(RTL_DIR)/,lancelet_lane.sv lancelet_phase_gen.sv lancelet_sine_lookup.sv \
          lancelet_arm_scale.sv lancelet_arcsine.sv lancelet_csa_tree.sv lancelet_sram_256x32.sv \
          lancelet_clock_gate.sv)
 MODELS := $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v ICGx1_ASAP7_75t_R.sv
