@@ -1,7 +1,7 @@
 Lancelet-DDS interface
 ======================
 
-Lancelet-DDS is seen from outside through five interfaces: the trigger from the lidar sequencer, the transmit DAC with its chirp-start marker, the monitor ADC and bias DAC of the modulator's bias loop, and the byte-wide register ring. This document gives every port, register, command and status code, and the outcome wherever two requests meet on one address or resource. The parameter ``LANES`` is 8 in the delivered block, and all widths below are given for it.
+Lancelet-DDS is seen from outside through five interfaces: the trigger from the lidar sequencer, the transmit DAC with its chirp-start marker, the monitor ADC and bias DAC of the modulator's bias loop, and the byte-wide register ring. This document gives every port, register, command and status code, and the outcome wherever two requests meet on one address or resource. The parameter ``LANES`` (L, 4 to 10) is 4 in the delivered block, and all widths below are given for it.
 
 Edges are counted on the clock of the port in question. Edge 0 is the rising edge at which a pin register captures the input that starts a transaction.
 
@@ -38,11 +38,11 @@ Every data port is registered at the block's edge with no logic between the pin 
      - out
      - clk_core
      - Chirp-start marker, high for one cycle together with the first sample
-   * - ``dac_i[79:0]``
+   * - ``dac_i[39:0]``
      - out
      - clk_core
      - I arm, lane k in bits [10k+9:10k], two's complement
-   * - ``dac_q[79:0]``
+   * - ``dac_q[39:0]``
      - out
      - clk_core
      - Q arm, same layout
@@ -113,14 +113,14 @@ Every data port is registered at the block's edge with no logic between the pin 
 
 Chains 0 to 11 are clocked by ``clk_core``, 12 and 13 by ``clk_mon``, and 14 and 15 by ``clk_ring``. The scan outputs are driven low until the chains are stitched in the layout.
 
-The module is ``lancelet`` with the parameters ``LANES`` (default 8) and ``RING_ID`` (default 1).
+The module is ``lancelet`` with the parameters ``LANES`` (default 4) and ``RING_ID`` (default 1).
 
 Trigger and DAC
 ---------------
 
 A trigger is a cycle with ``trig_start`` high. The trigger captured at edge 0 selects profile ``trig_profile``. If it is accepted, ``mark_start`` and the first sample of the chirp are launched at edge 19, so a receiver that samples the DAC bus and the marker with ``clk_core`` sees both at edge 20. The latency from the trigger's pin to the DAC pins is therefore exactly 20 cycles, for every profile and after every reset.
 
-Sample t of the chirp is carried by lane k = t mod 8 and launched at edge 19 + floor(t / 8). A chirp of L samples takes C = ceil(L / 8) cycles. A lane with no sample in a cycle (before the chirp, after its last sample, or for t >= L in the last cycle) drives the idle code 0. ``mark_start`` is high only in the cycle that carries sample 0.
+Sample t of the chirp is carried by lane k = t mod ``LANES`` and launched at edge 19 + floor(t / ``LANES``). A chirp of L samples takes C = ceil(L / ``LANES``) cycles, so a 101-sample chirp takes 26 cycles at four lanes. A lane with no sample in a cycle (before the chirp, after its last sample, or for t >= L in the last cycle) drives the idle code 0. ``mark_start`` is high only in the cycle that carries sample 0.
 
 A trigger is accepted when all of the following hold, and is otherwise ignored with no marker and no samples.
 
@@ -271,7 +271,7 @@ Ring domain
    * - 0x0000
      - ``ID``
      - RO
-     - [7:0] 0x4C, [15:8] version 0x01, [23:16] ``LANES``
+     - [7:0] 0x4C, [15:8] version 0x01, [23:16] ``LANES``, so 0x0004014C at four lanes
    * - 0x0001
      - ``RESET_FLAGS``
      - R/W1C
@@ -388,7 +388,7 @@ Table words are 32 bits: the value in [15:0] and the slope to the next entry in 
      - Macro
    * - 0x4000 + 256 m + e
      - read
-     - Entry e of macro m = 4 k + c of lane k, with c = 0 quarter sine of I, 1 quarter sine of Q, 2 arcsine of I, 3 arcsine of Q
+     - Entry e of macro m = 4 k + c of lane k, with c = 0 quarter sine of I, 1 quarter sine of Q, 2 arcsine of I, 3 arcsine of Q. The range ends below 0x4000 + 1024 ``LANES`` (0x5000 at four lanes, 0x6800 at ten), and a read above it is answered with error
    * - 0x4000 + 256 c + e
      - table write
      - Entry e of class c in every lane: c = 0 both quarter-sine macros, 1 arcsine of I, 2 arcsine of Q

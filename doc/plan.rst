@@ -72,21 +72,30 @@ A profile holds F0, P0, the amplitude A, a segment count N from 1 to 4, and N se
 
 where s(t) is the slope of the segment that holds sample t. The reference model computes exactly this, sample by sample.
 
-Lane k carries samples t = 8n + k, so its registers hold F_k = f(8n+k) and P_k = p(8n+k) in cycle n. Inside a segment the lane steps F_k by 8s and P_k by H_k = 8F_k + 28s. Both loops are one two-input 40-bit add behind a load multiplexer. H_k is a feed-forward register computed in the cycle before it is used from the previous F_k and an increment prepared ahead, so the phase loop never adds three operands.
+With L lanes (the parameter ``LANES``, 4 to 10, built at 4), lane k carries samples t = Ln + k, so its registers hold F_k = f(Ln+k) and P_k = p(Ln+k) in cycle n. Inside a segment the lane steps F_k by L s and P_k by H_k = L F_k + (L(L-1)/2) s, which is 4F_k + 6s at four lanes and 8F_k + 28s at eight. F_k, H_k and P_k are 40 bits. Both loops are one two-input 40-bit add behind a load multiplexer. H_k is a feed-forward register, H_k(n+1) = L F_k(n) + G(n+1), where G(n+1) = L (F_k(n+1) - F_k(n)) + (L(L-1)/2) s is prepared ahead from the slopes alone, so the phase loop never adds three operands. Inside a segment G is (L(3L-1)/2) s, which is 22s at four lanes and 92s at eight. When L is not a power of two, L F_k costs a shift-and-add in the feed-forward path, and only L = 4 is built and timed.
 
-The start values for lane k are F_k = F0 + k s_1 and P_k = P0 + k F0 + (k(k-1)/2) s_1. They are computed in each lane from the broadcast F0, P0 and s_1, which needs T_1 >= 7.
+The start values for lane k are F_k = F0 + k s_1 and P_k = P0 + k F0 + (k(k-1)/2) s_1. They are computed in each lane from the broadcast F0, P0 and s_1, which needs T_1 >= L - 1 and holds for every accepted profile.
 
 Segment boundaries
 ~~~~~~~~~~~~~~~~~~
 
-A boundary at sample T (the first sample stepped with the new slope) touches lanes in two different cycles. Lane k mixes the old slope s_a and the new slope s_b in cycle n_k = floor((T-k)/8), with c = (T-k) mod 8 old steps. That cycle steps
+A boundary at sample T (the first sample stepped with the new slope) touches lanes in two different cycles. Lane k mixes the old slope s_a and the new slope s_b in cycle n_k = floor((T-k)/L), with c = (T-k) mod L old steps. That cycle steps
 
-    F_k by c s_a + (8-c) s_b
-    P_k by 8F_k + (7c - c(c-1)/2) s_a + (28 - 7c + c(c-1)/2) s_b
+    F_k by c s_a + (L-c) s_b
+    P_k by L F_k + (c(L-1) - c(c-1)/2) s_a + ((L-c)(L-c-1)/2) s_b
 
-and a lane with c = 0 steps wholly with the new slope in cycle n_k, with no mixing. For example a boundary at T = 19 has lanes 4 to 7 mix in cycle 1, lanes 0 to 2 mix in cycle 2, and lane 3 change slope cleanly at cycle 2. Each lane computes its own n_k, c and mixed increments from the broadcast T_j and slopes, so the sequencer only broadcasts and counts.
+and a lane with c = 0 steps wholly with the new slope in cycle n_k, with no mixing. Lanes above T mod L therefore mix one cycle before the lanes below it, and lane T mod L does not mix. At eight lanes a boundary at T = 19 has lanes 4 to 7 mix in cycle 1 (c = 7 to 4), lanes 0 to 2 mix in cycle 2 (c = 3 to 1), and lane 3 change slope cleanly at cycle 2. At four lanes the same boundary has every lane in cycle 4, with c = 3, 2 and 1 for lanes 0 to 2 and lane 3 clean. Each lane computes its own n_k, c and mixed increments from the broadcast T_j and slopes, so the sequencer only broadcasts and counts.
 
-Segments of at least 16 samples keep every lane's step across at most one boundary, leave the start values valid and give each lane two cycles to prepare its next mixed increment. The sequencer checks the profile when it is written: a profile with N outside 1 to 4 or a used segment shorter than 16 samples is invalid, and a trigger on it is ignored and flagged. A segment count is used in place of zero-length segments, because two boundaries on one sample would mix three slopes in one step.
+In the lane the mixed increments are written around E = s_b - s_a. In the mixing cycle F_k steps by L s_a + (L-c) E and G by (L(3L-1)/2) s_a + ((L-c)(L-c-1)/2) E, and in the cycle after G is (L(3L-1)/2) s_b - L c E. Each of these is one short carry-save tree of the registered slope terms and shifted copies of E, resolved by a plain adder a cycle before use.
+
+Segments of at least 16 samples keep every lane's step across at most one boundary and leave the start values valid. The sequencer checks the profile when it is written: a profile with N outside 1 to 4 or a used segment shorter than 16 samples is invalid, and a trigger on it is ignored and flagged. A segment count is used in place of zero-length segments, because two boundaries on one sample would mix three slopes in one step.
+
+The 16-sample minimum also bounds how early a lane mixes. The first boundary mixes no earlier than cycle floor((16-k)/L), which is cycle 3 at four lanes and cycle 1 at eight, and the lane's schedule counter only starts at cycle 3. The lane therefore folds any earlier mix into its start values: a mix in cycle 2 into the first G it schedules, a mix in cycle 1 into H(1), and a mix in cycle 0 into H(0), H(1) and the first frequency step. Two cases appear only above eight lanes, where a segment of 16 samples spans less than two cycles:
+
+* A lane can mix in its first step. At ten lanes, with F0 = P0 = 0 and a 16-sample first segment with s_1 = 1 and then s_2 = 3, lanes 7 to 9 have n_k = 0, and lane 9 must reach f = 25 and p = 177 at sample 19. In-segment start values would give 19 and 171.
+* Two boundaries can mix in adjacent cycles of one lane, so the G after the first mix also carries the second mix, (L(3L-1)/2) s_b - L c E + ((L-c')(L-c'-1)/2) E', with E' and c' of the second boundary. The lane then keeps E' in a register of its own.
+
+Neither case can occur at four lanes, so the built lane carries none of their logic.
 
 Lookup and output
 ~~~~~~~~~~~~~~~~~
