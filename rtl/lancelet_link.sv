@@ -1,8 +1,8 @@
 // Ring-to-far-domain link: request FIFO, response FIFO and the link-reset handshake.
 // A half whose domain enters reset freezes its pointers and raises its request. The other
 // half stops, holds its own pointers clear and acknowledges, and only then does the
-// requesting half clear and drop its request. Each half runs again once the other side's
-// acknowledge has fallen and its own domain is out of reset.
+// requesting half clear and drop its request. The handshake is four-phase, and after a reset
+// a half waits to read the acknowledge low before it takes a high one as its answer.
 module lancelet_link #(
   parameter int REQ_DEPTH  = 8,
   parameter int RSP_DEPTH  = 4,
@@ -50,34 +50,38 @@ module lancelet_link #(
   typedef enum logic [1:0] {
     REQUEST = 2'd0,
     RELEASE = 2'd1,
-    HOLD    = 2'd2,
+    ARM     = 2'd2,
     READY   = 2'd3
   } link_state_t;
 
   // handshake levels
   logic ring_request_q;
+  logic ring_restart_q;
   logic ring_ack_q;
   logic far_request_q;
+  logic far_restart_q;
   logic far_ack_q;
   logic far_request_seen;
+  logic far_restart_seen;
   logic far_ack_seen;
   logic ring_request_seen;
+  logic ring_restart_seen;
   logic ring_ack_seen;
 
-  // These level synchronizers are never reset, so a reset of one domain cannot hide
-  // a request or acknowledge that the other half still drives.
-  lancelet_sync #(.STAGES(RING_STAGES), .WIDTH(3)) u_ring_side_sync (
+  // The level synchronizers have no reset. They flush from their sources, which are reset, within
+  // three cycles, whereas a reset stage would show an acknowledge low that is still high on the wire.
+  lancelet_sync #(.STAGES(RING_STAGES), .WIDTH(4)) u_ring_side_sync (
     .clk (ring_clk),
     .rst (1'b0),
-    .d   ({far_rst, far_request_q, far_ack_q}),
-    .q   ({ring_far_in_reset, far_request_seen, far_ack_seen})
+    .d   ({far_rst, far_request_q, far_restart_q, far_ack_q}),
+    .q   ({ring_far_in_reset, far_request_seen, far_restart_seen, far_ack_seen})
   );
 
-  lancelet_sync #(.STAGES(FAR_STAGES), .WIDTH(2)) u_far_side_sync (
+  lancelet_sync #(.STAGES(FAR_STAGES), .WIDTH(3)) u_far_side_sync (
     .clk (far_clk),
     .rst (1'b0),
-    .d   ({ring_request_q, ring_ack_q}),
-    .q   ({ring_request_seen, ring_ack_seen})
+    .d   ({ring_request_q, ring_restart_q, ring_ack_q}),
+    .q   ({ring_request_seen, ring_restart_seen, ring_ack_seen})
   );
 
   // ring half
@@ -87,32 +91,42 @@ module lancelet_link #(
   logic        ring_clear;
   logic        ring_hold;
 
-  // The domain reset steers this state machine instead of clearing it. A second reset
-  // that lands while the far side still acknowledges the first must not raise a new
-  // request, or the far side could clear after this half has resumed. An unknown start
-  // state falls into REQUEST.
+  // A reset holds the half in ARM with request and restart high. Restart tells the far half to
+  // withhold its acknowledge, so ARM can read it low before trusting a high one. A high acknowledge
+  // left over from the handshake before the reset is never taken as the answer.
   always_comb begin
     ring_state_d = ring_state_q;
     case (ring_state_q)
-      READY:   if (ring_rst) ring_state_d = REQUEST;
+      ARM:     if (!far_ack_seen) ring_state_d = REQUEST;
       REQUEST: if (far_ack_seen) ring_state_d = RELEASE;
-      RELEASE: if (!far_ack_seen) ring_state_d = ring_rst ? HOLD : READY;
-      HOLD:    if (!ring_rst) ring_state_d = READY;
-      default: ring_state_d = REQUEST;
+      RELEASE: if (!far_ack_seen) ring_state_d = READY;
+      default: ;
     endcase
   end
 
   always_ff @(posedge ring_clk) begin
-    ring_state_q   <= ring_state_d;
-    ring_request_q <= (ring_state_d == REQUEST);
-    ring_ack_q     <= far_request_seen;
+    if (ring_rst) begin
+      ring_state_q   <= ARM;
+      ring_request_q <= 1'b1;
+      ring_restart_q <= 1'b1;
+      ring_ack_q     <= 1'b0;
+    end else begin
+      ring_state_q   <= ring_state_d;
+      ring_request_q <= (ring_state_d == ARM) | (ring_state_d == REQUEST);
+      ring_restart_q <= (ring_state_d == ARM);
+      ring_ack_q     <= far_request_seen & ~far_restart_seen;
+    end
   end
 
   assign ring_clear          = ((ring_state_q == REQUEST) & far_ack_seen) | far_request_seen;
-  assign ring_ready          = (ring_state_q == READY) & ~ring_rst & ~far_request_seen & ~ring_ack_q;
+  assign ring_ready          = (ring_state_q == READY) & ~ring_rst & ~far_request_seen & ~far_restart_seen
+                             & ~ring_ack_q;
   assign ring_hold           = ~ring_ready;
   assign ring_link_ready     = ring_ready & ~ring_far_in_reset;
-  assign ring_link_was_reset = far_request_seen & ~ring_ack_q;
+  // A far request that waited out a ring reset is acknowledged at the first edge after it, and
+  // ring_restart_q masks that edge, so the far domain is not flagged for a reset that the ring
+  // reset already covered.
+  assign ring_link_was_reset = far_request_seen & ~ring_ack_q & ~ring_restart_q;
 
   // far half
   link_state_t far_state_q;
@@ -125,22 +139,30 @@ module lancelet_link #(
   always_comb begin
     far_state_d = far_state_q;
     case (far_state_q)
-      READY:   if (far_rst) far_state_d = REQUEST;
+      ARM:     if (!ring_ack_seen) far_state_d = REQUEST;
       REQUEST: if (ring_ack_seen) far_state_d = RELEASE;
-      RELEASE: if (!ring_ack_seen) far_state_d = far_rst ? HOLD : READY;
-      HOLD:    if (!far_rst) far_state_d = READY;
-      default: far_state_d = REQUEST;
+      RELEASE: if (!ring_ack_seen) far_state_d = READY;
+      default: ;
     endcase
   end
 
   always_ff @(posedge far_clk) begin
-    far_state_q   <= far_state_d;
-    far_request_q <= (far_state_d == REQUEST);
-    far_ack_q     <= ring_request_seen;
+    if (far_rst) begin
+      far_state_q   <= ARM;
+      far_request_q <= 1'b1;
+      far_restart_q <= 1'b1;
+      far_ack_q     <= 1'b0;
+    end else begin
+      far_state_q   <= far_state_d;
+      far_request_q <= (far_state_d == ARM) | (far_state_d == REQUEST);
+      far_restart_q <= (far_state_d == ARM);
+      far_ack_q     <= ring_request_seen & ~ring_restart_seen;
+    end
   end
 
   assign far_clear      = ((far_state_q == REQUEST) & ring_ack_seen) | ring_request_seen;
-  assign far_ready      = (far_state_q == READY) & ~far_rst & ~ring_request_seen & ~far_ack_q;
+  assign far_ready      = (far_state_q == READY) & ~far_rst & ~ring_request_seen & ~ring_restart_seen
+                        & ~far_ack_q;
   assign far_hold       = ~far_ready;
   assign far_link_ready = far_ready;
 

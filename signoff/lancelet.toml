@@ -41,15 +41,17 @@ reason = "asynchronous reset pins, each sampled by its own domain's synchronizer
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_chirp_sync.toggle_q", "u_chirp_sync.quiet_q",
-        "u_link_*.ring_request_q", "u_link_*.ring_ack_q", "u_link_*.far_request_q", "u_link_*.far_ack_q",
+        "u_link_*.ring_request_q", "u_link_*.ring_restart_q", "u_link_*.ring_ack_q",
+        "u_link_*.far_request_q", "u_link_*.far_restart_q", "u_link_*.far_ack_q",
         "u_rst_core.stage_q[2]", "u_rst_mon.stage_q[1]"]
-reason = "levels into flop chains: the chirp-start toggle and its quiet window, the link-reset request and acknowledge, and each far domain's synchronized reset seen from the ring"
+reason = "levels into flop chains: the chirp-start toggle and its quiet window, the link-reset request, restart and acknowledge, and each far domain's synchronized reset seen from the ring"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link_*.u_req_fifo.wr_gray_q", "u_link_*.u_req_fifo.rd_gray_q",
         "u_link_*.u_rsp_fifo.wr_gray_q", "u_link_*.u_rsp_fifo.rd_gray_q"]
 gated_by = ["u_link_*.ring_state_q", "u_link_*.far_state_q", "u_link_*.ring_ack_q", "u_link_*.far_ack_q",
+            "u_link_*.ring_restart_q", "u_link_*.far_restart_q",
             "u_link_*.u_ring_side_sync.stage_q", "u_link_*.u_far_side_sync.stage_q",
             "u_rst_core.stage_q", "u_rst_mon.stage_q", "u_rst_ring.stage_q"]
 reason = "Gray pointers of the link FIFOs; the link-reset handshake clears and holds each pointer synchronizer"
