@@ -112,11 +112,13 @@ module ring_far_model #(
 endmodule
 
 // Checks one FIFO path: every word taken out was put in, in order and once. Words that a
-// link reset flushes are skipped over.
+// link reset flushes are skipped over, and once the write side clears, no word put in
+// before the clear may come out.
 module ring_transfer_check #(
   parameter int WIDTH = 8
 ) (
   input logic             wr_clk,
+  input logic             wr_clear,
   input logic             wr_fire,
   input logic [WIDTH-1:0] wr_data,
   input logic             rd_clk,
@@ -129,7 +131,8 @@ module ring_transfer_check #(
   int               bad       = 0;
 
   always @(posedge wr_clk) begin
-    if (wr_fire) sent_q.push_back(wr_data);
+    if (wr_clear) sent_q.delete();
+    else if (wr_fire) sent_q.push_back(wr_data);
   end
 
   always @(posedge rd_clk) begin

@@ -239,20 +239,40 @@ module tb_ring;
 
   // every word through each FIFO path, in order and once
   ring_transfer_check #(.WIDTH(52)) u_core_req_check (
-    .wr_clk (clk_ring), .wr_fire (u_link_core.u_req_fifo.push_ok), .wr_data (u_link_core.u_req_fifo.wr_data),
-    .rd_clk (clk_core), .rd_fire (u_link_core.u_req_fifo.pop_ok),  .rd_data (u_link_core.u_req_fifo.rd_data)
+    .wr_clk   (clk_ring),
+    .wr_clear (u_link_core.u_req_fifo.wr_clear),
+    .wr_fire  (u_link_core.u_req_fifo.push_ok),
+    .wr_data  (u_link_core.u_req_fifo.wr_data),
+    .rd_clk   (clk_core),
+    .rd_fire  (u_link_core.u_req_fifo.pop_ok),
+    .rd_data  (u_link_core.u_req_fifo.rd_data)
   );
   ring_transfer_check #(.WIDTH(34)) u_core_rsp_check (
-    .wr_clk (clk_core), .wr_fire (u_link_core.u_rsp_fifo.push_ok), .wr_data (u_link_core.u_rsp_fifo.wr_data),
-    .rd_clk (clk_ring), .rd_fire (u_link_core.u_rsp_fifo.pop_ok),  .rd_data (u_link_core.u_rsp_fifo.rd_data)
+    .wr_clk   (clk_core),
+    .wr_clear (u_link_core.u_rsp_fifo.wr_clear),
+    .wr_fire  (u_link_core.u_rsp_fifo.push_ok),
+    .wr_data  (u_link_core.u_rsp_fifo.wr_data),
+    .rd_clk   (clk_ring),
+    .rd_fire  (u_link_core.u_rsp_fifo.pop_ok),
+    .rd_data  (u_link_core.u_rsp_fifo.rd_data)
   );
   ring_transfer_check #(.WIDTH(52)) u_mon_req_check (
-    .wr_clk (clk_ring), .wr_fire (u_link_mon.u_req_fifo.push_ok), .wr_data (u_link_mon.u_req_fifo.wr_data),
-    .rd_clk (clk_mon),  .rd_fire (u_link_mon.u_req_fifo.pop_ok),  .rd_data (u_link_mon.u_req_fifo.rd_data)
+    .wr_clk   (clk_ring),
+    .wr_clear (u_link_mon.u_req_fifo.wr_clear),
+    .wr_fire  (u_link_mon.u_req_fifo.push_ok),
+    .wr_data  (u_link_mon.u_req_fifo.wr_data),
+    .rd_clk   (clk_mon),
+    .rd_fire  (u_link_mon.u_req_fifo.pop_ok),
+    .rd_data  (u_link_mon.u_req_fifo.rd_data)
   );
   ring_transfer_check #(.WIDTH(34)) u_mon_rsp_check (
-    .wr_clk (clk_mon),  .wr_fire (u_link_mon.u_rsp_fifo.push_ok), .wr_data (u_link_mon.u_rsp_fifo.wr_data),
-    .rd_clk (clk_ring), .rd_fire (u_link_mon.u_rsp_fifo.pop_ok),  .rd_data (u_link_mon.u_rsp_fifo.rd_data)
+    .wr_clk   (clk_mon),
+    .wr_clear (u_link_mon.u_rsp_fifo.wr_clear),
+    .wr_fire  (u_link_mon.u_rsp_fifo.push_ok),
+    .wr_data  (u_link_mon.u_rsp_fifo.wr_data),
+    .rd_clk   (clk_ring),
+    .rd_fire  (u_link_mon.u_rsp_fifo.pop_ok),
+    .rd_data  (u_link_mon.u_rsp_fifo.rd_data)
   );
 
   // chirp-start toggle crossing, core to monitor
@@ -527,6 +547,19 @@ module tb_ring;
       cycles = ($realtime - mon_release_at) / RING_PERIOD;
       if (cycles > mon_ready_worst) mon_ready_worst = cycles;
       mon_release_at = -1.0;
+    end
+  end
+
+  // time from the ring reset pin rising to both links being ready
+  realtime ring_release_at = -1.0;
+  real     ring_ready_worst = 0.0;
+
+  always @(posedge clk_ring) begin
+    if (ring_release_at >= 0.0 && rst_ring_n && core_link_ready && mon_link_ready) begin
+      real cycles;
+      cycles = ($realtime - ring_release_at) / RING_PERIOD;
+      if (cycles > ring_ready_worst) ring_ready_worst = cycles;
+      ring_release_at = -1.0;
     end
   end
 
@@ -991,6 +1024,248 @@ module tb_ring;
     expect_access(CMD_WRITE, 16'h0001, 32'h7, OK, "clear flags");
   endtask
 
+  // Resets landing inside a link handshake, with the far sides popping queued writes
+  typedef enum int {CORE_DOMAIN, MON_DOMAIN, RING_DOMAIN} domain_t;
+
+  // A ring pulse is longer than the ring period so that it is always sampled. It also voids the
+  // far sides' time-to-ready measurement, because the links then wait for the ring.
+  task automatic pulse_reset(input domain_t domain);
+    case (domain)
+      CORE_DOMAIN: pulse_core_reset(3.0);
+      MON_DOMAIN:  pulse_mon_reset(3.0);
+      default: begin
+        rst_ring_n = 1'b0;
+        #(RING_PERIOD + 1.0);
+        rst_ring_n = 1'b1;
+        core_release_at = -1.0;
+        mon_release_at  = -1.0;
+        ring_release_at = $realtime;
+      end
+    endcase
+  endtask
+
+  // Every write the far side took since mark is one of the queued writes, in queue order and at
+  // most once, so a phantom, repeated or reordered write fails here.
+  task automatic check_taken_writes(input ring_tb_pkg::request_t log_q[$], input int mark,
+                                    input logic [31:0] queued[$], input string what);
+    int next;
+    next = 0;
+    for (int i = mark; i < log_q.size(); i++) begin
+      int found;
+      if (log_q[i].kind != 3'd0) continue;
+      found = -1;
+      for (int k = next; k < queued.size(); k++) begin
+        if (found < 0 && queued[k] == log_q[i].data) found = k;
+      end
+      check(found >= 0, $sformatf("%s: write %08h taken but not queued, or taken twice or out of order",
+                                  what, log_q[i].data));
+      if (found >= 0) next = found + 1;
+    end
+  endtask
+
+  function automatic logic [31:0] far_value(input bit mon, input logic [15:0] addr);
+    if (mon) return u_far_mon.regs.exists(addr) ? u_far_mon.regs[addr] : 32'd0;
+    return u_far_core.regs.exists(addr) ? u_far_core.regs[addr] : 32'd0;
+  endfunction
+
+  // Resets that reach a half in the middle of its handshake, per half: [0] request, [1] release
+  int core_ring_half_hits[2];
+  int core_far_half_hits[2];
+  int mon_ring_half_hits[2];
+  int mon_far_half_hits[2];
+
+  always @(posedge clk_ring) begin
+    if (rst_ring && u_link_core.ring_state_q == u_link_core.REQUEST) core_ring_half_hits[0]++;
+    if (rst_ring && u_link_core.ring_state_q == u_link_core.RELEASE) core_ring_half_hits[1]++;
+    if (rst_ring && u_link_mon.ring_state_q == u_link_mon.REQUEST) mon_ring_half_hits[0]++;
+    if (rst_ring && u_link_mon.ring_state_q == u_link_mon.RELEASE) mon_ring_half_hits[1]++;
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_core && u_link_core.far_state_q == u_link_core.REQUEST) core_far_half_hits[0]++;
+    if (rst_core && u_link_core.far_state_q == u_link_core.RELEASE) core_far_half_hits[1]++;
+  end
+
+  always @(posedge clk_mon) begin
+    if (rst_mon && u_link_mon.far_state_q == u_link_mon.REQUEST) mon_far_half_hits[0]++;
+    if (rst_mon && u_link_mon.far_state_q == u_link_mon.RELEASE) mon_far_half_hits[1]++;
+  end
+
+  int reset_case = 0;
+
+  task automatic reset_pair(input domain_t first_domain, input domain_t second_domain, input realtime gap,
+                            input realtime offset);
+    string       what;
+    logic [31:0] core_queued[$];
+    logic [31:0] mon_queued[$];
+    int          core_mark;
+    int          mon_mark;
+    int          bad_before;
+    bit          ring_reset;
+    bit          core_reset;
+    bit          mon_reset;
+    realtime     last_release;
+
+    reset_case++;
+    what = $sformatf("%s then %s reset %0.0f ns apart", first_domain.name(), second_domain.name(), gap);
+    ring_reset = (first_domain == RING_DOMAIN) || (second_domain == RING_DOMAIN);
+    core_reset = (first_domain == CORE_DOMAIN) || (second_domain == CORE_DOMAIN);
+    mon_reset  = (first_domain == MON_DOMAIN) || (second_domain == MON_DOMAIN);
+    bad_before = u_core_req_check.bad + u_core_rsp_check.bad + u_mon_req_check.bad + u_mon_rsp_check.bad;
+
+    // writes queued behind stalled far sides, then one split read on each link
+    core_stall = 1'b1;
+    mon_stall  = 1'b1;
+    core_mark  = u_far_core.log_q.size();
+    mon_mark   = u_far_mon.log_q.size();
+    for (int i = 0; i < 6; i++) begin
+      core_queued.push_back({8'hC0, 8'(reset_case), 16'(i)});
+      mon_queued.push_back({8'hA0, 8'(reset_case), 16'(i)});
+      expect_access(CMD_WRITE, 16'h1100 + 16'(i % 5), core_queued[i], OK, {what, ": queued core write"});
+      expect_access(CMD_WRITE, 16'h2001 + 16'(i % 5), mon_queued[i], OK, {what, ": queued monitor write"});
+    end
+    expect_access(CMD_READ, 16'h1104, 32'd0, PENDING, {what, ": core read outstanding"});
+    expect_access(CMD_READ, 16'h2003, 32'd0, PENDING, {what, ": monitor read outstanding"});
+
+    // The far sides start popping, and the first reset lands while they do.
+    @(negedge clk_ring);
+    core_stall = 1'b0;
+    mon_stall  = 1'b0;
+    #(offset);
+    pulse_reset(first_domain);
+    #(gap);
+    pulse_reset(second_domain);
+    last_release = $realtime;
+    align_byte0(last_release + 20.0 * RING_PERIOD);
+
+    check_taken_writes(u_far_core.log_q, core_mark, core_queued, {what, ", core"});
+    check_taken_writes(u_far_mon.log_q, mon_mark, mon_queued, {what, ", monitor"});
+
+    // A ring reset forgets the outstanding reads, and a far reset aborts the one on its link.
+    if (ring_reset) begin
+      expect_split(CMD_READ, 16'h1104, 32'd0, DONE, far_value(1'b0, 16'h1104), {what, ": core read starts again"});
+      expect_split(CMD_READ, 16'h2003, 32'd0, DONE, far_value(1'b1, 16'h2003),
+                   {what, ": monitor read starts again"});
+    end else begin
+      if (core_reset) begin
+        expect_access(CMD_READ, 16'h1104, 32'd0, ABORTED, {what, ": core read aborted"});
+      end else begin
+        expect_split(CMD_READ, 16'h1104, 32'd0, DONE, far_value(1'b0, 16'h1104), {what, ": core read completes"},
+                     1'b0);
+      end
+      if (mon_reset) begin
+        expect_access(CMD_READ, 16'h2003, 32'd0, ABORTED, {what, ": monitor read aborted"});
+      end else begin
+        expect_split(CMD_READ, 16'h2003, 32'd0, DONE, far_value(1'b1, 16'h2003),
+                     {what, ": monitor read completes"}, 1'b0);
+      end
+    end
+
+    // both links carry a fresh write and read back
+    expect_access(CMD_WRITE, 16'h1102, {16'hF00D, 8'(reset_case), 8'h01}, OK, {what, ": core write after"});
+    expect_access(CMD_WRITE, 16'h2004, {16'hF00D, 8'(reset_case), 8'h02}, OK, {what, ": monitor write after"});
+    expect_split(CMD_READ, 16'h1102, 32'd0, DONE, {16'hF00D, 8'(reset_case), 8'h01}, {what, ": core read after"});
+    expect_split(CMD_READ, 16'h2004, 32'd0, DONE, {16'hF00D, 8'(reset_case), 8'h02},
+                 {what, ": monitor read after"});
+    check(u_core_req_check.bad + u_core_rsp_check.bad + u_mon_req_check.bad + u_mon_rsp_check.bad == bad_before,
+          {what, ": no stale or repeated word on a link"});
+    expect_read(16'h0002, 32'h0000_0003, {what, ": both links ready, nothing outstanding"});
+    expect_access(CMD_WRITE, 16'h0001, 32'h7, OK, {what, ": clear flags"});
+  endtask
+
+  // After a ring reset, the first access to each far domain whose byte 0 is captured at R + 16
+  task automatic test_ring_reset_first_access();
+    logic [7:0]  status;
+    logic [31:0] rdata;
+    int          r_edge;
+    for (int l = 0; l < 2; l++) begin
+      @(negedge clk_ring);
+      rst_ring_n = 1'b0;
+      repeat (4) @(negedge clk_ring);
+      #(0.5 + 1.7 * l);
+      rst_ring_n = 1'b1;
+      r_edge = edge_count + 1;
+      access(CMD_WRITE, l ? 16'h2001 : 16'h1100, 32'h0F1_5700 + l, status, rdata, r_edge + 16);
+      check(status == OK, $sformatf("%s write at R+16 after a ring reset: status %02h", l ? "monitor" : "core",
+                                    status));
+      expect_access(CMD_WRITE, 16'h0001, 32'h7, OK, "clear flags");
+    end
+  endtask
+
+  // Two resets of a far domain while the ring keeps posting writes to it. Writes refused with busy
+  // must never arrive, and those accepted arrive in order and at most once.
+  task automatic far_resets_in_traffic(input bit mon, input realtime gap, input realtime offset);
+    string       what;
+    logic [15:0] base;
+    logic [15:0] split_addr;
+    logic [31:0] accepted[$];
+    logic [7:0]  status;
+    logic [31:0] rdata;
+    int          mark;
+    int          bad_before;
+
+    reset_case++;
+    what       = $sformatf("%s resets %0.1f ns apart in traffic", mon ? "monitor" : "core", gap);
+    base       = mon ? 16'h2001 : 16'h1100;
+    split_addr = mon ? 16'h2003 : 16'h1104;
+    mark       = mon ? u_far_mon.log_q.size() : u_far_core.log_q.size();
+    bad_before = u_core_req_check.bad + u_core_rsp_check.bad + u_mon_req_check.bad + u_mon_rsp_check.bad;
+    expect_access(CMD_READ, split_addr, 32'd0, PENDING, {what, ": read outstanding"});
+
+    fork
+      for (int i = 0; i < 14; i++) begin
+        logic [31:0] value;
+        value = {8'hB0, 8'(reset_case), 16'(i)};
+        access(CMD_WRITE, base + 16'(i % 5), value, status, rdata);
+        check(status == OK || status == BUSY, $sformatf("%s: write %0d status %02h", what, i, status));
+        if (status == OK) accepted.push_back(value);
+      end
+      begin
+        repeat (3) @(negedge clk_ring);
+        #(offset);
+        if (mon) pulse_mon_reset(3.0);
+        else pulse_core_reset(3.0);
+        #(gap);
+        if (mon) pulse_mon_reset(3.0);
+        else pulse_core_reset(3.0);
+      end
+    join
+
+    repeat (20) @(negedge clk_ring);
+    check_taken_writes(mon ? u_far_mon.log_q : u_far_core.log_q, mark, accepted, what);
+    expect_access(CMD_READ, split_addr, 32'd0, ABORTED, {what, ": read aborted"});
+    expect_split(CMD_READ, base, 32'd0, DONE, far_value(mon, base), {what, ": read after"});
+    check(u_core_req_check.bad + u_core_rsp_check.bad + u_mon_req_check.bad + u_mon_rsp_check.bad == bad_before,
+          {what, ": no stale or repeated word on a link"});
+    expect_access(CMD_WRITE, 16'h0001, 32'h7, OK, {what, ": clear flags"});
+  endtask
+
+  // Two resets of one domain a few ns apart, and a reset of the other side inside a handshake.
+  // The later gaps place the second reset in each phase of the first one's handshake.
+  task automatic test_reset_in_handshake();
+    realtime gaps[$] = '{2.0, 7.0, 13.0, 17.0, 21.0, 25.0, 29.0, 47.0};
+    domain_t pairs[$][2] = '{'{CORE_DOMAIN, CORE_DOMAIN}, '{MON_DOMAIN, MON_DOMAIN}, '{RING_DOMAIN, RING_DOMAIN},
+                            '{CORE_DOMAIN, RING_DOMAIN}, '{RING_DOMAIN, CORE_DOMAIN},
+                            '{MON_DOMAIN, RING_DOMAIN}, '{RING_DOMAIN, MON_DOMAIN}};
+    foreach (pairs[p]) begin
+      foreach (gaps[g]) begin
+        reset_pair(pairs[p][0], pairs[p][1], gaps[g], 0.7 * g + 0.3 * p);
+      end
+    end
+    for (int g = 0; g < 12; g++) begin
+      far_resets_in_traffic(1'b0, 1.0 + 2.5 * g, 0.9 * g);
+      far_resets_in_traffic(1'b1, 1.0 + 4.0 * g, 1.3 * g);
+    end
+    $display("resets inside a handshake (request, release): core link ring half %0d %0d, core half %0d %0d, ",
+             core_ring_half_hits[0], core_ring_half_hits[1], core_far_half_hits[0], core_far_half_hits[1],
+             "monitor link ring half %0d %0d, monitor half %0d %0d",
+             mon_ring_half_hits[0], mon_ring_half_hits[1], mon_far_half_hits[0], mon_far_half_hits[1]);
+    for (int phase = 0; phase < 2; phase++) begin
+      check(core_ring_half_hits[phase] > 0 && core_far_half_hits[phase] > 0 && mon_ring_half_hits[phase] > 0
+            && mon_far_half_hits[phase] > 0, $sformatf("every half reset in handshake phase %0d", phase));
+    end
+  endtask
+
   task automatic send_chirps(input int n);
     repeat (n) begin
       @(negedge clk_core);
@@ -1053,10 +1328,14 @@ module tb_ring;
     test_ring_reset_outstanding();
     test_ring_reset_mid_frame();
     test_reset_phases();
+    test_ring_reset_first_access();
+    test_reset_in_handshake();
     test_toggle();
 
     $display("time to link ready after a far reset: core %0.1f, monitor %0.1f ring cycles (worst seen)",
              core_ready_worst, mon_ready_worst);
+    $display("time to both links ready after a ring reset: %0.1f ring cycles (worst seen)", ring_ready_worst);
+    check(ring_ready_worst > 0.0 && ring_ready_worst < 16.0, "links ready within 16 ring cycles of the ring reset pin");
     check(core_ready_worst < 16.0 && mon_ready_worst < 16.0, "links ready within 16 ring cycles of the reset pin");
     check(u_core_req_check.bad == 0 && u_core_rsp_check.bad == 0 && u_mon_req_check.bad == 0
           && u_mon_rsp_check.bad == 0, "no stale or duplicate word on any link");
