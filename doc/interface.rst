@@ -471,6 +471,6 @@ Each reset port is asynchronous and acts on its own domain only. R is the first 
    * - ``rst_mon_n``
      - Monitor registers return to their reset values, the bias words hold 0x8000 with no strobe, samples are dropped and a trace capture stops. An outstanding split access on the monitor link returns aborted. Samples captured at edge R + 2 or later are used. Ring accesses to the monitor domain whose byte 0 is captured 16 ring cycles or more after ``rst_mon_n`` rises are accepted.
    * - ``rst_ring_n``
-     - Ring registers return to their reset values, both links are reset, outstanding split accesses are forgotten and ``ring_out_frame`` is low. Nothing is acted on or forwarded until ``ring_in_frame`` has been captured low at edge R + 2 or later, so the first frame acted on and forwarded has its byte 0 captured at edge R + 3 or later. Core and monitor registers keep their values.
+     - Ring registers return to their reset values, both links are reset, outstanding split accesses are forgotten and ``ring_out_frame`` is low. Nothing is acted on or forwarded until ``ring_in_frame`` has been captured low at edge R + 2 or later, so the first frame acted on and forwarded has its byte 0 captured at edge R + 3 or later. Accesses to the core and monitor domains whose byte 0 is captured at edge R + 16 or later are accepted, and earlier ones may return busy. Core and monitor registers keep their values.
 
 Leaving scan shift needs a reset of every domain before functional use.

@@ -211,7 +211,31 @@ Crossings
      - Request and acknowledge, level synchronizers
      - Link reset
 
-Synchronizers are three stages into clk_core and two into the other domains, behind ``lancelet_sync``. A link is reset by request and acknowledge, because the two halves of an asynchronous FIFO cannot clear at the same instant. The half whose domain enters reset freezes its pointers and raises a reset request. The far half stops popping, clears, and acknowledges, and only then does the near half clear and drop its request. While a link is in reset the ring refuses accesses to it with busy, and an outstanding split access on it returns aborted. Each split request carries a one-bit tag, so a result that belongs to a cancelled access is discarded.
+Synchronizers are three stages into clk_core and two into the other domains, behind ``lancelet_sync``. A link is reset by request and acknowledge, because the two halves of an asynchronous FIFO cannot clear at the same instant. The handshake is four-phase, and each half drives three levels to the other: a request, a restart and an acknowledge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - State of a half
+     - Levels it drives
+     - Leaves when
+   * - ``ARM``
+     - request and restart high
+     - its domain is out of reset and it reads the acknowledge low
+   * - ``REQUEST``
+     - request high
+     - it reads the acknowledge high, and then clears its FIFO ends
+   * - ``RELEASE``
+     - both low
+     - it reads the acknowledge low
+   * - ``READY``
+     - both low
+     - its domain enters reset
+
+A reset holds the half in ``ARM`` and freezes its pointers. The other half stops popping and holds its pointer synchronizers while it sees the request or the restart, clears its FIFO ends while it sees the request, and acknowledges only a request without restart. So the reset half always reads the acknowledge low after its reset before it takes a high one as its answer, and a reset that lands mid-handshake, or a second reset a few ns after the first, raises no spurious request and moves no pointer. Note that the request never falls because of a reset, so the other half cannot restart before the reset half has cleared.
+
+The request, restart, acknowledge and state flops have synchronous reset values from their own domain's reset, which keeps the four-state netlist simulation free of unknowns. The level synchronizers are not reset. They flush from their sources within three cycles, while a reset stage would show an acknowledge low that is still high on the wire. While a link is in reset the ring refuses accesses to it with busy, and an outstanding split access on it returns aborted. A far request that waited out a ring reset is acknowledged in the first cycle after it and does not set the far domain's reset flag. Each split request carries a one-bit tag, so a result that belongs to a cancelled access is discarded.
 
 Bias controller
 ---------------
