@@ -1,218 +1,231 @@
 #!/usr/bin/env python3
-"""Flatten a mode's SDC, and check the hand-off views of the routed block."""
+"""Steps that turn the routed layout's raw views into the hand-off set."""
 import argparse
+import fnmatch
 import re
-import struct
 import sys
 from pathlib import Path
 
 SOURCE_LINE = re.compile(r"^\s*source\s+(\S+)\s*$")
-MODULE_LINE = re.compile(r"^\s*module\s+(\S+?)\s*[(;]")
-PORT_LINE = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(.+?);")
-# First record of every GDSII stream: HEADER, six bytes long
-GDS_HEADER = struct.pack(">HH", 6, 0x0002)
+HELPER_CALL = re.compile(r"\bat_mean_arrival\s+(\S+?)\s*\]")
+HELPER_NAMES = ("at_mean_arrival", "mean_clock_arrival")
+RECT_LINE = re.compile(r"^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$")
 
 
-def flatten(path, project, drop, seen):
-    """The lines of an SDC with every project file that it sources put in its place."""
+class ViewError(Exception):
+    pass
+
+
+# Header line
+# The tools stamp their own first line. It is replaced, so that a committed copy says how it is made.
+def with_header(text, header, comment):
+    opening, closing = {"#": ("# ", ""), "//": ("// ", ""), "/*": ("/* ", " */")}[comment]
+    lines = text.split("\n", 1)
+    if lines[0].lstrip().startswith(comment) and "generated-by" in lines[0]:
+        text = lines[1] if len(lines) > 1 else ""
+    return f"{opening}{header}{closing}\n{text}"
+
+
+def header_command(args):
+    text = Path(args.raw).read_text()
+    Path(args.output).write_text(with_header(text, args.header, args.comment))
+    return 0
+
+
+# SDC
+def read_edges(path):
+    edges = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 3:
+            raise ViewError(f"{path}:{number}: expected clock, reference pin and mean arrival: {line!r}")
+        clock, pin, mean = fields
+        edges.append((clock, pin, float(mean)))
+    if not edges:
+        raise ViewError(f"{path} names no clock")
+    return edges
+
+
+def reference_block(edges, corner):
+    lines = [
+        f"# The registers below are those whose clock arrival is nearest the mean of each clock on the\n",
+        f"# routed layout at {corner}. Every corner times the port budgets from the arrival at that pin.\n",
+        "set reference_edge [dict create]\n",
+    ]
+    for clock, pin, mean in edges:
+        lines.append(f"# {clock}: mean register arrival {mean:.1f} ps at {corner}\n")
+        lines.append(f"dict set reference_edge {clock} [list -clock {clock} -reference_pin [get_pins {{{pin}}}]]\n")
+    return lines + ["\n"]
+
+
+def flatten(path, shown, project, drop, edges, seen):
     if path in seen:
-        raise ValueError(f"{path} sources itself")
-    lines = [f"# {path.relative_to(project)}\n"]
+        raise ViewError(f"{shown} sources itself")
+    lines = [f"\n# {shown}\n"]
     for line in path.read_text().splitlines(keepends=True):
         if any(line.lstrip().startswith(command) for command in drop):
             if line.rstrip().endswith("\\"):
-                raise ValueError(f"{path} continues a dropped command on the next line: {line.strip()}")
+                raise ViewError(f"{shown} continues a dropped command on the next line: {line.strip()}")
             continue
         match = SOURCE_LINE.match(line)
-        if match and not Path(match.group(1)).is_absolute():
-            sourced = (project / match.group(1)).resolve()
-            if not sourced.is_file():
-                raise ValueError(f"{path} sources {match.group(1)}, which does not exist")
-            lines += flatten(sourced, project, drop, seen | {path})
+        if match and Path(match.group(1)).is_absolute():
+            if edges is None:
+                raise ViewError(f"{shown} sources {match.group(1)}, which is outside the project")
+            lines += edges
+            edges = []
             continue
-        lines.append(line)
+        if match:
+            sourced = project / match.group(1)
+            if not sourced.is_file():
+                raise ViewError(f"{shown} sources {match.group(1)}, which does not exist")
+            lines += flatten(sourced, match.group(1), project, drop, edges, seen | {path})
+            continue
+        lines.append(HELPER_CALL.sub(r"dict get $reference_edge \1]", line))
     return lines
 
 
 def flatten_command(args):
-    project = Path(args.project).resolve()
+    project = Path(args.project)
+    edges = None
+    if args.edges:
+        edges = reference_block(read_edges(args.edges), args.corner)
     try:
-        lines = flatten((project / args.sdc).resolve(), project, args.drop, frozenset())
-    except ValueError as error:
+        lines = flatten(project / args.sdc, args.sdc, project, args.drop, edges, frozenset())
+    except (ViewError, ValueError) as error:
         print(f"FAIL  {error}")
         return 1
-    Path(args.output).write_text("".join(lines))
+
+    text = "".join(lines)
+    for name in HELPER_NAMES:
+        if name in text:
+            print(f"FAIL  {args.sdc} still calls {name}, which the flattened file cannot define")
+            return 1
+
+    prologue = ""
+    if args.header:
+        prologue = f"# {args.header}\n\n"
+    if args.edges:
+        prologue += "# The routed block has its clock trees built.\nset ::clock_tree_built 1\n\n"
+    Path(args.output).write_text(prologue + text)
     return 0
 
 
-def netlist_ports(path, top):
-    """Every bit of the top module's ports, the header's names that were never declared, and whether
-    the module ends."""
-    header, ports, declared = None, [], set()
-    with open(path) as netlist:
+# Abstract LEF
+def open_supply_pins(text, layers):
+    """Cuts the supply pin shapes out of the die-wide obstruction on each of the given layers."""
+    import klayout.db as db
+
+    lines = text.splitlines(keepends=True)
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.MULTILINE)
+    if not size:
+        raise ViewError("the abstract has no SIZE")
+    scale = 1000
+    width, height = (round(float(value) * scale) for value in size.groups())
+    die = db.Region(db.Box(0, 0, width, height))
+
+    # Supply pin shapes by layer
+    pins = {layer: db.Region() for layer in layers}
+    in_supply, layer = False, None
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            in_supply, layer = False, None
+        elif words[:2] == ["USE", "POWER"] or words[:2] == ["USE", "GROUND"]:
+            in_supply = True
+        elif words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif in_supply and layer in pins and RECT_LINE.match(line):
+            x1, y1, x2, y2 = (round(float(value) * scale) for value in RECT_LINE.match(line).groups())
+            pins[layer].insert(db.Box(x1, y1, x2, y2))
+        elif words[:1] == ["OBS"]:
+            break
+
+    # Obstructions rewritten
+    output, in_obstruction, current, replaced = [], False, None, set()
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["OBS"]:
+            in_obstruction = True
+        elif in_obstruction and words[:1] == ["END"]:
+            in_obstruction = False
+        elif in_obstruction and words[:1] == ["LAYER"]:
+            current = words[1]
+            output.append(line)
+            if current in layers:
+                indent = line[:len(line) - len(line.lstrip())]
+                open_area = (die - pins[current]).decompose_trapezoids_to_region(db.Polygon.TD_htrapezoids)
+                for polygon in open_area.each():
+                    if not polygon.is_box():
+                        raise ViewError(f"the open area on {current} is not made of rectangles")
+                    box = polygon.bbox()
+                    output.append(f"{indent} RECT  {box.left / scale:g} {box.bottom / scale:g} "
+                                  f"{box.right / scale:g} {box.top / scale:g} ;\n")
+                replaced.add(current)
+            continue
+        elif in_obstruction and current in layers and RECT_LINE.match(line):
+            x1, y1, x2, y2 = (round(float(value) * scale) for value in RECT_LINE.match(line).groups())
+            if (x1, y1, x2, y2) != (0, 0, width, height):
+                raise ViewError(f"the obstruction on {current} is not the whole die: {line.strip()}")
+            continue
+        output.append(line)
+    missing = [layer for layer in layers if layer not in replaced]
+    if missing:
+        raise ViewError(f"the abstract has no obstruction on {' '.join(missing)}")
+    return "".join(output)
+
+
+def abstract_command(args):
+    text = Path(args.raw).read_text()
+    try:
+        text = open_supply_pins(text, args.open_layers)
+    except ViewError as error:
+        print(f"FAIL  {error}")
+        return 1
+    Path(args.output).write_text(with_header(text, args.header, "#"))
+    return 0
+
+
+# Netlist and GDS without fill
+def is_fill(cell, patterns):
+    return any(fnmatch.fnmatchcase(cell, pattern) for pattern in patterns)
+
+
+def strip_netlist_command(args):
+    removed = 0
+    statement = []
+    with open(args.netlist) as netlist, open(args.output, "w") as output:
         for line in netlist:
-            if header is None:
-                match = MODULE_LINE.match(line)
-                if match and match.group(1) == top:
-                    header = line[match.end() - 1:]
-                continue
-            if "(" in header and ");" not in header:
-                header += line
-                continue
-            if line.strip().startswith("endmodule"):
-                names = header[header.find("(") + 1:header.find(");")].split(",") if "(" in header else []
-                undeclared = [name.strip() for name in names if name.strip() and name.strip() not in declared]
-                return ports, undeclared, True
-            match = PORT_LINE.match(line)
-            if not match:
-                continue
-            for name in match.group(4).split(","):
-                name = name.strip()
-                declared.add(name)
-                if match.group(2) is None:
-                    ports.append(name)
+            if not statement:
+                words = line.split()
+                if not words or not is_fill(words[0], args.cells):
+                    output.write(line)
                     continue
-                high, low = int(match.group(2)), int(match.group(3))
-                step = 1 if high >= low else -1
-                ports += [f"{name}[{bit}]" for bit in range(low, high + step, step)]
-    return ports, [], False
-
-
-def lef_names(path, top):
-    """The pins of the top's macro, whether it has a size and obstructions, and whether the file ends."""
-    pins, size, obstructions, ended = set(), False, False, False
-    inside = False
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                inside = len(words) > 1 and words[1] == top
-            elif words[:2] == ["END", "LIBRARY"]:
-                ended = True
-            elif inside and words[0] == "END" and len(words) > 1 and words[1] == top:
-                inside = False
-            elif inside and words[0] == "PIN" and len(words) > 1:
-                pins.add(words[1])
-            elif inside and words[0] == "SIZE":
-                size = True
-            elif inside and words[0] == "OBS":
-                obstructions = True
-    return pins, size, obstructions, ended
-
-
-def liberty_names(path, top):
-    """The pin names of the top's cell, with each bus group taken apart by its bus type."""
-    text = Path(path).read_text()
-    if text.count("{") != text.count("}"):
-        raise ValueError("its braces do not balance")
-    widths = {}
-    for match in re.finditer(r"\btype\s*\(\s*\"?(\w+)\"?\s*\)\s*\{([^}]*)\}", text):
-        body = match.group(2)
-        start = re.search(r"bit_from\s*:\s*(\d+)", body)
-        end = re.search(r"bit_to\s*:\s*(\d+)", body)
-        if start and end:
-            widths[match.group(1)] = (int(start.group(1)), int(end.group(1)))
-    cell = re.search(r"\bcell\s*\(\s*\"?" + re.escape(top) + r"\"?\s*\)", text)
-    if not cell:
-        return None
-    body = text[cell.end():]
-    pins = set()
-    for match in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([^\s\")]+)\"?\s*\)\s*\{", body):
-        kind, name = match.groups()
-        if kind == "pin":
-            pins.add(name.replace("\\", ""))
-            continue
-        bus_type = re.match(r"\s*bus_type\s*:\s*\"?(\w+)\"?", body[match.end():])
-        if bus_type and bus_type.group(1) in widths:
-            start, end = widths[bus_type.group(1)]
-            step = 1 if end >= start else -1
-            pins.update(f"{name}[{bit}]" for bit in range(start, end + step, step))
-    return pins
-
-
-def check_command(args):
-    folder = Path(args.views)
-    top = args.top
-    failures = []
-
-    def fail(message):
-        failures.append(message)
-        print(f"FAIL  {message}")
-
-    views = {
-        "gds": folder / f"{top}.gds",
-        "netlist": folder / f"{top}.v",
-        "spef": folder / f"{top}.spef",
-        "lef": folder / f"{top}.lef",
-    }
-    views.update({f"sdc {mode}": folder / f"{top}_{mode}.sdc" for mode in args.modes})
-    views.update({f"liberty {corner}": folder / f"{top}_{corner}.lib" for corner in args.corners})
-    for kind, path in views.items():
-        if not path.is_file():
-            fail(f"{kind}: {path} does not exist")
-        elif path.stat().st_size == 0:
-            fail(f"{kind}: {path} is empty")
-    if failures:
+            statement.append(line)
+            if line.rstrip().endswith(";"):
+                statement = []
+                removed += 1
+    if statement:
+        print(f"FAIL  {args.netlist} ends inside a fill cell's instance")
         return 1
-
-    with open(views["gds"], "rb") as gds:
-        if gds.read(4) != GDS_HEADER:
-            fail(f"gds: {views['gds']} does not begin with a GDSII header")
-
-    with open(views["spef"]) as spef:
-        head = spef.read(4096)
-    if not re.search(r'^\*DESIGN\s+"?' + re.escape(top) + r'"?\s*$', head, re.MULTILINE):
-        fail(f"spef: {views['spef']} does not name design {top}")
-
-    ports, undeclared, ended = netlist_ports(views["netlist"], top)
-    if not ports:
-        fail(f"netlist: no ports of module {top} in {views['netlist']}")
+    if removed == 0:
+        print(f"FAIL  {args.netlist} has no instance of {' '.join(args.cells)}")
         return 1
-    if not ended:
-        fail(f"netlist: module {top} has no endmodule in {views['netlist']}")
-    for name in undeclared:
-        fail(f"netlist: port {name} of module {top} has no declaration that the check reads")
+    print(f"{removed} fill instances left out of {args.output}")
+    return 0
 
-    pins, size, obstructions, ended = lef_names(views["lef"], top)
-    if not ended:
-        fail(f"lef: {views['lef']} has no END LIBRARY")
-    if not pins:
-        fail(f"lef: no macro {top} with pins in {views['lef']}")
-    else:
-        if not size:
-            fail(f"lef: macro {top} has no SIZE")
-        if not obstructions:
-            fail(f"lef: macro {top} has no OBS")
-        for port in ports:
-            if port not in pins:
-                fail(f"lef: port {port} has no pin")
 
-    for corner in args.corners:
-        path = views[f"liberty {corner}"]
-        try:
-            names = liberty_names(path, top)
-        except ValueError as error:
-            fail(f"liberty {corner}: {path}: {error}")
-            continue
-        if names is None:
-            fail(f"liberty {corner}: no cell {top} in {path}")
-            continue
-        for port in ports:
-            if port not in names:
-                fail(f"liberty {corner}: port {port} has no pin")
+def strip_gds_command(args):
+    import klayout.db as db
 
-    for mode in args.modes:
-        path = views[f"sdc {mode}"]
-        for line in path.read_text().splitlines():
-            match = SOURCE_LINE.match(line)
-            if match and not Path(match.group(1)).is_absolute():
-                fail(f"sdc {mode}: still sources {match.group(1)}")
-
-    if failures:
+    layout = db.Layout()
+    layout.read(args.gds)
+    fill = [cell.cell_index() for cell in layout.each_cell() if is_fill(cell.name, args.cells)]
+    if not fill:
+        print(f"FAIL  {args.gds} has no cell {' '.join(args.cells)}")
         return 1
-    print(f"PASS  {len(views)} views of {top}, {len(ports)} port bits in the LEF and {len(args.corners)} Liberty files")
+    layout.delete_cells(fill)
+    layout.write(args.output)
+    print(f"{len(fill)} fill cells and their instances left out of {args.output}")
     return 0
 
 
@@ -220,19 +233,41 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
-    flatten_parser = commands.add_parser("flatten", help="write an SDC with the project files that it sources put inline")
-    flatten_parser.add_argument("sdc", help="the mode's SDC, relative to the project")
-    flatten_parser.add_argument("output")
-    flatten_parser.add_argument("--project", default=".", help="folder that the SDC's source paths count from")
-    flatten_parser.add_argument("--drop", action="append", default=[], help="leave out lines that begin with this command")
-    flatten_parser.set_defaults(run=flatten_command)
+    sub = commands.add_parser("flatten", help="write an SDC with the project files that it sources put inline")
+    sub.add_argument("sdc", help="the mode's SDC, relative to the project")
+    sub.add_argument("output")
+    sub.add_argument("--project", default=".", help="folder that the SDC's source paths count from")
+    sub.add_argument("--drop", action="append", default=[], help="leave out lines that begin with this command")
+    sub.add_argument("--edges", help="reference registers of each clock, in place of the sign-off procedures")
+    sub.add_argument("--corner", default="SS", help="corner at which the reference registers were found")
+    sub.add_argument("--header", help="first line of the written file")
+    sub.set_defaults(run=flatten_command)
 
-    check_parser = commands.add_parser("check", help="every view is there, and the LEF and Liberty name every port")
-    check_parser.add_argument("views", help="folder of the views")
-    check_parser.add_argument("--top", required=True)
-    check_parser.add_argument("--modes", nargs="+", default=["func", "shift"])
-    check_parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
-    check_parser.set_defaults(run=check_command)
+    sub = commands.add_parser("abstract", help="open the supply pins in the obstructions of the abstract LEF")
+    sub.add_argument("raw")
+    sub.add_argument("output")
+    sub.add_argument("--open-layers", nargs="+", default=["M8", "M9"])
+    sub.add_argument("--header", required=True)
+    sub.set_defaults(run=abstract_command)
+
+    sub = commands.add_parser("header", help="replace the tool's first line with the project's")
+    sub.add_argument("raw")
+    sub.add_argument("output")
+    sub.add_argument("--header", required=True)
+    sub.add_argument("--comment", choices=["#", "//", "/*"], required=True)
+    sub.set_defaults(run=header_command)
+
+    sub = commands.add_parser("strip-netlist", help="copy a netlist without the fill cells' instances")
+    sub.add_argument("netlist")
+    sub.add_argument("output")
+    sub.add_argument("--cells", nargs="+", required=True)
+    sub.set_defaults(run=strip_netlist_command)
+
+    sub = commands.add_parser("strip-gds", help="copy a GDS without the fill cells")
+    sub.add_argument("gds")
+    sub.add_argument("output")
+    sub.add_argument("--cells", nargs="+", required=True)
+    sub.set_defaults(run=strip_gds_command)
 
     args = parser.parse_args()
     return args.run(args)

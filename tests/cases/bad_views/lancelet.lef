@@ -1,4 +1,4 @@
-# Reduced abstract: every port, a size and obstructions
+# Small abstract, with dac_i[1] moved off the east edge
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -9,53 +9,37 @@ END UNITS
 MACRO lancelet
   FOREIGN lancelet 0 0 ;
   CLASS BLOCK ;
-  SIZE 60 BY 40 ;
+  SIZE 20 BY 10 ;
   PIN clk_core
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 10 0.084 10.024 ;
+        RECT  19.916 5 20 5.024 ;
     END
   END clk_core
   PIN dac_i[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  30 0 30.024 0.084 ;
+      LAYER M4 ;
+        RECT  19.916 3 20 3.024 ;
     END
   END dac_i[0]
   PIN dac_i[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  32 0 32.024 0.084 ;
+      LAYER M4 ;
+        RECT  15 3 15.084 3.024 ;
     END
   END dac_i[1]
-  PIN dac_i[2]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    PORT
-      LAYER M5 ;
-        RECT  34 0 34.024 0.084 ;
-    END
-  END dac_i[2]
-  PIN dac_i[3]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    PORT
-      LAYER M5 ;
-        RECT  36 0 36.024 0.084 ;
-    END
-  END dac_i[3]
   PIN mark_start
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  20 0 20.024 0.084 ;
+        RECT  12 9.916 12.024 10 ;
     END
   END mark_start
   PIN rst_core_n
@@ -63,7 +47,7 @@ MACRO lancelet
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 12 0.084 12.024 ;
+        RECT  0 4 0.084 4.024 ;
     END
   END rst_core_n
   PIN scan_en
@@ -71,48 +55,59 @@ MACRO lancelet
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 14 0.084 14.024 ;
+        RECT  0 6 0.084 6.024 ;
     END
   END scan_en
-  PIN trig_profile[0]
+  PIN trig_start
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 20 0.084 20.024 ;
+      LAYER M5 ;
+        RECT  8 9.916 8.024 10 ;
     END
-  END trig_profile[0]
-  PIN trig_profile[1]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
+  END trig_start
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
     PORT
-      LAYER M4 ;
-        RECT  0 22 0.084 22.024 ;
+      LAYER M9 ;
+        RECT  2 0.5 3 9.5 ;
     END
-  END trig_profile[1]
-  PIN trig_profile[2]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
     PORT
-      LAYER M4 ;
-        RECT  0 24 0.084 24.024 ;
+      LAYER M9 ;
+        RECT  6 0.5 7 9.5 ;
     END
-  END trig_profile[2]
+  END VSS
   OBS
     LAYER M1 ;
-     RECT  0 0 60 40 ;
+     RECT  0 0 20 10 ;
     LAYER M2 ;
-     RECT  0 0 60 40 ;
+     RECT  0 0 20 10 ;
     LAYER M3 ;
-     RECT  0 0 60 40 ;
+     RECT  0 0 20 10 ;
     LAYER M4 ;
-     RECT  0 0 60 40 ;
+     RECT  0 0 20 10 ;
     LAYER M5 ;
-     RECT  0 0 60 40 ;
+     RECT  0 0 20 10 ;
     LAYER M6 ;
-     RECT  0 0 60 40 ;
+     RECT  0 0 20 10 ;
     LAYER M7 ;
-     RECT  0 0 60 40 ;
+     RECT  0 0 20 10 ;
+    LAYER M8 ;
+     RECT  0 0 20 10 ;
+    LAYER M9 ;
+     RECT  0 0 2 10 ;
+     RECT  2 0 3 0.5 ;
+     RECT  2 9.5 3 10 ;
+     RECT  3 0 6 10 ;
+     RECT  6 0 7 0.5 ;
+     RECT  6 9.5 7 10 ;
+     RECT  7 0 20 10 ;
   END
 END lancelet
+
 END LIBRARY

@@ -1,15 +1,19 @@
-// Reduced block: the ports and no cells
+// Small block with one fill cell
 module lancelet (clk_core,
-    mark_start,
+    trig_start,
     rst_core_n,
     scan_en,
-    dac_i,
-    trig_profile);
+    mark_start,
+    dac_i);
  input clk_core;
- output mark_start;
+ input trig_start;
  input rst_core_n;
  input scan_en;
- output [3:0] dac_i;
- input [2:0] trig_profile;
+ output mark_start;
+ output [1:0] dac_i;
 
+ DFFHQNx1_ASAP7_75t_R trig_q (.CLK(clk_core), .D(trig_start), .QN(mark_start));
+ DFFHQNx1_ASAP7_75t_R dac_q0 (.CLK(clk_core), .D(rst_core_n), .QN(dac_i[0]));
+ DFFHQNx1_ASAP7_75t_R dac_q1 (.CLK(clk_core), .D(scan_en), .QN(dac_i[1]));
+ FILLER_ASAP7_75t_R FILLER_0_0 ();
 endmodule

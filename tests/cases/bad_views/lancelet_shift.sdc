@@ -1,2 +1,2 @@
-# Reduced shift mode
-create_clock -name clk_core -period 5000.0 [get_ports clk_core]
+# Small shift mode, without its clock
+set_case_analysis 1 [get_ports scan_en]

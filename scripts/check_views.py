@@ -1,0 +1,540 @@
+#!/usr/bin/env python3
+"""Reads the hand-off views back with the open tools and holds them to the floorplan and the netlist."""
+import argparse
+import re
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+from check_floorplan import PIN_SIDES, SIGNAL_LAYERS
+
+SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
+SUPPLY_LAYER = "M9"
+OPEN_LAYERS = ["M8", "M9"]
+CLOCK_TREE_ROLES = {"min clock tree path", "max clock tree path"}
+CLOCKED_ROLES = {"setup", "hold", "Reg Clk to Q", "recovery", "removal"}
+DELAY_ROLES = {"Reg Clk to Q", "combinational"}
+SESSION_MINUTES = 20
+LAYOUT_READER = ["openroad", "-no_init", "-no_splash", "-exit"]
+TIMER = ["sta", "-no_init", "-no_splash", "-exit"]
+
+MODULE_LINE = re.compile(r"^\s*module\s+(\S+?)\s*[(;]")
+PORT_LINE = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(.+?);")
+INSTANCE_START = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+NOT_CELLS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
+CASE_LINE = re.compile(r"^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]}]+?)\}?\s*\]")
+
+
+class Failures:
+    def __init__(self):
+        self.messages = []
+
+    def __call__(self, message):
+        self.messages.append(message)
+        print(f"FAIL  {message}")
+
+
+def expected_side(port):
+    for side, pattern in PIN_SIDES:
+        if re.fullmatch(pattern, port):
+            return side
+    return None
+
+
+# Netlists
+def netlist_ports(path, top):
+    """Every bit of the top module's ports, in the order declared."""
+    inside, ports = False, []
+    with open(path) as netlist:
+        for line in netlist:
+            if not inside:
+                match = MODULE_LINE.match(line)
+                inside = bool(match and match.group(1) == top)
+                continue
+            if line.strip().startswith("endmodule"):
+                return ports
+            match = PORT_LINE.match(line)
+            if not match:
+                continue
+            for name in match.group(4).split(","):
+                name = name.strip()
+                if match.group(2) is None:
+                    ports.append(name)
+                    continue
+                high, low = int(match.group(2)), int(match.group(3))
+                step = 1 if high >= low else -1
+                ports += [f"{name}[{bit}]" for bit in range(low, high + step, step)]
+    return None
+
+
+def netlist_cells(path):
+    counts = defaultdict(int)
+    with open(path) as netlist:
+        for line in netlist:
+            match = INSTANCE_START.match(line)
+            if match and match.group(1) not in NOT_CELLS:
+                counts[match.group(1)] += 1
+    return counts
+
+
+def is_fill(cell, patterns):
+    return any(re.fullmatch(pattern.replace("*", ".*"), cell) for pattern in patterns)
+
+
+# Sessions of the open tools
+def run_session(name, script, work, command):
+    work.mkdir(parents=True, exist_ok=True)
+    script_path = work / f"{name}.tcl"
+    script_path.write_text(script)
+    log_path = work / f"{name}.log"
+    try:
+        result = subprocess.run(command + [str(script_path.resolve())], cwd=work, capture_output=True, text=True,
+                                timeout=SESSION_MINUTES * 60)
+        output = result.stdout + result.stderr
+        status = result.returncode
+    except subprocess.TimeoutExpired:
+        output, status = f"timed out after {SESSION_MINUTES} minutes\n", -1
+    except FileNotFoundError as error:
+        output, status = f"{error}\n", -1
+    log_path.write_text(output)
+    lines = output.splitlines()
+    if status != 0 or "end" not in lines:
+        tail = " | ".join(lines[-3:])
+        raise RuntimeError(f"session {name} ended without its dump (exit {status}, {log_path}): {tail}")
+    return lines
+
+
+def tcl_list(paths):
+    return " ".join("{" + str(Path(path).resolve()) + "}" for path in paths)
+
+
+LEF_SESSION = """\
+read_lef {tech}
+read_lef {view}
+set db [ord::get_db]
+puts "dbu\\t[[$db getTech] getDbUnitsPerMicron]"
+set master [$db findMaster {top}]
+if {{$master ne "NULL"}} {{
+  puts "size\\t[$master getWidth]\\t[$master getHeight]"
+  foreach mterm [$master getMTerms] {{
+    set name [$mterm getName]
+    puts "pin\\t$name\\t[$mterm getSigType]\\t[$mterm getIoType]"
+    foreach mpin [$mterm getMPins] {{
+      foreach box [$mpin getGeometry] {{
+        set layer [$box getTechLayer]
+        set layer_name [expr {{$layer eq "NULL" ? "via" : [$layer getName]}}]
+        puts "shape\\t$name\\t$layer_name\\t[$box xMin]\\t[$box yMin]\\t[$box xMax]\\t[$box yMax]"
+      }}
+    }}
+  }}
+  foreach box [$master getObstructions] {{
+    set layer [$box getTechLayer]
+    set layer_name [expr {{$layer eq "NULL" ? "via" : [$layer getName]}}]
+    puts "obs\\t$layer_name\\t[$box xMin]\\t[$box yMin]\\t[$box xMax]\\t[$box yMax]"
+  }}
+}}
+puts "end"
+"""
+
+LIBERTY_SESSION = """\
+foreach {{key library file}} {{{models}}} {{
+  if {{[catch {{read_liberty $file}} message]}} {{
+    puts "error\\t$key\\t[string map {{"\\n" " "}} $message]"
+    continue
+  }}
+  set cell [get_lib_cells -quiet $library/{top}]
+  if {{$cell eq ""}} {{
+    puts "nocell\\t$key"
+    continue
+  }}
+  puts "cell\\t$key"
+  foreach port [get_lib_pins $library/{top}/*] {{
+    if {{[$port is_bus] || [$port is_bundle] || [$port is_pwr_gnd]}} {{
+      continue
+    }}
+    puts "port\\t$key\\t[get_full_name $port]\\t[get_property $port direction]\\t[get_property $port is_clock]\\t[get_property $port capacitance]"
+  }}
+  foreach arc_set [$cell timing_arc_sets] {{
+    set ends {{}}
+    foreach end [list [$arc_set from] [$arc_set to]] {{
+      lappend ends [expr {{$end eq "NULL" ? "-" : [get_full_name $end]}}]
+    }}
+    puts "arc\\t$key\\t[join $ends "\\t"]\\t[$arc_set role]"
+  }}
+}}
+puts "end"
+"""
+
+SDC_SESSION = """\
+foreach lib {{{libs}}} {{
+  read_liberty $lib
+}}
+read_verilog {netlist}
+link_design {top}
+{spef}
+puts "sdc-begin"
+flush stdout
+if {{[catch {{read_sdc {sdc}}} message]}} {{
+  puts "error\\t[string map {{"\\n" " "}} $message]"
+}}
+flush stdout
+puts "sdc-end"
+foreach clock [all_clocks] {{
+  set sources {{}}
+  foreach source [get_property $clock sources] {{
+    lappend sources [get_full_name $source]
+  }}
+  puts "clock\\t[get_name $clock]\\t[join $sources " "]"
+}}
+foreach port [get_ports *] {{
+  puts "port\\t[get_full_name $port]\\t[get_property $port direction]"
+}}
+puts "end"
+"""
+
+SPEF_STEP = """\
+puts "spef-begin"
+flush stdout
+read_spef {spef}
+report_parasitic_annotation
+flush stdout
+puts "spef-end"
+"""
+
+
+def fields(line, count):
+    parts = line.split("\t")
+    if len(parts) != count:
+        raise ValueError(f"unparsed line: {line!r}")
+    return parts
+
+
+# LEF
+def check_lef(args, views, ports, fail):
+    import klayout.db as db
+
+    lines = run_session("lef", LEF_SESSION.format(tech=Path(args.tech_lef).resolve(), view=views["lef"].resolve(),
+                                                  top=args.top), args.work, LAYOUT_READER)
+    dbu, size, pins, shapes, obstructions = None, None, {}, defaultdict(list), defaultdict(db.Region)
+    for line in lines:
+        kind = line.split("\t", 1)[0]
+        if kind == "dbu":
+            dbu = int(fields(line, 2)[1])
+        elif kind == "size":
+            size = tuple(int(value) for value in fields(line, 3)[1:])
+        elif kind == "pin":
+            _, name, signal, direction = fields(line, 4)
+            pins[name] = (signal, direction)
+        elif kind == "shape":
+            _, name, layer, *box = fields(line, 7)
+            shapes[name].append((layer, *(int(value) for value in box)))
+        elif kind == "obs":
+            _, layer, *box = fields(line, 6)
+            obstructions[layer].insert(db.Box(*(int(value) for value in box)))
+    if size is None:
+        fail(f"lef: no macro {args.top} in {views['lef']}")
+        return None
+    width, height = size
+    die = db.Region(db.Box(0, 0, width, height))
+
+    # Signal pins on their layer and edge
+    for port in ports:
+        if port not in pins:
+            fail(f"lef: port {port} has no pin")
+            continue
+        if not shapes[port]:
+            fail(f"lef: pin {port} has no shape")
+            continue
+        side = expected_side(port)
+        if side is None:
+            fail(f"lef: port {port} has no side in the floorplan")
+            continue
+        for layer, x1, y1, x2, y2 in shapes[port]:
+            if layer not in SIGNAL_LAYERS:
+                fail(f"lef: pin {port} is on {layer}, not on a signal layer")
+            on_edge = {"west": x1 == 0, "east": x2 == width, "south": y1 == 0, "north": y2 == height}[side]
+            if not on_edge:
+                fail(f"lef: pin {port} is not on the {side} edge")
+                break
+    for name in sorted(set(pins) - set(ports) - set(SUPPLY_PINS)):
+        fail(f"lef: pin {name} is not a port of the netlist")
+
+    # Supply pins on M9
+    supply = defaultdict(db.Region)
+    for name, use in SUPPLY_PINS.items():
+        if name not in pins:
+            fail(f"lef: supply pin {name} is missing")
+            continue
+        if pins[name][0] != use:
+            fail(f"lef: supply pin {name} is {pins[name][0]}, not {use}")
+        layers = {shape[0] for shape in shapes[name]}
+        if layers != {SUPPLY_LAYER}:
+            fail(f"lef: supply pin {name} is on {' '.join(sorted(layers)) or 'no layer'}, not on {SUPPLY_LAYER} alone")
+        for layer, *box in shapes[name]:
+            supply[layer].insert(db.Box(*box))
+
+    # Obstructions
+    for layer in SIGNAL_LAYERS:
+        if not (die - obstructions[layer]).is_empty():
+            fail(f"lef: {layer} is not obstructed over the whole block")
+    for layer in OPEN_LAYERS:
+        if not (die - obstructions[layer] - supply[layer]).is_empty():
+            fail(f"lef: {layer} is open outside the supply pins")
+        if not (obstructions[layer] & supply[layer]).is_empty():
+            fail(f"lef: the obstruction on {layer} covers a supply pin")
+    return size, dbu
+
+
+# Liberty
+def check_liberty(args, views, ports, held, fail):
+    models = []
+    for mode in args.modes:
+        for corner in args.corners:
+            models.append((f"{mode}_{corner}", f"{args.top}_{mode}_{corner}", views[f"liberty {mode} {corner}"]))
+    script = LIBERTY_SESSION.format(top=args.top, models=" ".join(
+        f"{key} {library} {{{path.resolve()}}}" for key, library, path in models))
+    lines = run_session("liberty", script, args.work, TIMER)
+
+    found, lib_ports, arcs = set(), defaultdict(dict), defaultdict(list)
+    for line in lines:
+        kind = line.split("\t", 1)[0]
+        if kind == "error":
+            _, key, message = fields(line, 3)
+            fail(f"liberty {key}: not read: {message}")
+        elif kind == "nocell":
+            fail(f"liberty {fields(line, 2)[1]}: no cell {args.top}")
+        elif kind == "cell":
+            found.add(fields(line, 2)[1])
+        elif kind == "port":
+            _, key, name, direction, clock, capacitance = fields(line, 6)
+            lib_ports[key][name] = (direction, clock == "1", float(capacitance))
+        elif kind == "arc":
+            _, key, source, target, role = fields(line, 5)
+            arcs[key].append((source, target, role))
+
+    clock_ports = defaultdict(set)
+    for key, _, _ in models:
+        if key not in found:
+            continue
+        mode = key.rsplit("_", 1)[0]
+        model = lib_ports[key]
+        clocks = {name for name, (_, is_clock, _) in model.items() if is_clock}
+        clock_ports[mode] |= clocks
+        touched = defaultdict(set)
+        for source, target, role in arcs[key]:
+            touched[source].add(role)
+            touched[target].add(role)
+            if role in CLOCKED_ROLES and source not in clocks:
+                fail(f"liberty {key}: {role} arc of {target} is against {source}, which is not a clock")
+
+        for port in ports:
+            if port not in model:
+                fail(f"liberty {key}: port {port} has no pin")
+                continue
+            direction, is_clock, capacitance = model[port]
+            if direction == "input" and capacitance <= 0:
+                fail(f"liberty {key}: input {port} has no capacitance")
+            if is_clock:
+                if not CLOCK_TREE_ROLES <= touched[port]:
+                    fail(f"liberty {key}: clock {port} has no clock insertion arcs")
+                continue
+            if port in held[mode]:
+                continue
+            if not touched[port]:
+                fail(f"liberty {key}: port {port} has no arc")
+            elif direction == "output" and not touched[port] & DELAY_ROLES:
+                fail(f"liberty {key}: output {port} has no delay arc")
+        for name in sorted(set(model) - set(ports)):
+            fail(f"liberty {key}: pin {name} is not a port of the netlist")
+    return clock_ports
+
+
+# SDC
+def check_sdc(args, views, ports, clock_ports, fail):
+    for index, mode in enumerate(args.modes):
+        path = views[f"sdc {mode}"]
+        text = path.read_text()
+        for number, line in enumerate(text.splitlines(), 1):
+            if re.match(r"^\s*source\s", line):
+                fail(f"sdc {mode}: line {number} sources another file")
+            if "/opt/signoff" in line or "at_mean_arrival" in line or "mean_clock_arrival" in line:
+                fail(f"sdc {mode}: line {number} still needs the sign-off procedures")
+
+        spef = SPEF_STEP.format(spef=views["spef"].resolve()) if index == 0 else ""
+        script = SDC_SESSION.format(libs=tcl_list(args.lib), netlist=views["netlist nofill"].resolve(), top=args.top,
+                                    spef=spef, sdc=path.resolve())
+        lines = run_session(f"sdc_{mode}", script, args.work, TIMER)
+
+        section, clocks, session_ports = None, {}, set()
+        for line in lines:
+            if line in ("sdc-begin", "spef-begin"):
+                section = line[:-6]
+                continue
+            if line in ("sdc-end", "spef-end"):
+                section = None
+                continue
+            if section == "sdc" and ("[WARNING" in line or "[ERROR" in line or line.startswith("error\t")):
+                fail(f"sdc {mode}: {line.strip()}")
+            if section == "spef":
+                if "[WARNING" in line or "[ERROR" in line:
+                    fail(f"spef: {line.strip()}")
+                match = re.search(r"Found (\d+) (partially )?unannotated drivers", line)
+                if match and int(match.group(1)):
+                    fail(f"spef: {line.strip()}")
+            kind = line.split("\t", 1)[0]
+            if kind == "clock":
+                _, name, sources = fields(line, 3)
+                clocks[name] = sources.split()
+            elif kind == "port":
+                session_ports.add(fields(line, 3)[1])
+        if index == 0 and not any(re.search(r"Found \d+ unannotated drivers", line) for line in lines):
+            fail("spef: the annotation report was not found")
+
+        missing = [port for port in ports if port not in session_ports]
+        if missing:
+            fail(f"sdc {mode}: the netlist read by the timer lacks {len(missing)} ports, first {missing[0]}")
+        sources = {source for names in clocks.values() for source in names}
+        for name, names in clocks.items():
+            if not names:
+                fail(f"sdc {mode}: clock {name} has no source")
+        for port in sorted(clock_ports[mode]):
+            if port not in sources:
+                fail(f"sdc {mode}: clock pin {port} of the timing models has no clock")
+
+
+# GDS
+def check_gds(args, views, ports, size, cells_full, fail):
+    import klayout.db as db
+
+    for kind in ("gds", "gds nofill"):
+        layout = db.Layout()
+        try:
+            layout.read(str(views[kind]))
+        except RuntimeError as error:
+            fail(f"{kind}: not read: {error}")
+            continue
+        tops = [cell.name for cell in layout.top_cells()]
+        if tops != [args.top]:
+            fail(f"{kind}: top cells are {' '.join(tops)}, not {args.top} alone")
+            continue
+        top = layout.cell(args.top)
+        box = top.dbbox()
+        if size is not None:
+            lef_size, dbu = size
+            width, height = lef_size[0] / dbu, lef_size[1] / dbu
+            if abs(box.left) > 1e-3 or abs(box.bottom) > 1e-3 or abs(box.right - width) > 1e-3 \
+                    or abs(box.top - height) > 1e-3:
+                fail(f"{kind}: outline {box} differs from the abstract's {width:g} by {height:g}")
+
+        labels = {}
+        for layer in layout.layer_indexes():
+            for shape in top.shapes(layer).each(db.Shapes.STexts):
+                labels[shape.text_string] = shape.text.to_dtype(layout.dbu)
+        for port in ports:
+            if port not in labels:
+                fail(f"{kind}: port {port} has no label")
+        for name in SUPPLY_PINS:
+            if name not in labels:
+                fail(f"{kind}: supply {name} has no label")
+
+        fill = sum(instance.cell_inst.size() for instance in top.each_inst()
+                   if is_fill(instance.cell.name, args.fill_cells))
+        if kind == "gds" and fill == 0:
+            fail("gds: no fill cell is placed")
+        if kind == "gds nofill" and fill:
+            fail(f"gds nofill: {fill} fill cells are still placed")
+        if kind == "gds nofill":
+            placed = defaultdict(int)
+            for instance in top.each_inst():
+                placed[instance.cell.name] += instance.cell_inst.size()
+            logic = {cell: count for cell, count in cells_full.items() if not is_fill(cell, args.fill_cells)}
+            if sum(placed.values()) != sum(logic.values()):
+                fail(f"gds nofill: {sum(placed.values())} cells placed, the netlist has {sum(logic.values())} without fill")
+
+
+def check_command(args):
+    folder = Path(args.views)
+    top = args.top
+    args.work = Path(args.work)
+    fail = Failures()
+
+    views = {
+        "gds": folder / f"{top}.gds",
+        "gds nofill": folder / f"{top}_nofill.gds",
+        "netlist": folder / f"{top}.v",
+        "netlist nofill": folder / f"{top}_nofill.v",
+        "spef": folder / f"{top}.spef",
+        "lef": folder / f"{top}.lef",
+    }
+    views.update({f"sdc {mode}": folder / f"{top}_{mode}.sdc" for mode in args.modes})
+    views.update({f"liberty {mode} {corner}": folder / f"{top}_{mode}_{corner}.lib"
+                  for mode in args.modes for corner in args.corners})
+    for kind, path in views.items():
+        if not path.is_file():
+            fail(f"{kind}: {path} does not exist")
+        elif path.stat().st_size == 0:
+            fail(f"{kind}: {path} is empty")
+    if fail.messages:
+        return 1
+
+    # Netlists
+    ports = netlist_ports(views["netlist nofill"], top)
+    if not ports:
+        fail(f"netlist nofill: no module {top} with ports")
+        return 1
+    if netlist_ports(views["netlist"], top) != ports:
+        fail("netlist: its ports differ from the netlist without fill")
+    cells_full = netlist_cells(views["netlist"])
+    cells_bare = netlist_cells(views["netlist nofill"])
+    fill_full = sum(count for cell, count in cells_full.items() if is_fill(cell, args.fill_cells))
+    fill_bare = sum(count for cell, count in cells_bare.items() if is_fill(cell, args.fill_cells))
+    if fill_full == 0:
+        fail("netlist: no fill cell")
+    if fill_bare:
+        fail(f"netlist nofill: {fill_bare} fill cells")
+    if sum(cells_full.values()) - fill_full != sum(cells_bare.values()):
+        fail("netlist nofill: other cells than fill were left out")
+
+    # Ports that a mode holds constant have no arcs in its models
+    held = {}
+    for mode in args.modes:
+        held[mode] = set()
+        for line in views[f"sdc {mode}"].read_text().splitlines():
+            match = CASE_LINE.match(line)
+            if match:
+                held[mode].update(match.group(1).split())
+
+    try:
+        size = check_lef(args, views, ports, fail)
+        clock_ports = check_liberty(args, views, ports, held, fail)
+        check_sdc(args, views, ports, clock_ports, fail)
+    except (RuntimeError, ValueError) as error:
+        fail(str(error))
+        return 1
+    check_gds(args, views, ports, size, cells_full, fail)
+
+    if fail.messages:
+        return 1
+    models = len(args.modes) * len(args.corners)
+    print(f"PASS  {top}: {len(ports)} ports on their edges in the LEF and GDS, with arcs in {models} models, "
+          f"{len(args.modes)} SDCs read on the netlist with SPEF, {fill_full} fill cells left out of the copies")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("views", help="folder of the views")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--lib", nargs="+", required=True, help="Liberty files that link the netlist")
+    parser.add_argument("--fill-cells", nargs="+", required=True)
+    parser.add_argument("--work", required=True, help="folder for the tools' scripts and logs")
+    args = parser.parse_args()
+    return check_command(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
