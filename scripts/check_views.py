@@ -448,9 +448,11 @@ def check_gds(args, views, ports, size, cells_full, fail):
             placed = defaultdict(int)
             for instance in top.each_inst():
                 placed[instance.cell.name] += instance.cell_inst.size()
-            logic = {cell: count for cell, count in cells_full.items() if not is_fill(cell, args.fill_cells)}
-            if sum(placed.values()) != sum(logic.values()):
-                fail(f"gds nofill: {sum(placed.values())} cells placed, the netlist has {sum(logic.values())} without fill")
+            differ = [cell for cell, count in cells_full.items()
+                      if not is_fill(cell, args.fill_cells) and placed[cell] != count]
+            if differ:
+                fail(f"gds nofill: {len(differ)} cells of the netlist are placed another number of times, "
+                     f"first {differ[0]}")
 
 
 def check_command(args):
