@@ -845,8 +845,17 @@ module lancelet_tb;
     end else begin
       fail($sformatf("%s: the traffic ran past R + 3", where));
     end
+
+    // Byte 0 at R + 16 reaches the core, and the monitor right after it
+    repeat (3) @(negedge clk_ring);
+    ring.align_now();
+    if ($realtime != ring_first_frame + 13.0 * 2.0 * ring_half)
+      fail($sformatf("%s: the write to the core does not start at R + 16", where));
+    write_reg(A_GAIN_I, 32'h0000_0E00 + 32'(round));
+    write_reg(A_REFERENCE_DELAY, 32'h0000_0060 + 32'(round));
     expect_reg(A_SCRATCH, 32'h5C00_0000 + 32'(round));
-    wait_links();
+    expect_reg(A_GAIN_I, model_value(A_GAIN_I));
+    expect_reg(A_REFERENCE_DELAY, model_value(A_REFERENCE_DELAY));
 
     // The outstanding reads were forgotten, so the same frames start anew, and no late answer shows
     split_access(CMD_READ, A_GAIN_Q, 32'h0, 16, first, status, data);
@@ -1539,6 +1548,42 @@ module lancelet_tb;
       foreach (delays[k]) ring_reset_in_handshake(link, 8 + 5 * link + k, delays[k]);
     end
     report_traffic("reset_ring");
+
+    // Reads started at every ring cycle as a link comes back from a ring reset, after a read of another
+    // register was answered. Each offset runs with both tag values, and only the new register may answer.
+    for (int link = CORE_LINK; link <= MONITOR_LINK; link++) begin
+      bit [15:0] old_address;
+      bit [15:0] new_address;
+      bit [7:0]  first;
+      int        started;
+      old_address = (link == CORE_LINK) ? A_GAIN_Q : A_LOOP_GAIN;
+      new_address = (link == CORE_LINK) ? A_GAIN_I : A_REFERENCE_DELAY;
+      write_reg(new_address, (link == CORE_LINK) ? 32'h0000_6543 : 32'h0000_0077);
+      started = 0;
+      for (int sweep = 0; sweep < 2; sweep++) begin
+        for (int offset = 0; offset < 20; offset++) begin
+          expect_reg(old_address, model_value(old_address));
+          if (sweep == 1) expect_reg(A_GAIN_I + 16'(offset % 4), model_value(A_GAIN_I + 16'(offset % 4)));
+          ring_reset_pulse(2);
+          repeat (offset) @(negedge clk_ring);
+          ring.align_now();
+          frame(CMD_READ, 4'(RING_ID), new_address, 32'h0, status, data);
+          if (status == ST_PENDING) begin
+            started++;
+            split_access(CMD_READ, new_address, 32'h0, 16, first, status, data);
+            if (status != ST_DONE || data != model_value(new_address))
+              fail($sformatf("reset_ring: read of 0x%04h started %0d ring cycles after R + 3 ended %s 0x%08h, expected done 0x%08h",
+                             new_address, offset, status_name(status), data, model_value(new_address)));
+          end else if (status != ST_BUSY || offset >= 13) begin
+            fail($sformatf("reset_ring: read of 0x%04h %0d ring cycles after R + 3 returned %s", new_address, offset,
+                           status_name(status)));
+          end
+        end
+      end
+      if (started == 0) fail($sformatf("reset_ring: no read of 0x%04h started after a ring reset", new_address));
+      wait_links();
+      check_reset_flags_cleared(3'b100);
+    end
   endtask
 
   task automatic run_table();
@@ -1616,14 +1661,25 @@ module lancelet_tb;
       bit [7:0] first;
       realtime arrival;
       realtime at;
+      realtime lead;
+      int wait_cycles;
       entry = 20 + k;
       word = dac.arcsine_table[0][entry] | 32'h0001_0001;
+      if (k < 14) lead = real'(chirp_cycles(160) + 14 + 8 - k) * 2.0 * core_half;
+      else lead = real'(2 + 8 - (k - 14)) * 2.0 * core_half;
+
+      // The frame waits whole ring cycles when the trigger must go first
       sync_ring();
-      arrival = $realtime + 7.0 * 2.0 * ring_half + ring_half + 3.0;
-      if (k < 14) at = arrival - real'(chirp_cycles(160) + 14 + 8 - k) * 2.0 * core_half;
-      else at = arrival - real'(2 + 8 - (k - 14)) * 2.0 * core_half;
+      wait_cycles = 0;
+      while (real'(wait_cycles) * 2.0 * ring_half + 7.0 * 2.0 * ring_half + ring_half + 3.0 < lead) wait_cycles++;
+      arrival = $realtime + real'(wait_cycles) * 2.0 * ring_half + 7.0 * 2.0 * ring_half + ring_half + 3.0;
+      at = arrival - lead;
       fork
-        frame(CMD_TABLE, 4'(RING_ID), A_TABLE + 16'h0100 + 16'(entry), word, first, data);
+        begin
+          repeat (wait_cycles) @(negedge clk_ring);
+          ring.align_now();
+          frame(CMD_TABLE, 4'(RING_ID), A_TABLE + 16'h0100 + 16'(entry), word, first, data);
+        end
         begin
           #(at - $realtime);
           dac.trigger(1);
