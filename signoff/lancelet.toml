@@ -94,4 +94,4 @@ reason = "monitor writes arrive only for the eleven writable addresses, each wit
 [[coverage.exclude]]
 module = "lancelet_core_regs"
 text = ["far_rsp_data <= dec_read ? read_word : 32'd0;"]
-reason = "the ring sends the core link only writes, register reads and table accesses at 0x4000 to 0x5FFF, so a response that is neither a write nor a table access is always a register read and never takes the zero arm"
+reason = "the ring sends the core link only writes, register reads and table accesses from 0x4000 up to 0x4000 + 1024 LANES, so a response that is neither a write nor a table access is always a register read and never takes the zero arm"
