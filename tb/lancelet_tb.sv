@@ -669,8 +669,6 @@ module lancelet_tb;
   task automatic reset_twice(input int link, input int lead, input real first_ns, input real gap_ns,
                              input real second_ns);
     int cycles [3];
-    resets_started = 1'b0;
-    resets_done = 1'b0;
     repeat (lead) @(negedge clk_ring);
     case (link)
       CORE_LINK: begin
@@ -778,6 +776,8 @@ module lancelet_tb;
     expect_frame(CMD_READ, read_address, 32'h0, ST_PENDING, {where, ": split read before the resets"});
 
     sync_ring();
+    resets_started = 1'b0;
+    resets_done = 1'b0;
     fork
       reset_twice(link, 11 + (3 * round) % 11, first_ns, gap_ns, second_ns);
       register_traffic(link, round, (link == CORE_LINK) ? 24 : 8);
@@ -832,6 +832,8 @@ module lancelet_tb;
 
     sync_ring();
     ring.quiet = 1'b1;
+    resets_started = 1'b0;
+    resets_done = 1'b0;
     fork
       reset_twice(RING_RESET, 3 + (5 * round) % 19, first_ns, gap_ns, second_ns);
       register_traffic(RING_RESET, round, 16);
@@ -939,11 +941,17 @@ module lancelet_tb;
         #0.1;
         repeat (ring_cycles) @(negedge clk_ring);
         ring_reset_pulse(5);
+        ring_first_frame = $realtime;
       end
     join
-    wait_links();
 
-    // Forgotten by the ring reset, so the same read starts anew and returns the reset value
+    // Byte 0 at R + 3 reaches the ring registers, and at R + 16 the link. The read was forgotten by the
+    // ring reset, so the same frame starts it anew and it returns the reset value.
+    write_reg(A_SCRATCH, 32'h3C00_0000 + 32'(round));
+    repeat (3) @(negedge clk_ring);
+    ring.align_now();
+    if ($realtime != ring_first_frame + 13.0 * 2.0 * ring_half)
+      fail($sformatf("%s: the repeated read does not start at R + 16", where));
     split_access(CMD_READ, read_address, 32'h0, 16, first, status, data);
     if (first != ST_PENDING || status != ST_DONE || data != model_value(read_address))
       fail($sformatf("%s: read repeated after the resets gave %s then %s 0x%08h, expected pending then done 0x%08h",
