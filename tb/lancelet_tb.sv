@@ -2363,7 +2363,8 @@ module lancelet_tb;
     endcase
     $display("%s: %0d ring frames, %0d chirps, %0d core cycles, %0.1f ns", test, ring.frames, dac.chirps, dac.cycle,
              $realtime);
-    $display("BENCH PASS");
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed in run %s", failures, test);
     $finish;
   end
 

@@ -115,7 +115,10 @@ package lancelet_tb_pkg;
   endfunction
 
   // Reporting
+  int failures = 0;
+
   function automatic void fail(string message);
+    failures++;
     $display("BENCH FAIL %s (at %0.3f ns)", message, $realtime);
     $error("%s", message);
   endfunction
