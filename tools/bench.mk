@@ -26,3 +26,25 @@ bench-sim: ## every testbench run in the simulator from a random start; each mus
 		fi; \
 	done; \
 	test $$failed -eq 0
+
+# The bench must refuse a link whose far half keeps its FIFO ends through a ring reset.
+BENCH_CASE_DIR := build/bench_case
+
+.PHONY: bench-case
+bench-case: ## ring reset run in the simulator on the bad link of tests/cases/link, which it must fail
+	$(call require_tool,$(SIM_TOOL))
+	@rm -rf $(BENCH_CASE_DIR) && mkdir -p $(BENCH_CASE_DIR)
+	cp -r rtl $(BENCH_CASE_DIR)/rtl
+	sed -i -f tests/cases/link/far_keeps_pointers.sed $(BENCH_CASE_DIR)/rtl/lancelet_link.sv
+	@! cmp -s rtl/lancelet_link.sv $(BENCH_CASE_DIR)/rtl/lancelet_link.sv \
+		|| { echo "FAIL  the bad case changed nothing"; exit 1; }
+	@$(SIM_RUN) --timescale 1ns/1ps --top lancelet_tb --seed 1 $(BENCH_SIM_START) \
+		$(addprefix $(BENCH_CASE_DIR)/,$(RTL_FILES)) $(BENCH_MODELS) $(BENCH_FILES) +test=reset_ring \
+		> $(BENCH_CASE_DIR)/reset_ring.log 2>&1; \
+	if grep -q "BENCH FAIL" $(BENCH_CASE_DIR)/reset_ring.log; then \
+		echo "PASS  the ring reset run refuses the bad link: $$(grep -m 1 'BENCH FAIL' $(BENCH_CASE_DIR)/reset_ring.log)"; \
+	elif grep -q "BENCH PASS" $(BENCH_CASE_DIR)/reset_ring.log; then \
+		echo "FAIL  the ring reset run passed the bad link"; exit 1; \
+	else \
+		echo "FAIL  the ring reset run did not finish on the bad link, log in $(BENCH_CASE_DIR)/reset_ring.log"; exit 1; \
+	fi
