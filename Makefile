@@ -217,7 +217,7 @@ CI_CASES = check-place-timing-case check-floorplan-case check-route-case check-c
 CI_LAYOUT = place-report check-place-timing check-floorplan early-place route check-route gds \
 	check-clock-tree check-clock-schedule check-cells check-scan-shift check-scan-shift-case views \
 	equiv-final equiv-final-case
-ci: check-tools rtl-read model units units-case signoff-function bench-sim check-reset-rtl synth equiv-synth $(CI_LAYOUT) $(CI_CASES) ## what CI runs on every landing
+ci: check-tools rtl-read model units units-case signoff-function bench-sim bench-case check-reset-rtl synth equiv-synth $(CI_LAYOUT) $(CI_CASES) ## what CI runs on every landing
 
 .PHONY: help
 help: ## list the targets
