@@ -1,4 +1,4 @@
-# Four-state reset check in the simulator, on the RTL and on the synthesized netlist
+# Four-state reset check in the simulator, on the RTL, the synthesized netlist and the routed netlist
 
 RESET_DIR := build/reset_check
 RESET_BENCH := tests/reset/reset_tb.sv
@@ -9,8 +9,10 @@ RESET_MACROS = $(RESET_KIT_VERILOG)/fakeram7_256x32.v $(RESET_KIT_VERILOG)/faker
 RESET_RVT_CELLS = $(sort $(wildcard $(RESET_KIT_VERILOG)/stdcell/asap7sc7p5t_*_RVT_*.v))
 
 # The kit models only the RVT cells. The other Vts have the same functions, so their models are
-# run-time copies with the cell suffix changed.
-RESET_OTHER_VTS = $(filter-out RVT,$(VT_LIST))
+# run-time copies with the cell suffix changed. The routed netlist may hold SLVT cells from repair.
+RESET_OTHER_VTS = $(filter-out RVT,$(LAYOUT_VT_LIST))
+RESET_OTHER_CELLS = $(foreach vt,$(RESET_OTHER_VTS),$(subst _RVT_,_$(vt)_,$(addprefix $(RESET_DIR)/cells/,$(notdir $(RESET_RVT_CELLS)))))
+RESET_ROUTED_NETLIST = $(PNR_RESULTS)/final.v
 
 # $(1): run name, $(2): design sources. Only a clean exit with the bench's pass line passes.
 define reset_run
@@ -24,7 +26,7 @@ define reset_run
 	fi
 endef
 
-.PHONY: check-reset check-reset-rtl check-reset-netlist check-reset-case reset-cell-models
+.PHONY: check-reset check-reset-rtl check-reset-netlist check-reset-routed check-reset-case reset-cell-models
 
 reset-cell-models:
 	$(call require_tool,$(SIM_TOOL))
@@ -44,8 +46,11 @@ check-reset-rtl: ## outputs known after all three resets, RTL in four states
 
 check-reset-netlist: reset-cell-models ## as check-reset-rtl, on the synthesized netlist with the kit's cell models
 	@test -f $(RESET_NETLIST) || { echo "no netlist at $(RESET_NETLIST), run make synth first" >&2; exit 1; }
-	$(call reset_run,netlist,$(RESET_NETLIST) $(RESET_MACROS) $(RESET_RVT_CELLS) \
-		$(foreach vt,$(RESET_OTHER_VTS),$(subst _RVT_,_$(vt)_,$(addprefix $(RESET_DIR)/cells/,$(notdir $(RESET_RVT_CELLS))))))
+	$(call reset_run,netlist,$(RESET_NETLIST) $(RESET_MACROS) $(RESET_RVT_CELLS) $(RESET_OTHER_CELLS))
+
+check-reset-routed: reset-cell-models ## as check-reset-rtl, on the routed netlist with the kit's cell models
+	@test -f $(RESET_ROUTED_NETLIST) || { echo "no netlist at $(RESET_ROUTED_NETLIST), run make route first" >&2; exit 1; }
+	$(call reset_run,routed,$(RESET_ROUTED_NETLIST) $(RESET_MACROS) $(RESET_RVT_CELLS) $(RESET_OTHER_CELLS))
 
 check-reset: check-reset-rtl $(if $(wildcard $(RESET_NETLIST)),check-reset-netlist) ## reset check on the RTL, and on the netlist when one exists
 	@test -f $(RESET_NETLIST) || echo "netlist: not checked, no netlist at $(RESET_NETLIST)"
