@@ -181,29 +181,33 @@ check-place-timing-case: ## the placed-timing check fails on tests/cases/bad_pla
 	if [ $$status -eq 1 ]; then echo "bad placed timing refused as expected"; else echo "bad placed timing not refused (exit $$status)"; exit 1; fi
 
 # Routed layout: router violations, unrouted nets and slack not listed as open
-ROUTE_CHECK = python3 scripts/check_route.py --pending signoff/pending
+ROUTE_CHECK = python3 scripts/check_route.py
 .PHONY: check-route check-route-case
 check-route: $(PNR_REPORTS)/final_summary.rpt ## no router violation, no unrouted net, no unlisted negative slack
-	$(ROUTE_CHECK) --slack $(PNR_REPORTS)/final_slack.rpt --drc $(PNR_REPORTS)/eco_route_drc.rpt \
-		--nets $(PNR_REPORTS)/final_nets.rpt
+	$(ROUTE_CHECK) --pending signoff/pending --slack $(PNR_REPORTS)/final_slack.rpt --drc $(PNR_REPORTS)/eco_route_drc.rpt \
+		--nets $(PNR_REPORTS)/final_nets.rpt --congestion $(PNR_REPORTS)/global_route_congestion.rpt
 
 # Each bad report of tests/cases/bad_route is refused beside good ones, and the good set passes.
 check-route-case: ## the routed-layout check refuses each bad report of tests/cases/bad_route
-	@$(ROUTE_CHECK) $(foreach report,slack drc nets,--$(report) tests/cases/good_route/$(ROUTE_CASE_$(report))) > /dev/null \
+	@$(ROUTE_CHECK) --pending $(ROUTE_CASE_PENDING) $(foreach report,slack drc nets congestion,--$(report) tests/cases/good_route/$(ROUTE_CASE_$(report))) > /dev/null \
 		|| { echo "good routed reports refused"; exit 1; }
-	@for report in slack drc nets; do \
+	@for report in slack drc nets congestion; do \
 		args=""; \
-		for other in slack drc nets; do \
-			case $$other in slack) file=final_slack.rpt;; drc) file=detail_route_drc.rpt;; nets) file=final_nets.rpt;; esac; \
+		for other in slack drc nets congestion; do \
+			case $$other in slack) file=final_slack.rpt;; drc) file=detail_route_drc.rpt;; nets) file=final_nets.rpt;; \
+				congestion) file=global_route_congestion.rpt;; esac; \
 			if [ $$other = $$report ]; then args="$$args --$$other tests/cases/bad_route/$$file"; \
 			else args="$$args --$$other tests/cases/good_route/$$file"; fi; \
 		done; \
-		if $(ROUTE_CHECK) $$args > /dev/null; then echo "bad $$report report not refused"; exit 1; fi; \
+		if $(ROUTE_CHECK) --pending $(ROUTE_CASE_PENDING) $$args > /dev/null; then echo "bad $$report report not refused"; exit 1; fi; \
 		echo "bad $$report report refused as expected"; \
 	done
 ROUTE_CASE_slack := final_slack.rpt
 ROUTE_CASE_drc := detail_route_drc.rpt
 ROUTE_CASE_nets := final_nets.rpt
+ROUTE_CASE_congestion := global_route_congestion.rpt
+# The cases are judged against a pending list with no open item.
+ROUTE_CASE_PENDING := tests/cases/good_route/pending
 
 # Constraints and taps on the placed layout
 EARLY_PLACE_DIR := build/signoff_early_place

@@ -94,8 +94,10 @@ dict for {inst band} [band_of_cells $band_names] {
   dict set band_area $band [expr {[dict get $band_area $band] + [placed_area [$inst getMaster]]}]
 }
 
+# A lane band is at least a macro row, its setback and a channel of 1 um, so that two lane rows stacked
+# in x stand 2 um apart.
 set macro_height [microns [[[lindex $macros 0] getMaster] getHeight]]
-set lowest_band [expr {$macro_height + 2.0 * $row_setback}]
+set lowest_band [expr {$macro_height + $row_setback + 1.0}]
 set band_height {}
 set lane_total 0.0
 foreach band $band_names {
@@ -134,6 +136,18 @@ odb::dbBlockage_create $block [dbu $keepout_lx] [dbu $keepout_ly] [dbu $core_ux]
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   odb::dbObstruction_create $block $layer [dbu $keepout_lx] [dbu $keepout_ly] [dbu $die_width] [dbu $keepout_uy]
+}
+
+# Around the keep-out a soft blockage keeps global placement out, because routes that turn at its
+# corners overflowed global routing there. Legalization and the repairs may still use it.
+set halo 3.0
+foreach box [list \
+  [list [expr {$keepout_lx - $halo}] [expr {$keepout_ly - $halo}] $keepout_lx [expr {$keepout_uy + $halo}]] \
+  [list $keepout_lx $keepout_uy $core_ux [expr {$keepout_uy + $halo}]] \
+  [list $keepout_lx [expr {$keepout_ly - $halo}] $core_ux $keepout_ly]] {
+  lassign $box lx ly ux uy
+  set blockage [odb::dbBlockage_create $block [dbu $lx] [dbu $ly] [dbu $ux] [dbu $uy]]
+  $blockage setSoft
 }
 
 # Rows that reach into the keep-out end at its west side.
@@ -185,9 +199,11 @@ proc place_fixed {inst x y orient} {
 # Lane macro rows
 # West to east in each lane band: the phase generator, the quarter-sine pair, the interpolation and
 # amplitude channel, the arcsine pair, then the arcsine interpolation and the output registers by the DAC
-# pins. Each pair stands back to back, I in R0 with pins west, Q in MY with pins east. A row is centred
-# in its band, which keeps it clear of the rows of the bands next to it: abutting rows broke M4 spacing
-# between the pin shapes at their edges.
+# pins. Each pair stands back to back, I in R0 with pins west, Q in MY with pins east. The rows keep to
+# the north edge of their band in lanes 0 and 2 and to the south edge in lanes 1 and 3, so that the
+# stacked rows of bands A and B, and of C and D, stand apart by the spare height of both bands. Abutting
+# rows broke M4 spacing between the pin shapes at their edges, and a gap of 1.2 um overflowed in global
+# routing.
 set small_width [microns [[[dict get $lane_macros 0 qsine i] getMaster] getWidth]]
 set small_height [microns [[[dict get $lane_macros 0 qsine i] getMaster] getHeight]]
 set free_width [expr {$core_width - 4 * $small_width}]
@@ -201,7 +217,11 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   set band [lindex $band_names $lane]
   set at [lsearch -exact $band_edges $band]
   lassign [lrange $band_edges [expr {$at + 1}] [expr {$at + 2}]] bottom top
-  set y [snap_down [expr {($bottom + $top - $small_height) / 2.0}] $pin_grid]
+  if {$lane % 2 == 0} {
+    set y [snap_down [expr {$top - $row_setback - $small_height}] $pin_grid]
+  } else {
+    set y [snap_up [expr {$bottom + $row_setback}] $pin_grid]
+  }
   foreach {table x} [list qsine $quarter_x asine $arcsine_x] {
     place_fixed [dict get $lane_macros $lane $table i] $x $y R0
     place_fixed [dict get $lane_macros $lane $table q] [expr {$x + $small_width}] $y MY
@@ -210,10 +230,15 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 }
 
 # Trace macro row
-# West of the row stands the ring interface, east of it the sequencer and the profile registers.
+# West of the row stands the ring interface, east of it the sequencer and the profile registers. The row
+# is centred in the middle band: set on its south edge, it stood over the macro row of the band below, and
+# the 84 um wall of macros left global routing over capacity at both of its sides. Centred, it faces the
+# keep-out, so it keeps west and leaves a channel of about 15 um to the keep-out for the routes between
+# the north and south halves of the band. The pins of the two pairs face each other across the gap
+# between them, which therefore stays 5% of the core wide.
 set large_width [microns [[[dict get $trace_macros 0] getMaster] getWidth]]
-set trace_x [snap_down [expr {$core_lx + 0.15 * $core_width}] $site_width]
-set trace_y [snap_up [expr {$middle_bottom + $row_setback}] $pin_grid]
+set trace_x [snap_down [expr {$core_lx + 0.10 * $core_width}] $site_width]
+set trace_y [snap_down [expr {($middle_bottom + $middle_top - $small_height) / 2.0}] $pin_grid]
 set trace_gap [snap_down [expr {0.05 * $core_width}] $site_width]
 foreach buffer {0 1 2 3} {
   set pair [expr {$buffer / 2}]
@@ -281,8 +306,9 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   spread_pins $pins east [expr {$top - 0.05 * $span}] [expr {$bottom + 0.05 * $span}]
 }
 
-# Core clock beside the keep-out, where the trunk enters the middle band
-spread_pins clk_core east [expr {$keepout_uy + 2.0}] [expr {$keepout_uy + 2.0}]
+# Core clock beside the keep-out, where the trunk enters the middle band, 6 um clear of its corner
+# because routes turning there overflowed global routing.
+spread_pins clk_core east [expr {$keepout_uy + 6.0}] [expr {$keepout_uy + 6.0}]
 
 # Trigger and marker on the north edge, over the amplitude channel
 set amplitude_x [expr {$quarter_x + 2 * $small_width + $middle_channel / 2.0}]

@@ -7,9 +7,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTING_LAYER_ADJUSTMENT)
 
-# The router's early end left ten gcell edges over the adjusted capacity (each with free tracks), so
-# it gets the full fifty rounds.
+# The router may take up to fifty rounds to clear the last gcell edges over the adjusted capacity. What
+# it leaves is held to the open items by make check-route, and an empty report means none.
+file delete [report_file global_route_congestion.rpt]
 global_route -verbose -congestion_iterations 50 -congestion_report_file [report_file global_route_congestion.rpt]
+if {![file exists [report_file global_route_congestion.rpt]]} {
+  close [open [report_file global_route_congestion.rpt] w]
+}
 estimate_parasitics -global_routing
 report_corner_slack 12_global_route_unrepaired
 

@@ -19,12 +19,45 @@ foreach {band low high} $bands {
 }
 set band_of [band_of_cells [dict values $band_of_lane]]
 
+# The middle band's corners north and south of the keep-out go to the lane bands next to them. Shared
+# logic placed there reached the rest of the band only round the keep-out's corners, where global
+# routing ran over capacity, while the lanes' output stages beside them talk to the DAC pins.
+set core [$block getCoreArea]
+set keepout NULL
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMax] == [$core xMax]} {
+    set keepout $box
+  }
+}
+if {$keepout eq "NULL"} {
+  error "no keep-out at the east edge of the core"
+}
+set at [lsearch -exact $bands middle]
+lassign [lrange $bands [expr {$at + 1}] [expr {$at + 2}]] middle_low middle_high
+set north_band [lindex $bands [expr {$at - 3}]]
+set south_band [lindex $bands [expr {$at + 3}]]
+set middle_boxes [list [list [$core xMin] [dbu $middle_low] [$keepout xMin] [dbu $middle_high]]]
+set north_pocket [list [$keepout xMin] [$keepout yMax] [$core xMax] [dbu $middle_high]]
+set south_pocket [list [$keepout xMin] [dbu $middle_low] [$core xMax] [$keepout yMin]]
+
 set groups {}
 foreach {band low high} $bands {
   set region [odb::dbRegion_create $block "guide_$band"]
   $region setRegionType INCLUSIVE
-  set core [$block getCoreArea]
-  odb::dbBox_create $region [$core xMin] [dbu $low] [$core xMax] [dbu $high]
+  if {$band eq "middle"} {
+    set boxes $middle_boxes
+  } else {
+    set boxes [list [list [$core xMin] [dbu $low] [$core xMax] [dbu $high]]]
+  }
+  if {$band eq $north_band} {
+    lappend boxes $north_pocket
+  } elseif {$band eq $south_band} {
+    lappend boxes $south_pocket
+  }
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
   dict set groups $band [odb::dbGroup_create $region "guide_$band"]
 }
 foreach inst [$block getInsts] {

@@ -15,6 +15,9 @@ SIGNOFF_ITEMS = {
 }
 
 
+OVERFLOW_KEY = "global_route_overflow"
+
+
 def pending_items(path, design):
     items = set()
     with open(path) as pending:
@@ -25,6 +28,8 @@ def pending_items(path, design):
             parts = fields[0].split(":")
             if len(parts) == 3 and parts[0] == design and parts[1] == "slack":
                 items.add(parts[2])
+            elif fields[0] == OVERFLOW_KEY:
+                items.add(OVERFLOW_KEY)
     return items
 
 
@@ -42,6 +47,8 @@ def main():
     parser.add_argument("--slack", required=True, help="final_slack.rpt of the final stage")
     parser.add_argument("--drc", required=True, help="the detailed router's violation report")
     parser.add_argument("--nets", required=True, help="final_nets.rpt of the final stage")
+    parser.add_argument("--congestion", required=True,
+                        help="the global router's congestion report, empty when no gcell edge is over capacity")
     parser.add_argument("--pending", required=True, help="signoff/pending")
     parser.add_argument("--design", default="lancelet")
     args = parser.parse_args()
@@ -74,6 +81,15 @@ def main():
         else:
             print(f"FAIL  {item}: worst slack {slack:.1f} ps, not listed in {args.pending}")
             failures += 1
+
+    overflow = drc_count(args.congestion)
+    if overflow == 0:
+        print("PASS  global route: no gcell edge over the adjusted capacity")
+    elif OVERFLOW_KEY in listed:
+        print(f"OPEN  global route: {overflow} gcell edges over the adjusted capacity, listed in {args.pending}")
+    else:
+        print(f"FAIL  global route: {overflow} gcell edges over the adjusted capacity, not listed in {args.pending}")
+        failures += 1
 
     violations = drc_count(args.drc)
     verdict = "PASS" if violations == 0 else "FAIL"
