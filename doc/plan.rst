@@ -1,7 +1,9 @@
 Lancelet-DDS plan
 =================
 
-Lancelet-DDS makes the transmit waveform of the lidar transceiver. Eight lanes each produce one I and one Q sample per core clock, so each arm of the optical IQ modulator gets 11.8 GS/s at 1.475 GHz. A lane runs a quadratic-phase recursion, turns the phase into cosine and sine through quarter-wave tables, scales the result and predistorts it through an arcsine table for the DAC. A bias controller on the monitor clock holds the modulator at its operating point with three pilot dithers, and a byte-wide register ring configures the block, loads its tables and reads its traces back. The block is one flat level on ASAP7.
+Lancelet-DDS makes the transmit waveform of the lidar transceiver. Its lane count ``LANES`` is the sizing parameter, planned at 8 and accepted from 4 to 10, and the block is built with four lanes. Each lane produces one I and one Q sample per core clock, so each arm of the optical IQ modulator gets 4 x 1.475 = 5.9 GS/s. A lane runs a quadratic-phase recursion, turns the phase into cosine and sine through quarter-wave tables, scales the result and predistorts it through an arcsine table for the DAC. A bias controller on the monitor clock holds the modulator at its operating point with three pilot dithers, and a byte-wide register ring configures the block, loads its tables and reads its traces back. The block is one flat level on ASAP7.
+
+We chose four lanes from trial synthesis. The landed RTL gave 145,950 cells at eight lanes and 89,833 at four, about 14,000 cells a lane over a common part near 33,700, so five lanes would come near 104,000 against the planned 82,000 instances. The RTL, the model and the testbenches stay correct for any lane count from 4 to 10. The sizing runs are recorded with the runs.
 
 The ports, registers and ring protocol are in the interface document. This document describes what the block computes, how it is pipelined and clocked, and how it is laid out. The folding, the truncation spur bound and the parallel accumulator structure follow "A Study of High-Speed Direct Digital Frequency Synthesizer Solutions in CMOS Technology", sections 1.2, 3.1 and 3.2.
 
@@ -183,11 +185,11 @@ Memories
      - Content
      - Domain
    * - fakeram7_256x32, quarter sine
-     - 16
+     - 8
      - Two per lane, same content
      - clk_core
    * - fakeram7_256x32, arcsine
-     - 16
+     - 8
      - One per arm and lane
      - clk_core
    * - fakeram_256x64, trace
@@ -288,7 +290,7 @@ Clocks and resets
      - Tree
    * - clk_core
      - East edge beside the keep-out
-     - Trunk west along the middle band, a spine north and south with one branch per lane pair. Insertion delay at most 380 ps at SS.
+     - Built by the tree builder from the root beside the keep-out, on the M5 wire estimate with BUFx4 to BUFx12f and a BUFx16f root. Insertion delay at most 380 ps at SS.
    * - clk_mon
      - South edge
      - Local tree over the bias controller and a branch to the trace macros
@@ -305,25 +307,25 @@ Every register has a synchronous reset, because no ASAP7 scan flop has an asynch
 Floorplan
 ---------
 
-The core outline follows from synthesis. With A_scan the standard-cell area of the synthesized netlist with scan flops and A_mac = 32 x 351.1 + 4 x 702.2 = 14,045 um2, the core is (A_scan + A_mac) / 0.63 plus the 720 um2 keep-out, twice as tall as it is wide. Utilization is cells and macros over the core less the keep-out. The first estimate of 82,000 instances near 0.14 um2 each gave about 11,500 um2 of cells and a core near 144 x 287 um. The synthesized netlist has 146,813 cells and 21,973 um2 with scan flops, so the core is (21,973 + 14,045) / 0.63 + 720 = 57,978 um2, or 170.2 x 340.7 um.
+The core outline follows from synthesis. With A_scan the standard-cell area of the synthesized netlist with scan flops and A_mac = 16 x 351.1 + 4 x 702.2 = 8,427 um2, the core is (A_scan + A_mac) / 0.63 plus the 720 um2 keep-out, twice as tall as it is wide. Utilization is cells and macros over the core less the keep-out. The four-lane netlist has 83,401 cells and 12,903 um2 with scan flops, so the core is (12,903 + 8,427) / 0.63 + 720 = 34,579 um2, or 131.5 x 263.0 um, and the die with its 2.16 um margin is 135.8 x 267.3 um (36,302 um2).
 
-From north to south the core has lane band A (lanes 0 and 1), band B (lanes 2 and 3), a middle band, band C (lanes 4 and 5) and band D (lanes 6 and 7). The middle band is 56.2 um tall and centered on the keep-out, and the lane bands share the rest, 71.0 to 71.3 um each. The 42 um macros leave a channel of about 29 um in each lane band for the lane logic.
+From north to south the core has lane band A (lane 0), band B (lane 1), a middle band, band C (lane 2) and band D (lane 3). Each band is as tall as the synthesized area of the cells it holds needs at 63%, and a lane band is never lower than its macro row, a 0.2 um setback and a 1 um channel (43.2 um). A cell belongs to a band by its name (a lane, the bias controller, or a shared unit) or, for unnamed logic, by the nearest named cell through nets of up to 24 pins. The floorplan writes the band table and the floorplan check reports each band's utilization. For the four-lane netlist the lane bands are 43.2 um tall (a lane holds about 1,830 um2 of cells and 1,404 um2 of macros, so its minimum sets the height), band D is 48.1 um with the bias controller, and the middle band takes the remaining 85.3 um for about 4,800 um2 of shared logic, the trace macros and the keep-out. Equal bands would have left the lanes near 50% and the middle band over 80%.
 
-* The keep-out is 30 um deep and 24 um tall, centered on the east edge, and blocks placement and routing on M1 to M7.
-* Each lane band holds one row of eight 256x32 macros. The four quarter-sine macros stand west of center and the four arcsine macros east of it, in back-to-back pairs with their pins facing the logic that drives and reads them (R0 or MY only). The phase generators sit west of the macros, the amplitude stages in the channel between the groups, and the output registers at the east edge.
-* The DAC pins follow the lanes along the east edge, lane 0 at the top, I before Q, bit 9 first, each lane in front of its own band. Lanes 0 to 3 lie north of the keep-out and lanes 4 to 7 south of it.
-* The trigger and marker pins are on the north edge, the monitor ADC and bias DAC on the south edge, and the ring, resets and scan on the west edge.
-* The middle band holds the ring interface at the west edge, the four trace macros in one row beside it, and the sequencer, profile registers and ring-to-core FIFO between them and the keep-out. The bias controller sits in band D under the south pins.
-* Channels leave room for hold buffers on every macro input. Rows beside macros are at least 14 um tall, or a tap is placed by hand.
+* The keep-out is 30 um deep and 24 um tall, centered on the east edge, and blocks placement and routing on M1 to M7. A soft blockage of 4 um around it keeps global placement back from its corners, where turning routes overflowed.
+* Each lane band holds its four 256x32 macros in one row, the quarter-sine pair west of the arcsine pair, each pair back to back with I in R0 (pins west) and Q in MY (pins east). The phase generator sits west of the macros, the interpolation and amplitude stages in the channel between the pairs, and the arcsine interpolation and output registers east of them by the DAC pins. North of the middle band a row keeps to the north edge of its band, south of it to the south edge, so that the rows of A and B, and of C and D, stand 2 um apart.
+* The DAC pins follow the lanes along the east edge, lane 0 at the top, I before Q, bit 9 first, each lane's 20 pins in front of its own band. Lanes 0 and 1 lie north of the keep-out and lanes 2 and 3 south of it.
+* The trigger and marker pins are on the north edge over the amplitude channel, the monitor ADC and bias DAC on the south edge, and the ring, resets and scan on the west edge.
+* The middle band holds the ring interface at the west edge, the four trace macros in one row beside it, centered in the band so that routes pass above and below, and the sequencer, profile registers and ring-to-core FIFO between them and the keep-out. The bias controller sits in band D under the south pins.
+* The 16 scan chains stay in their domains: 12 on clk_core (about 1,100 flops each), 2 on clk_mon (about 770) and 2 on clk_ring (about 580). With 15,864 flops no other split of the 16 chains gives a shorter longest chain.
 
 Power
 -----
 
-M1 and M2 carry the rails, M5 and M6 the straps and M8 and M9 a mesh with the supply pins on M9. M6 and M8 both run east to west, so M7 straps join them, because stacked vias alone left most M6 straps cut off by the M8 straps and the keep-out (3.7% of drop in the first grid). Over the macros the M5 straps are four times denser than over the logic. Signals use M1 to M7 only. The macros' Liberty charges 1.345 pJ on each clock edge, which is 3.97 mW a 256x32 macro at 1.475 GHz and 1.08 mW a 256x64 macro at 400 MHz, above the specification's estimates of 1.8 mW and 0.8 mW. The drop analysis carries the Liberty figure and adds nothing on top. The macros then draw about 131 mW and run near 11 W/mm2 over their rows, twice the block's average, so the straps over the macro rows are denser than the stock pitch. The static drop limit is 3% of the supply on each rail.
+M1 and M2 carry the rails, M5 and M6 the straps and M8 and M9 a mesh with the supply pins on M9. M6 and M8 both run east to west, so M7 straps join them, because stacked vias alone left most M6 straps cut off by the M8 straps and the keep-out (3.7% of drop in the first grid). Over the macros the M5 straps are four times denser than over the logic. Signals use M1 to M7 only. The macros' Liberty charges 1.345 pJ on each clock edge, which is 3.97 mW a 256x32 macro at 1.475 GHz and 1.08 mW a 256x64 macro at 400 MHz, above the specification's estimates of 1.8 mW and 0.8 mW. The drop analysis carries the Liberty figure and adds nothing on top. The 20 macros then draw about 68 mW and run near 11 W/mm2 over their rows, twice the block's average, so the straps over the macro rows are denser than the stock pitch. The static drop limit is 3% of the supply on each rail.
 
 Timing budgets
 --------------
 
 The period is 677.966 ps. Setup is checked at SS (0.63 V, 100 C) with 5% OCV derates on cells and nets, 10% on the macros, which have a typical view only, and 20 ps of uncertainty on clk_core (75 ps on clk_mon and 150 ps on clk_ring). Hold is checked at SS and FF with 8 ps. The DAC outputs have 240 ps outside the block and the marker 300 ps, so the pin registers must launch near the tree mean. The flops and clock buffers use one Vt (LVT), and synthesis maps the logic to LVT and RVT. Timing repair in the layout may also use SLVT, which is capped at 25% of instances. Hold buffers stay under 7% of the standard-cell area.
 
-The two sign-off modes are ``func`` and ``shift``. In ``func`` the SDC holds ``scan_en`` at 0 by case analysis, as the tester does in functional use, so the scan multiplexers pass functional data and the clock gates follow their enables. In ``shift`` all three roots run at 5.0 ns and ``scan_en`` is held at 1. The flow's own SDC leaves ``scan_en`` free, so that hold is repaired on the shift paths behind clock gates too, and it bounds the enable's fan-out by the shift period less the port budget and margin (2,850 ps). The port budget of ``scan_en`` therefore never has to be met within one core cycle, which it could not be across 23,000 scan enables.
+The two sign-off modes are ``func`` and ``shift``. In ``func`` the SDC holds ``scan_en`` at 0 by case analysis, as the tester does in functional use, so the scan multiplexers pass functional data and the clock gates follow their enables. In ``shift`` all three roots run at 5.0 ns and ``scan_en`` is held at 1. The flow's own SDC leaves ``scan_en`` free, so that hold is repaired on the shift paths behind clock gates too, and it bounds the enable's fan-out by the shift period less the port budget and margin (2,850 ps). The port budget of ``scan_en`` therefore never has to be met within one core cycle, which it could not be across some 16,000 scan enables.
