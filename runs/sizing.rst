@@ -38,11 +38,11 @@ The lane count is the block's sizing parameter, planned at 8 and accepted from 4
      - 24
    * - lane count generalized, link reset fixed
      - 8
-     - EIGHT_CELLS
-     - EIGHT_FLOPS
-     - EIGHT_AREA
+     - 145,532
+     - 23,266
+     - 33,813
      - 36
 
-At four lanes the first RTL split into about 14,000 cells a lane over a common part near 33,700. The generalized phase generator carries carry-save rows for the weights of its own lane count, which at four lanes are smaller than the eight-lane ones, so the four-lane netlist shrank by 6,400 cells. Five lanes cost 27,400 cells more than four: besides the lane itself, a lane count that is not a power of two turns each multiply by L into a shift and add, and synthesis sized the longer adders up to meet the clock. Four lanes therefore come nearest the planned 82,000 instances, at 5.9 GS/s per arm, and the block is built with LANES = 4. The outline is sized from the four-lane netlist (plan, Floorplan).
+At four lanes the first RTL split into about 14,000 cells a lane over a common part near 33,700. The generalized phase generator carries carry-save rows for the weights of its own lane count, which at four lanes are smaller than the eight-lane ones, so the four-lane netlist shrank by 6,400 cells, while the eight-lane netlist stayed within 0.3% of the first one. Five lanes cost 27,400 cells more than four: besides the lane itself, a lane count that is not a power of two turns each multiply by L into a shift and add, and synthesis sized the longer adders up to meet the clock. Four lanes therefore come nearest the planned 82,000 instances, at 5.9 GS/s per arm, and the block is built with LANES = 4. The outline is sized from the four-lane netlist (plan, Floorplan).
 
 The five- and eight-lane runs used four threads and the four-lane run eight, so their counts are not repeatable to the cell against each other.
