@@ -123,45 +123,145 @@ proc driver_of {net} {
   error "leaf net [$net getName] has no driver"
 }
 
-# A macro clock pin loads a leaf as much as some fifty register pins do, so each macro gets the largest
-# tree buffer of its own beside its pin, driven from the same net as the nearest leaf buffer.
-set macro_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+# Timing behind the tree
+# The SDC is read again, so that clocks are propagated and port budgets count from the registers' mean
+# arrival. The macro clocks below are measured against that same mean.
+set clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
 # SRAM clock schedule
-# The written schedule gives each macro's clock offset from its tree's mean register arrival at SS and
-# FF. A buffer of its own beside a leaf of the register tree lands a macro at that mean, so the flow
-# takes zero offsets only and stops on any other, and on a macro that the schedule leaves out.
+# One designed offset per macro clock pin, at SS, from the mean arrival of its own clock's registers
 set schedule {}
 set schedule_file [open $::env(CLOCK_SCHEDULE)]
-if {[gets $schedule_file] ne "instance,ss_offset_ps,ff_offset_ps"} {
-  error "$::env(CLOCK_SCHEDULE) has no header line"
+if {[gets $schedule_file] ne "instance,ss_offset_ps,reason"} {
+  error "$::env(CLOCK_SCHEDULE) does not start with the line instance,ss_offset_ps,reason"
 }
 while {[gets $schedule_file line] >= 0} {
-  lassign [split $line ,] instance ss_offset ff_offset
-  if {$ss_offset != 0 || $ff_offset != 0} {
-    error "$instance is scheduled at $ss_offset ps (SS) and $ff_offset ps (FF); the flow places macro clocks at the tree mean only"
+  lassign [split $line ,] instance offset
+  if {![string is double -strict $offset]} {
+    error "$::env(CLOCK_SCHEDULE): '$line' gives no offset in ps"
   }
-  dict set schedule $instance $line
+  dict set schedule $instance $offset
 }
 close $schedule_file
+
+set macro_names {}
 dict for {inst root} $macro_clocks {
+  lappend macro_names [plain_name $inst]
   if {![dict exists $schedule [plain_name $inst]]} {
     error "[plain_name $inst] has no row in $::env(CLOCK_SCHEDULE)"
   }
 }
+foreach instance [dict keys $schedule] {
+  if {$instance ni $macro_names} {
+    error "$instance is in $::env(CLOCK_SCHEDULE) but is no macro of the layout"
+  }
+}
 
-set report [open [report_file macro_clocks.txt] w]
+# Clock arrival at a pin at one corner, midway between early and late, and the clock that brings it
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    error "no rising clock edge reaches [get_full_name $pin] at $corner"
+  }
+  list $clock [expr {($early + $late) / 2.0}]
+}
+
+# Offsets of the macro clock pins from the mean arrival of their clock's registers. The means are taken
+# afresh each time, because a macro clock on a tap near the root loads the tree and delays every
+# register below it.
+proc macro_offsets {macros corner} {
+  set means {}
+  set offsets {}
+  foreach inst $macros {
+    lassign [clock_arrival [get_pins [$inst getName]/clk] $corner] clock arrival
+    if {![dict exists $means $clock]} {
+      dict set means $clock [mean_clock_arrival $clock $corner]
+    }
+    dict set offsets $inst [list $clock [expr {$arrival - [dict get $means $clock]}]]
+  }
+  return $offsets
+}
+
+# A macro's clock runs from a tap net of the register tree through delay cells, if any, into the macro's
+# own buffer. Every cell stands beside the tap net's load on the way down to the leaf, so the tap net
+# gains no long wire and the registers below it keep their arrival. The macro's buffer drives the wire
+# to the pin.
+set built_cells {}
+proc build_macro_clock {index inst tap cells} {
+  global block built_cells
+  set pin [$inst findITerm clk]
+  $pin disconnect
+  if {[dict exists $built_cells $index]} {
+    foreach cell [dict get $built_cells $index] {
+      set net [[$cell findITerm Y] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+    }
+  }
+
+  lassign $tap net load
+  set instances {}
+  foreach master $cells {
+    set position [llength $instances]
+    set name [expr {$position == [llength $cells] - 1 ? "clkbuf_macro_$index" : "clkdly_macro_${index}_$position"}]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+    $cell setLocation {*}[$load getLocation]
+    $cell setPlacementStatus PLACED
+    lappend instances $cell
+  }
+  $pin connect $net
+  dict set built_cells $index $instances
+}
+
+# Taps of a leaf: its own net and the nets above it, each with its load on the way down. Taps more
+# than tap_reach ps ahead of the leaf's net are left out, since no offset within the bound needs them.
+set tap_reach 150.0
+proc taps_above {leaf_buffer} {
+  global tap_reach
+  set taps {}
+  set load $leaf_buffer
+  set leaf_arrival ""
+  while {$load ne ""} {
+    set net [[$load findITerm A] getNet]
+    set arrival [lindex [clock_arrival [get_pins [$load getName]/A] slow] 1]
+    if {$leaf_arrival eq ""} {
+      set leaf_arrival $arrival
+    }
+    if {$leaf_arrival - $arrival > $tap_reach} {
+      break
+    }
+    lappend taps [list $net $load]
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set load [$iterm getInst]
+      }
+    }
+  }
+  return $taps
+}
+
+# Leaf and taps of each macro
+# The nearest leaf buffer to the macro pin sets the branch.
+estimate_parasitics -placement
+set macro_buffer [lindex $::env(CTS_BUF_LIST) end]
+set macros {}
 set leaves_of {}
 set index 0
 dict for {inst root} $macro_clocks {
   if {![dict exists $leaves_of $root]} {
     dict set leaves_of $root [tree_leaves $root]
   }
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found x y
+  lassign [[$inst findITerm clk] getAvgXY] found x y
   if {!$found} {
     error "[plain_name $inst]/clk has no shape"
   }
-  set leaf_buffer NULL
+  set leaf_buffer ""
   set best_distance -1
   foreach leaf [dict get $leaves_of $root] {
     set buffer [driver_of $leaf]
@@ -172,33 +272,202 @@ dict for {inst root} $macro_clocks {
       set best_distance $distance
     }
   }
-  if {$leaf_buffer eq "NULL"} {
+  if {$leaf_buffer eq ""} {
     error "[$root getName] has no leaf for [plain_name $inst]"
   }
-  set name "clkbuf_macro_$index"
-  set buffer [odb::dbInst_create $block $macro_buffer $name]
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts $report [format "%-45s %-18s beside %-30s %6.1f um" [plain_name $inst] $name \
-    [$leaf_buffer getName] [microns $best_distance]]
+  dict set macros $inst [dict create index $index taps [taps_above $leaf_buffer] \
+    written [dict get $schedule [plain_name $inst]] starts {} corrections {}]
   incr index
 }
-close $report
+
+# Survey of the taps
+# Each macro's buffer alone is hung on each of its taps in turn, and the offset is measured at SS.
+set deepest [tcl::mathfunc::max {*}[lmap {inst macro} $macros { llength [dict get $macro taps] }]]
+for {set level 0} {$level < $deepest} {incr level} {
+  set surveyed {}
+  dict for {inst macro} $macros {
+    set taps [dict get $macro taps]
+    if {$level < [llength $taps]} {
+      build_macro_clock [dict get $macro index] $inst [lindex $taps $level] $macro_buffer
+      lappend surveyed $inst
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+  dict for {inst offset} [macro_offsets $surveyed slow] {
+    dict set macros $inst starts [linsert [dict get $macros $inst starts] end [lindex $offset 1]]
+    dict set macros $inst corrections [linsert [dict get $macros $inst corrections] end 0.0]
+  }
+}
+dict for {inst macro} $macros {
+  puts "[plain_name $inst] taps at [join [lmap start [dict get $macro starts] { format %+.1f $start }] {, }] ps"
+}
+
+# Delay cells
+# The survey leaves the macros on their farthest taps, which load the tree, so every macro goes back to
+# its leaf tap first. Each cell is then timed once at SS ahead of the first macro's buffer.
+dict for {inst macro} $macros {
+  build_macro_clock [dict get $macro index] $inst [lindex [dict get $macro taps] 0] $macro_buffer
+}
+set delay_cells [concat $::env(CTS_BUF_LIST) $::env(MACRO_DELAY_CELLS)]
+set probe [lindex [dict keys $macros] 0]
+set probe_macro [dict get $macros $probe]
+set delays {}
+foreach master $delay_cells {
+  build_macro_clock [dict get $probe_macro index] $probe [lindex [dict get $probe_macro taps] 0] \
+    [list $master $macro_buffer]
+  estimate_parasitics -placement
+  set offset [lindex [dict get [macro_offsets [list $probe] slow] $probe] 1]
+  dict set delays $master [expr {$offset - [lindex [dict get $probe_macro starts] 0]}]
+  puts [format "delay cell %-22s %6.1f ps at SS" $master [dict get $delays $master]]
+}
+
+# Chains of up to three delay cells, cells in the order of the list, with their summed delays
+set chains {{0.0 {}}}
+set frontier $chains
+foreach length {1 2 3} {
+  set longer {}
+  foreach item $frontier {
+    lassign $item sum chain
+    set first [expr {[llength $chain] ? [lsearch $delay_cells [lindex $chain end]] : 0}]
+    foreach master [lrange $delay_cells $first end] {
+      lappend longer [list [expr {$sum + [dict get $delays $master]}] [concat $chain $master]]
+    }
+  }
+  lappend chains {*}$longer
+  set frontier $longer
+}
+
+# Build and measure
+# Each round picks, for every macro still off its written offset, the tap and chain that scores best,
+# builds and legalizes them and measures the result. A pair already built scores by its measured offset,
+# any other by the survey, the delay cells and what the prediction on that tap has missed by so far. In
+# the score a cell costs half a picosecond and each tap above the leaf one, because long chains and far
+# taps are the least predictable and move most between SS and FF. A macro whose best pair has been
+# measured already is left, and after the last round every macro gets the best pair it was measured at.
+set build_tolerance 2.0
+set rounds 8
+proc pair_score {offset written level chain} {
+  expr {abs($offset - $written) + 0.5 * [llength $chain] + 1.0 * $level}
+}
+
+dict for {inst macro} $macros {
+  dict set macros $inst tried {}
+}
+set open [dict keys $macros]
+for {set round 1} {$round <= $rounds && [llength $open]} {incr round} {
+  set building {}
+  foreach inst $open {
+    set macro [dict get $macros $inst]
+    set tried [dict get $macro tried]
+    set best ""
+    set best_score 0.0
+    set level 0
+    foreach start [dict get $macro starts] correction [dict get $macro corrections] {
+      foreach item $chains {
+        lassign $item sum chain
+        set pair [list $level $chain]
+        if {[dict exists $tried $pair]} {
+          set predicted [dict get $tried $pair]
+        } else {
+          set predicted [expr {$start + $correction + $sum}]
+        }
+        set score [pair_score $predicted [dict get $macro written] $level $chain]
+        if {$best eq "" || $score < $best_score} {
+          set best [list $pair $predicted]
+          set best_score $score
+        }
+      }
+      incr level
+    }
+    lassign $best pair predicted
+    if {[dict exists $tried $pair]} {
+      continue
+    }
+    lassign $pair level chain
+    build_macro_clock [dict get $macro index] $inst [lindex [dict get $macro taps] $level] \
+      [concat $chain $macro_buffer]
+    dict set macros $inst pair $pair
+    dict set macros $inst predicted $predicted
+    lappend building $inst
+  }
+  global_connect
+  detailed_placement
+
+  estimate_parasitics -placement
+  set open {}
+  dict for {inst offset} [macro_offsets $building slow] {
+    set built [lindex $offset 1]
+    set macro [dict get $macros $inst]
+    set level [lindex [dict get $macro pair] 0]
+    set corrections [dict get $macro corrections]
+    lset corrections $level [expr {[lindex $corrections $level] + $built - [dict get $macro predicted]}]
+    dict set macros $inst corrections $corrections
+    dict set macros $inst tried [dict get $macro pair] $built
+    if {abs($built - [dict get $macro written]) > $build_tolerance} {
+      lappend open $inst
+    }
+  }
+  puts "macro clocks, round $round: [llength $open] of [dict size $macros] beyond $build_tolerance ps of their offsets"
+}
+
+# Best measured pair of each macro
+dict for {inst macro} $macros {
+  set best ""
+  set best_score 0.0
+  dict for {pair built} [dict get $macro tried] {
+    set score [pair_score $built [dict get $macro written] {*}$pair]
+    if {$best eq "" || $score < $best_score} {
+      set best $pair
+      set best_score $score
+    }
+  }
+  if {$best ne [dict get $macro pair]} {
+    lassign $best level chain
+    build_macro_clock [dict get $macro index] $inst [lindex [dict get $macro taps] $level] \
+      [concat $chain $macro_buffer]
+    dict set macros $inst pair $best
+  }
+}
 global_connect
+
+# Repair must not resize or remove the cells of the macro clocks.
+dict for {index cells} $built_cells {
+  foreach cell $cells {
+    $cell setDoNotTouch 1
+  }
+}
 
 detailed_placement
 check_placement
 
-# Timing behind the tree
-# The SDC is read again, so that port budgets count from the registers' mean arrival.
-set clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# Macro clock report
+# The routed arrival is held to 15 ps of the written offset, so the stage stops at 10 ps and leaves the
+# rest to routing.
+set stage_limit 10.0
 estimate_parasitics -placement
+set slow_offsets [macro_offsets [dict keys $macros] slow]
+set fast_offsets [macro_offsets [dict keys $macros] fast]
+set report [open [report_file macro_clocks.txt] w]
+puts $report [format "%-40s %-8s %8s %8s %8s %8s %4s  %s" instance clock written built error "built FF" tap \
+  "delay cells"]
+set misses {}
+dict for {inst macro} $macros {
+  lassign [dict get $slow_offsets $inst] clock built
+  set error [expr {$built - [dict get $macro written]}]
+  lassign [dict get $macro pair] level chain
+  puts $report [format "%-40s %-8s %+8.1f %+8.1f %+8.1f %+8.1f %4d  %s" [plain_name $inst] $clock \
+    [dict get $macro written] $built $error [lindex [dict get $fast_offsets $inst] 1] $level \
+    [expr {[llength $chain] ? $chain : "-"}]]
+  if {abs($error) > $stage_limit} {
+    lappend misses [format "%s %+.1f ps" [plain_name $inst] $error]
+  }
+}
+puts $report "Offsets in ps from the mean register arrival of the clock, at SS unless marked FF. Tap counts nets above the leaf."
+close $report
+if {[llength $misses]} {
+  error "macro clocks beyond $stage_limit ps of the schedule: [join $misses {, }]"
+}
 
 report_clocks 9_cts
 report_corner_slack 9_cts
