@@ -59,10 +59,24 @@ CHECK_CLOCKS = python3 scripts/check_clocks.py
 check-clock-tree: $(MEASURE_ARRIVALS) ## clk_core insertion and skew of the routed layout against the plan
 	$(CHECK_CLOCKS) tree $(foreach corner,$(MEASURE_CORNERS),--arrivals $(corner)=$(MEASURE_REPORTS)/final_arrivals_$(corner).csv)
 
+# A routed SRAM clock arrival fails beyond 15 ps of its written offset at SS, and is reported from 10 ps
+# on. On trial-11, routing alone moved the offsets by -5.1 to +4.5 ps from the tree stage's estimate.
 SCHEDULE_ARRIVALS := $(filter %_slow.csv %_fast.csv,$(MEASURE_ARRIVALS))
+SCHEDULE_LIMITS := --tolerance 15 --warn-above 10 --offset-limit 100
 check-clock-schedule: $(SCHEDULE_ARRIVALS) ## routed SRAM clock arrivals against the written schedule
-	$(CHECK_CLOCKS) schedule --schedule $(CLOCK_SCHEDULE) \
+	$(CHECK_CLOCKS) schedule --schedule $(CLOCK_SCHEDULE) $(SCHEDULE_LIMITS) \
 		$(foreach corner,slow fast,--arrivals $(corner)=$(MEASURE_REPORTS)/final_arrivals_$(corner).csv)
+
+# The schedule with its routed arrivals at SS and FF, for the hand-off
+SCHEDULE_TABLE := $(MEASURE_REPORTS)/clock_schedule_routed.csv
+SCHEDULE_TABLE_RUN = python3 scripts/schedule_table.py
+
+$(SCHEDULE_TABLE): $(SCHEDULE_ARRIVALS) $(CLOCK_SCHEDULE) scripts/schedule_table.py scripts/check_clocks.py
+	$(SCHEDULE_TABLE_RUN) --schedule $(CLOCK_SCHEDULE) --out $@ \
+		$(foreach corner,slow fast,--arrivals $(corner)=$(MEASURE_REPORTS)/final_arrivals_$(corner).csv)
+
+.PHONY: schedule-table
+schedule-table: $(SCHEDULE_TABLE) ## the SRAM clock schedule with its routed arrivals at SS and FF
 
 check-cells: $(MEASURE_CELLS) $(MEASURE_CORE) ## SLVT share, hold buffer area and utilization of the routed layout
 	$(CHECK_CELLS) --cells $(MEASURE_CELLS) --core $(MEASURE_CORE)
@@ -87,8 +101,20 @@ endef
 CLOCK_CASES := tests/cases/clocks
 tree_case = $(CHECK_CLOCKS) tree --arrivals slow=$(CLOCK_CASES)/$(1) --arrivals fast=$(CLOCK_CASES)/$(2) \
 	--arrivals typical=$(CLOCK_CASES)/$(3)
-schedule_case = $(CHECK_CLOCKS) schedule --schedule $(CLOCK_CASES)/$(1) \
+schedule_case = $(CHECK_CLOCKS) schedule --schedule $(CLOCK_CASES)/$(1) $(SCHEDULE_LIMITS) \
 	--arrivals slow=$(CLOCK_CASES)/$(2) --arrivals fast=$(CLOCK_CASES)/$(3)
+table_case = $(SCHEDULE_TABLE_RUN) --schedule $(CLOCK_CASES)/$(1) --out /dev/null \
+	--arrivals slow=$(CLOCK_CASES)/$(2) --arrivals fast=$(CLOCK_CASES)/$(3)
+
+# A passing set that must still print a warning
+define expect_warning
+	@output=$$($(1) 2>&1); status=$$?; \
+	if [ $$status -eq 0 ] && printf '%s\n' "$$output" | grep -q '^$(2)'; then \
+		echo "$(3) passes with a warning ($(2))"; \
+	else \
+		printf '%s\n' "$$output"; echo "$(3) not warned as expected (exit $$status, looked for '$(2)')"; exit 1; \
+	fi
+endef
 
 .PHONY: check-clock-tree-case check-clock-schedule-case check-cells-case
 check-clock-tree-case: ## the clock tree check refuses each bad case of tests/cases/clocks
@@ -102,11 +128,19 @@ check-clock-tree-case: ## the clock tree check refuses each bad case of tests/ca
 
 check-clock-schedule-case: ## the SRAM schedule check refuses each bad case of tests/cases/clocks
 	$(call expect_pass,$(call schedule_case,schedule.csv,slow.csv,fast.csv),good schedule)
+	$(call expect_pass,$(call schedule_case,schedule.csv,slow.csv,late_macro_fast.csv),macro 13 ps off its offset at FF within the bound)
+	$(call expect_warning,$(call schedule_case,schedule.csv,drifting_macro_slow.csv,fast.csv),WARN schedule-tracking,macro 12 ps off its offset at SS)
+	$(call expect_refusal,$(call schedule_case,schedule.csv,late_macro_slow.csv,fast.csv),1,FAIL schedule-tracking,macro beyond 15 ps of its offset at SS)
+	$(call expect_refusal,$(call schedule_case,schedule.csv,unclocked_macro.csv,fast.csv),1,FAIL schedule-tracking,unclocked macro)
+	$(call expect_refusal,$(call schedule_case,schedule.csv,slow.csv,far_macro_fast.csv),1,FAIL schedule-bound,macro beyond 100 ps at FF)
 	$(call expect_refusal,$(call schedule_case,schedule_missing.csv,slow.csv,fast.csv),1,FAIL schedule-rows,schedule without one macro)
 	$(call expect_refusal,$(call schedule_case,schedule_stranger.csv,slow.csv,fast.csv),1,FAIL schedule-rows,schedule naming a register)
 	$(call expect_refusal,$(call schedule_case,schedule_far.csv,far_macro.csv,fast.csv),1,FAIL schedule-offsets,offset beyond 100 ps)
-	$(call expect_refusal,$(call schedule_case,schedule.csv,slow.csv,late_macro_fast.csv),1,FAIL schedule-tracking,macro beyond 15 ps of its FF offset)
 	$(call expect_refusal,$(call schedule_case,schedule_unparsed.csv,slow.csv,fast.csv),2,ERROR,unparsed schedule row)
+	$(call expect_refusal,$(call schedule_case,schedule_two_corners.csv,slow.csv,fast.csv),2,ERROR,schedule with an offset for each corner)
+	$(call expect_pass,$(call table_case,schedule.csv,slow.csv,fast.csv),schedule table)
+	$(call expect_refusal,$(call table_case,schedule_stranger.csv,slow.csv,fast.csv),2,ERROR,schedule table naming a register)
+	$(call expect_refusal,$(call table_case,schedule.csv,truncated.csv,fast.csv),2,ERROR,schedule table from truncated arrivals)
 
 CELL_CASES := tests/cases/cells
 cells_case = $(CHECK_CELLS) --cells $(CELL_CASES)/$(1) --core $(CELL_CASES)/$(2)

@@ -9,8 +9,8 @@ from collections import defaultdict
 CLOCK = "clk_core"
 HEADER = "corner,clock,kind,pin,early_ps,late_ps"
 KINDS = ("register", "port", "macro")
-SCHEDULE_HEADER = "instance,ss_offset_ps,ff_offset_ps"
-SCHEDULE_CORNERS = {"slow": 1, "fast": 2}
+SCHEDULE_HEADER = "instance,ss_offset_ps,reason"
+SCHEDULE_CORNERS = ("slow", "fast")
 CORNER_NAMES = {"slow": "SS", "fast": "FF", "typical": "TT"}
 
 
@@ -101,6 +101,10 @@ class Results:
     def __init__(self):
         self.failures = 0
 
+    def warn(self, name, notes):
+        for note in notes:
+            print(f"WARN {name}: {note}")
+
     def rule(self, name, faults, detail=""):
         if faults:
             self.failures += 1
@@ -182,87 +186,107 @@ def read_schedule(path):
             raise CheckError(f"{path} starts with '{header}', expected '{SCHEDULE_HEADER}'")
         for line_number, line in enumerate(stream, start=2):
             where = f"{path} line {line_number}"
-            fields = [field.strip() for field in line.rstrip("\n").split(",")]
+            fields = [field.strip() for field in line.rstrip("\n").split(",", 2)]
             if len(fields) != 3 or not fields[0]:
-                raise CheckError(f"{where} is not 'instance,ss_offset_ps,ff_offset_ps': {line.strip()}")
+                raise CheckError(f"{where} is not '{SCHEDULE_HEADER}': {line.strip()}")
             name = fields[0].replace("\\", "")
             if name in rows:
                 faults.append(f"{name} has a second row at line {line_number}")
-            rows[name] = (number(fields[1], where), number(fields[2], where))
+            rows[name] = number(fields[1], where)
     if not rows:
         raise CheckError(f"{path} has no rows")
     return rows, faults
 
 
-def check_schedule(arguments, results):
-    corners = read_corners(arguments.arrivals, list(SCHEDULE_CORNERS))
-    extra = [corner for corner in corners if corner not in SCHEDULE_CORNERS]
-    if extra:
-        raise CheckError(f"the schedule has no offsets for corner {', '.join(extra)}")
-    schedule, faults = read_schedule(arguments.schedule)
-
+def routed_offsets(corners):
+    """Each macro's clock, and its arrival, tree mean and offset at each corner that clocks it."""
     macros = {}
     routed = defaultdict(dict)
     means = {}
-    unclocked = set()
     for corner, sinks in corners.items():
         for sink in sinks:
             if sink.kind != "macro":
                 continue
             macros[sink.instance] = sink.clock or macros.get(sink.instance, "")
             if not sink.clock:
-                unclocked.add(sink.instance)
                 continue
             key = (sink.clock, corner)
             if key not in means:
                 means[key] = tree_mean(sinks, sink.clock)
-            routed[sink.instance][corner] = sink.arrival - means[key]
+            routed[sink.instance][corner] = (sink.arrival, means[key], sink.arrival - means[key])
     if not macros:
         raise CheckError("the arrivals hold no macro")
+    return macros, routed, means
+
+
+def check_schedule(arguments, results):
+    corners = read_corners(arguments.arrivals, list(SCHEDULE_CORNERS))
+    extra = [corner for corner in corners if corner not in SCHEDULE_CORNERS]
+    if extra:
+        raise CheckError(f"the schedule is checked at SS and FF only, not at {', '.join(extra)}")
+    schedule, faults = read_schedule(arguments.schedule)
+    macros, routed, means = routed_offsets(corners)
 
     print(f"{len(macros)} macros; offsets from the mean arrival of their own clock's registers")
     for clock, corner in sorted(means):
         print(f"  {clock} tree mean at {corner} ({CORNER_NAMES[corner]}) {means[(clock, corner)]:.1f} ps")
-    print(f"  {'instance':45} {'clock':9} {'SS written':>10} {'routed':>8} {'FF written':>10} {'routed':>8}")
+    print(f"  {'instance':45} {'clock':9} {'written':>8} {'SS':>8} {'error':>8} {'FF':>8}")
     for name in sorted(macros):
-        written = schedule.get(name)
-        cells = []
-        for corner, column in SCHEDULE_CORNERS.items():
-            cells.append(f"{written[column - 1]:+10.1f}" if written else f"{'-':>10}")
-            cells.append(f"{routed[name][corner]:+8.1f}" if corner in routed[name] else f"{'-':>8}")
+        cells = [f"{schedule[name]:+8.1f}" if name in schedule else f"{'-':>8}"]
+        slow = routed[name].get("slow")
+        cells.append(f"{slow[2]:+8.1f}" if slow else f"{'-':>8}")
+        cells.append(f"{slow[2] - schedule[name]:+8.1f}" if slow and name in schedule else f"{'-':>8}")
+        fast = routed[name].get("fast")
+        cells.append(f"{fast[2]:+8.1f}" if fast else f"{'-':>8}")
         print(f"  {name:45} {macros[name] or 'none':9} {' '.join(cells)}")
 
     faults += [f"{name} has no row" for name in sorted(macros) if name not in schedule]
     faults += [f"{name} is a row but no macro of the layout" for name in sorted(schedule) if name not in macros]
     results.rule("schedule-rows", faults, f"one row for each of the {len(macros)} macros")
 
-    faults = []
-    for name, offsets in sorted(schedule.items()):
-        for corner, column in SCHEDULE_CORNERS.items():
-            if abs(offsets[column - 1]) > arguments.offset_limit:
-                faults.append(f"{name} is written {offsets[column - 1]:+.1f} ps from the tree mean "
-                              f"at {CORNER_NAMES[corner]}")
-    largest = max(abs(value) for offsets in schedule.values() for value in offsets)
+    faults = [f"{name} is written {offset:+.1f} ps from the tree mean" for name, offset in sorted(schedule.items())
+              if abs(offset) > arguments.offset_limit]
+    largest = max(abs(offset) for offset in schedule.values())
     results.rule("schedule-offsets", faults,
                  f"written offsets within {largest:.1f} ps of the tree mean, limit {arguments.offset_limit:g} ps")
 
-    faults = [f"{name} has no clock arrival" for name in sorted(unclocked)]
+    # Tracking is held at SS only: one tree cannot take independent offsets at two corners.
+    faults = []
+    notes = []
     worst = 0.0
     for name in sorted(macros):
         if name not in schedule:
             continue
-        for corner, column in SCHEDULE_CORNERS.items():
-            if corner not in routed[name]:
-                continue
-            error = routed[name][corner] - schedule[name][column - 1]
-            worst = max(worst, abs(error))
-            if abs(error) > arguments.tolerance:
-                faults.append(f"{name} arrives {routed[name][corner]:+.1f} ps from the tree mean at "
-                              f"{CORNER_NAMES[corner]}, {error:+.1f} ps off its written "
-                              f"{schedule[name][column - 1]:+.1f} ps")
+        if "slow" not in routed[name]:
+            faults.append(f"{name} has no clock arrival at SS")
+            continue
+        offset = routed[name]["slow"][2]
+        error = offset - schedule[name]
+        worst = max(worst, abs(error))
+        text = f"{name} arrives {offset:+.1f} ps from the tree mean at SS, {error:+.1f} ps off its written " \
+               f"{schedule[name]:+.1f} ps"
+        if abs(error) > arguments.tolerance:
+            faults.append(text)
+        elif abs(error) > arguments.warn_above:
+            notes.append(f"{text}, beyond the {arguments.warn_above:g} ps margin")
+    results.warn("schedule-tracking", notes)
     results.rule("schedule-tracking", faults,
-                 f"routed offsets within {worst:.1f} ps of the written ones at SS and FF, "
-                 f"limit {arguments.tolerance:g} ps")
+                 f"routed offsets within {worst:.1f} ps of the written ones at SS, limit {arguments.tolerance:g} ps")
+
+    faults = []
+    worst = 0.0
+    for name in sorted(macros):
+        for corner in SCHEDULE_CORNERS:
+            if corner not in routed[name]:
+                faults.append(f"{name} has no clock arrival at {CORNER_NAMES[corner]}")
+                continue
+            offset = routed[name][corner][2]
+            worst = max(worst, abs(offset))
+            if abs(offset) > arguments.offset_limit:
+                faults.append(f"{name} arrives {offset:+.1f} ps from the tree mean at {CORNER_NAMES[corner]}")
+    results.rule("schedule-bound", faults,
+                 f"routed offsets within {worst:.1f} ps of the tree mean at SS and FF, "
+                 f"limit {arguments.offset_limit:g} ps")
 
 
 def main():
@@ -276,11 +300,12 @@ def main():
     tree.add_argument("--port-window", type=float, default=30.0)
     tree.add_argument("--register-window", type=float, default=60.0)
     schedule = commands.add_parser("schedule", help="SRAM clock arrivals against the written schedule")
-    schedule.add_argument("--schedule", required=True, help="instance,ss_offset_ps,ff_offset_ps")
+    schedule.add_argument("--schedule", required=True, help=SCHEDULE_HEADER)
     schedule.add_argument("--arrivals", action="append", required=True, metavar="CORNER=FILE",
                           help="clock pin arrivals at slow and at fast")
     schedule.add_argument("--offset-limit", type=float, default=100.0)
     schedule.add_argument("--tolerance", type=float, default=15.0)
+    schedule.add_argument("--warn-above", type=float, default=10.0)
     arguments = parser.parse_args()
 
     results = Results()
