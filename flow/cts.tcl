@@ -275,7 +275,12 @@ dict for {inst root} $macro_clocks {
   if {$leaf_buffer eq ""} {
     error "[$root getName] has no leaf for [plain_name $inst]"
   }
-  dict set macros $inst [dict create index $index taps [taps_above $leaf_buffer] \
+  set taps [taps_above $leaf_buffer]
+  set wires [lmap tap $taps {
+    lassign [[lindex $tap 1] getLocation] load_x load_y
+    microns [expr {abs($load_x - $x) + abs($load_y - $y)}]
+  }]
+  dict set macros $inst [dict create index $index taps $taps wires $wires \
     written [dict get $schedule [plain_name $inst]] starts {} corrections {}]
   incr index
 }
@@ -321,6 +326,7 @@ foreach master $delay_cells {
   dict set delays $master [expr {$offset - [lindex [dict get $probe_macro starts] 0]}]
   puts [format "delay cell %-22s %6.1f ps at SS" $master [dict get $delays $master]]
 }
+build_macro_clock [dict get $probe_macro index] $probe [lindex [dict get $probe_macro taps] 0] $macro_buffer
 
 # Chains of up to three delay cells, cells in the order of the list, with their summed delays
 set chains {{0.0 {}}}
@@ -339,23 +345,26 @@ foreach length {1 2 3} {
 }
 
 # Build and measure
-# Each round picks, for every macro still off its written offset, the tap and chain that scores best,
-# builds and legalizes them and measures the result. A pair already built scores by its measured offset,
-# any other by the survey, the delay cells and what the prediction on that tap has missed by so far. In
-# the score a cell costs half a picosecond and each tap above the leaf one, because long chains and far
-# taps are the least predictable and move most between SS and FF. A macro whose best pair has been
-# measured already is left, and after the last round every macro gets the best pair it was measured at.
+# Each round picks, for every macro off its written offset, the tap and chain that scores best, builds
+# and legalizes them, and measures every macro, since a new cell on a shared tap or a legalized
+# neighbour can move a macro that was done. A pair already built scores by its latest measured offset,
+# any other by the survey, the delay cells and what the prediction on that tap has missed by so far. The
+# rounds end when no macro has a better pair to build.
+# In the score a cell costs half a picosecond, and each micron of wire from the tap's load to the pin
+# 0.3 ps. On a trial of the eight-lane layout, each micron of that wire made the routed pin about a third
+# of a picosecond earlier than the placement estimate (-33 ps at 80 um, within 2.5 ps below 15 um).
 set build_tolerance 2.0
-set rounds 8
-proc pair_score {offset written level chain} {
-  expr {abs($offset - $written) + 0.5 * [llength $chain] + 1.0 * $level}
+set rounds 10
+proc pair_score {offset written wire chain} {
+  expr {abs($offset - $written) + 0.5 * [llength $chain] + 0.3 * $wire}
 }
 
 dict for {inst macro} $macros {
   dict set macros $inst tried {}
+  dict set macros $inst pair [list 0 {}]
 }
 set open [dict keys $macros]
-for {set round 1} {$round <= $rounds && [llength $open]} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
   set building {}
   foreach inst $open {
     set macro [dict get $macros $inst]
@@ -363,7 +372,7 @@ for {set round 1} {$round <= $rounds && [llength $open]} {incr round} {
     set best ""
     set best_score 0.0
     set level 0
-    foreach start [dict get $macro starts] correction [dict get $macro corrections] {
+    foreach start [dict get $macro starts] correction [dict get $macro corrections] wire [dict get $macro wires] {
       foreach item $chains {
         lassign $item sum chain
         set pair [list $level $chain]
@@ -372,7 +381,7 @@ for {set round 1} {$round <= $rounds && [llength $open]} {incr round} {
         } else {
           set predicted [expr {$start + $correction + $sum}]
         }
-        set score [pair_score $predicted [dict get $macro written] $level $chain]
+        set score [pair_score $predicted [dict get $macro written] $wire $chain]
         if {$best eq "" || $score < $best_score} {
           set best [list $pair $predicted]
           set best_score $score
@@ -381,7 +390,7 @@ for {set round 1} {$round <= $rounds && [llength $open]} {incr round} {
       incr level
     }
     lassign $best pair predicted
-    if {[dict exists $tried $pair]} {
+    if {$pair eq [dict get $macro pair]} {
       continue
     }
     lassign $pair level chain
@@ -389,47 +398,34 @@ for {set round 1} {$round <= $rounds && [llength $open]} {incr round} {
       [concat $chain $macro_buffer]
     dict set macros $inst pair $pair
     dict set macros $inst predicted $predicted
+    dict set macros $inst new [expr {![dict exists $tried $pair]}]
     lappend building $inst
+  }
+  if {![llength $building]} {
+    break
   }
   global_connect
   detailed_placement
 
   estimate_parasitics -placement
   set open {}
-  dict for {inst offset} [macro_offsets $building slow] {
+  dict for {inst offset} [macro_offsets [dict keys $macros] slow] {
     set built [lindex $offset 1]
     set macro [dict get $macros $inst]
-    set level [lindex [dict get $macro pair] 0]
-    set corrections [dict get $macro corrections]
-    lset corrections $level [expr {[lindex $corrections $level] + $built - [dict get $macro predicted]}]
-    dict set macros $inst corrections $corrections
+    lassign [dict get $macro pair] level chain
+    if {$inst in $building && [dict get $macro new]} {
+      set corrections [dict get $macro corrections]
+      lset corrections $level [expr {[lindex $corrections $level] + $built - [dict get $macro predicted]}]
+      dict set macros $inst corrections $corrections
+    }
     dict set macros $inst tried [dict get $macro pair] $built
     if {abs($built - [dict get $macro written]) > $build_tolerance} {
       lappend open $inst
     }
   }
-  puts "macro clocks, round $round: [llength $open] of [dict size $macros] beyond $build_tolerance ps of their offsets"
+  puts "macro clocks, round $round: [llength $building] built, [llength $open] of [dict size $macros] beyond\
+    $build_tolerance ps of their offsets"
 }
-
-# Best measured pair of each macro
-dict for {inst macro} $macros {
-  set best ""
-  set best_score 0.0
-  dict for {pair built} [dict get $macro tried] {
-    set score [pair_score $built [dict get $macro written] {*}$pair]
-    if {$best eq "" || $score < $best_score} {
-      set best $pair
-      set best_score $score
-    }
-  }
-  if {$best ne [dict get $macro pair]} {
-    lassign $best level chain
-    build_macro_clock [dict get $macro index] $inst [lindex [dict get $macro taps] $level] \
-      [concat $chain $macro_buffer]
-    dict set macros $inst pair $best
-  }
-}
-global_connect
 
 # Repair must not resize or remove the cells of the macro clocks.
 dict for {index cells} $built_cells {
@@ -442,32 +438,33 @@ detailed_placement
 check_placement
 
 # Macro clock report
-# The routed arrival is held to 15 ps of the written offset, so the stage stops at 10 ps and leaves the
-# rest to routing.
+# A pin built more than 10 ps off its offset is flagged but does not stop the flow. The routed check
+# holds it to 15 ps, and the routed layout shows whether the miss is in the tree or the floorplan. The
+# last column is the wire from the macro's own buffer to its pin, the usual cause of a late pin.
 set stage_limit 10.0
 estimate_parasitics -placement
 set slow_offsets [macro_offsets [dict keys $macros] slow]
 set fast_offsets [macro_offsets [dict keys $macros] fast]
 set report [open [report_file macro_clocks.txt] w]
-puts $report [format "%-40s %-8s %8s %8s %8s %8s %4s  %s" instance clock written built error "built FF" tap \
-  "delay cells"]
-set misses {}
+puts $report [format "%-40s %-8s %8s %8s %8s %8s %4s %7s  %s" instance clock written built error "FF" tap \
+  "wire um" "delay cells"]
 dict for {inst macro} $macros {
   lassign [dict get $slow_offsets $inst] clock built
   set error [expr {$built - [dict get $macro written]}]
   lassign [dict get $macro pair] level chain
-  puts $report [format "%-40s %-8s %+8.1f %+8.1f %+8.1f %+8.1f %4d  %s" [plain_name $inst] $clock \
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  lassign [[lindex [dict get $built_cells [dict get $macro index]] end] getLocation] buffer_x buffer_y
+  set line [format "%-40s %-8s %+8.1f %+8.1f %+8.1f %+8.1f %4d %7.1f  %s" [plain_name $inst] $clock \
     [dict get $macro written] $built $error [lindex [dict get $fast_offsets $inst] 1] $level \
-    [expr {[llength $chain] ? $chain : "-"}]]
+    [microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]] [expr {[llength $chain] ? $chain : "-"}]]
+  puts $report $line
   if {abs($error) > $stage_limit} {
-    lappend misses [format "%s %+.1f ps" [plain_name $inst] $error]
+    puts "WARNING macro clock beyond $stage_limit ps of its offset: $line"
   }
 }
-puts $report "Offsets in ps from the mean register arrival of the clock, at SS unless marked FF. Tap counts nets above the leaf."
+puts $report "Offsets in ps from the mean register arrival of the clock, at SS unless marked FF. Tap counts nets\
+  above the leaf."
 close $report
-if {[llength $misses]} {
-  error "macro clocks beyond $stage_limit ps of the schedule: [join $misses {, }]"
-}
 
 report_clocks 9_cts
 report_corner_slack 9_cts
