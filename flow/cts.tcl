@@ -350,13 +350,19 @@ foreach length {1 2 3} {
 # neighbour can move a macro that was done. A pair already built scores by its latest measured offset,
 # any other by the survey, the delay cells and what the prediction on that tap has missed by so far. The
 # rounds end when no macro has a better pair to build.
-# In the score a cell costs half a picosecond, and each micron of wire from the tap's load to the pin
-# 0.3 ps. On a trial of the eight-lane layout, each micron of that wire made the routed pin about a third
-# of a picosecond earlier than the placement estimate (-33 ps at 80 um, within 2.5 ps below 15 um).
+# Each micron of wire from the tap's load to the pin made the routed pin about a third of a picosecond
+# earlier than the placement estimate (-27 ps at 59 um on trial-25, within 3 ps below 15 um), so a pair
+# is aimed at its written offset plus that drift. In the score a cell costs half a picosecond, and each
+# micron of wire a tenth, because the drift itself spreads by about a tenth of a picosecond a micron.
 set build_tolerance 2.0
 set rounds 10
+set wire_drift 0.33
+proc routed_offset {offset wire} {
+  global wire_drift
+  expr {$offset - $wire_drift * $wire}
+}
 proc pair_score {offset written wire chain} {
-  expr {abs($offset - $written) + 0.5 * [llength $chain] + 0.3 * $wire}
+  expr {abs([routed_offset $offset $wire] - $written) + 0.5 * [llength $chain] + 0.1 * $wire}
 }
 
 dict for {inst macro} $macros {
@@ -419,7 +425,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       dict set macros $inst corrections $corrections
     }
     dict set macros $inst tried [dict get $macro pair] $built
-    if {abs($built - [dict get $macro written]) > $build_tolerance} {
+    set wire [lindex [dict get $macro wires] $level]
+    if {abs([routed_offset $built $wire] - [dict get $macro written]) > $build_tolerance} {
       lappend open $inst
     }
   }
@@ -446,24 +453,25 @@ estimate_parasitics -placement
 set slow_offsets [macro_offsets [dict keys $macros] slow]
 set fast_offsets [macro_offsets [dict keys $macros] fast]
 set report [open [report_file macro_clocks.txt] w]
-puts $report [format "%-40s %-8s %8s %8s %8s %8s %4s %7s  %s" instance clock written built error "FF" tap \
-  "wire um" "delay cells"]
+puts $report [format "%-40s %-8s %8s %8s %8s %8s %8s %4s %7s  %s" instance clock written built routed error "FF" \
+  tap "wire um" "delay cells"]
 dict for {inst macro} $macros {
   lassign [dict get $slow_offsets $inst] clock built
-  set error [expr {$built - [dict get $macro written]}]
   lassign [dict get $macro pair] level chain
+  set routed [routed_offset $built [lindex [dict get $macro wires] $level]]
+  set error [expr {$routed - [dict get $macro written]}]
   lassign [[$inst findITerm clk] getAvgXY] found x y
   lassign [[lindex [dict get $built_cells [dict get $macro index]] end] getLocation] buffer_x buffer_y
-  set line [format "%-40s %-8s %+8.1f %+8.1f %+8.1f %+8.1f %4d %7.1f  %s" [plain_name $inst] $clock \
-    [dict get $macro written] $built $error [lindex [dict get $fast_offsets $inst] 1] $level \
+  set line [format "%-40s %-8s %+8.1f %+8.1f %+8.1f %+8.1f %+8.1f %4d %7.1f  %s" [plain_name $inst] $clock \
+    [dict get $macro written] $built $routed $error [lindex [dict get $fast_offsets $inst] 1] $level \
     [microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]] [expr {[llength $chain] ? $chain : "-"}]]
   puts $report $line
   if {abs($error) > $stage_limit} {
     puts "WARNING macro clock beyond $stage_limit ps of its offset: $line"
   }
 }
-puts $report "Offsets in ps from the mean register arrival of the clock, at SS unless marked FF. Tap counts nets\
-  above the leaf."
+puts $report "Offsets in ps from the mean register arrival of the clock, at SS unless marked FF. Built is the\
+  placement estimate, routed that estimate less the drift of the wire to the pin. Tap counts nets above the leaf."
 close $report
 
 report_clocks 9_cts
