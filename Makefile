@@ -165,10 +165,14 @@ include flow/measure.mk
 include flow/views.mk
 include tools/scan.mk
 
-# The whole sign-off of the routed layout, recorded in runs/signoff.csv; about two and a half hours
+# The whole sign-off of the routed layout, recorded in runs/signoff.csv, then the project's own checks of
+# the same layout. The views go first, since sign-off proves the committed ones equal to them.
+SIGNOFF_SCRIPTS = check-route check-floorplan check-clock-tree check-clock-schedule check-cells check-scan-shift \
+	check-reset-routed
 .PHONY: signoff
-signoff: $(PNR_RESULTS)/final.gds ## every sign-off check on the routed layout, both modes
+signoff: $(PNR_RESULTS)/final.gds views ## every sign-off check on the routed layout, both modes, and the project's checks
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full -j 4 --record
+	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
 
 
 # Placed timing against the trial targets, and a bad summary that the check must refuse
@@ -219,9 +223,12 @@ early-place: $(PNR_RESULTS)/7_detail_place.odb ## sign-off's early checks on the
 CI_CASES = check-place-timing-case check-floorplan-case check-route-case check-clock-tree-case \
 	check-clock-schedule-case check-cells-case check-views-case check-reset-case
 CI_LAYOUT = place-report check-place-timing check-floorplan early-place route check-route gds \
-	check-clock-tree check-clock-schedule check-cells check-scan-shift check-scan-shift-case views \
-	equiv-final equiv-final-case
-ci: check-tools rtl-read model units units-case signoff-function bench-sim bench-case check-reset-rtl synth equiv-synth $(CI_LAYOUT) $(CI_CASES) ## what CI runs on every landing
+	check-clock-tree check-clock-schedule check-cells check-scan-shift check-scan-shift-case check-reset-routed \
+	views equiv-final
+# The routed equivalence proof's bad case takes about ten minutes, so it stays a target of its own
+# (make equiv-final-case), run and recorded once, and is not repeated on every landing.
+ci: check-tools rtl-read model units units-case signoff-function bench-sim bench-case check-reset-rtl \
+	synth check-reset-netlist equiv-synth $(CI_LAYOUT) $(CI_CASES) ## what CI runs on every landing
 
 .PHONY: help
 help: ## list the targets

@@ -75,7 +75,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - DR-13
      - A 40 ps SRAM clock offset at SS is about 22 ps at FF, outside a 15 ps tolerance checked against one value.
      - serious
-     - The schedule gives each offset at SS and FF and is checked per corner. The RTL as built has its long path on the macro address, so the schedule now starts at zero offset.
+     - The schedule gives each offset at SS and FF and is checked per corner. The RTL as built has its long path on the macro address, so the schedule now starts at zero offset. Revised by R3-2.
      - ``make check-clock-schedule`` on each routed layout: run trial-5 had four SRAM clock pins beyond 15 ps at SS (-2.7 to +23.6 ps); run trial-11 has -0.7 to +14.7 ps at SS and -1.1 to +12.1 ps at FF, all within 15 ps
    * - DR-14
      - Sizing from placed area gave 56 to 60% at the floorplan instead of 63%.
@@ -127,3 +127,28 @@ The plan was reviewed against the requirements by working concrete cases through
      - serious
      - One outstanding split access per link, identified by command and address; another address cancels it and its result is discarded by tag
      - bench ``split``
+   * - R3-1
+     - Four equal lane bands of 53 um and a 56 um middle band left each lane near 50% and the middle band with room for about 9,600 of the 33,700 shared cells, so the placer would spread the sequencer and FIFOs into the lanes.
+     - serious
+     - Each band's height follows from the synthesized area of the cells it holds (lane bands 43.2 um, band D 48.1 um with the bias controller, middle band 85.3 um), and the floorplan check reports each band's utilization
+     - ``make check-floorplan`` on the placed layout of run trial-26: bands A to D at 60.5 to 67.0%, middle band 66.2%; layout picture of trial-26
+   * - R3-2
+     - A pin written at 0 ps for SS and -30 ps for FF gets about 0 ps at both corners from one balanced branch, so independent offsets at two corners cannot be built.
+     - serious
+     - One designed offset per pin, chosen at SS and written with its routed arrivals at SS and FF; the tree stage builds any written offset
+     - ``make check-clock-schedule`` on run trial-26: five pins written at +15 ps land at +12.1 to +19.0 ps at SS, and every pin within 7.7 ps of its written offset at SS and within 19.1 ps of the tree mean at SS and FF; table ``views/clock_schedule_routed.csv``
+   * - R3-3
+     - The review's first wording had an early macro clock costing the macro's input hold, where a late one does, on every input pin.
+     - minor
+     - The plan gives both directions; the late offsets of the schedule are paid for by hold repair at FF
+     - run trial-26: hold at FF +4.3 ps after the late offsets are built, hold buffers 3.36% of the standard-cell area (``make check-cells``)
+   * - R3-4
+     - Two core resets about 2 ns apart during ring traffic: resetting the handshake's synchronizer stages let the core take a stale high acknowledge, pop an entry and execute phantom register writes.
+     - serious
+     - The request, restart and acknowledge sources and the handshake state are reset in their own domains, the synchronizer stages are not, and a half ignores its acknowledge after a reset until it has read it low
+     - ring unit bench (two resets 2 to 47 ns apart on each link, resets inside each half of the handshake); bench ``reset_core``, ``reset_mon``, ``reset_ring``; ``make bench-case``; four-state reset check on the synthesized and routed netlists (``make check-reset-netlist``, ``make check-reset-routed``). The black-box benches did not catch a link copy with the stages reset, only its reset flags did.
+   * - R3-5
+     - L = 10, F0 = P0 = 0, a 16-sample first segment with s1 = 1 then s2 = 3: lane 9's in-segment start values give f = 19, p = 171 where the recursion gives 25 and 177.
+     - minor
+     - The start values use the same mixed rule as a boundary
+     - model per-lane check at 4, 8 and 10 lanes; lane unit bench at 10 lanes (``make units``), with a phase generator that never mixes in cycle 0 refused (``make units-case``)

@@ -114,7 +114,7 @@ Each arm is then scaled and offset. K = (A G) >> 16 is prepared once per chirp, 
 
     w = sat16(((y K) >> 15) + O)
 
-where sat16 limits to -32768 to 32767. The arcsine stage takes u = |w|, limited to 32767, with address u[14:7] and fraction u[6:0]:
+where sat16 limits to -32768 to 32767. The arcsine stage takes u = ``|w|``, limited to 32767, with address u[14:7] and fraction u[6:0]:
 
     r = V + ((S u[6:0]) >> 7),   code = (r + 16) >> 5
 

@@ -148,6 +148,7 @@ check-views-case: ## the views check fails on tests/cases/bad_views
 # The abstract and the functional models at SS, TT and FF are committed, and sign-off holds each to the
 # one just rebuilt from the layout.
 COMMITTED_VIEWS := $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_func_$(corner).lib)
-views-commit: views ## copy the abstract and the functional timing models into views/
+views-commit: views $(SCHEDULE_TABLE) ## copy the abstract, the functional timing models and the routed schedule into views/
 	@mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	cp $(SCHEDULE_TABLE) views/

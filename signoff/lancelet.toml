@@ -1,8 +1,9 @@
 include = "signoff/lancelet.limits.toml"
 design = "design.json"
 
-# Synthesis gives about 146,000 cells, 1.8 times the planned size, so every tool gets more time.
-patience = 3
+# Synthesis gives about 83,400 cells at four lanes, within the command's reach; twice its time-outs leave
+# room for other runs sharing the machine.
+patience = 2
 
 # A copy of a finished layout can be judged while the flow goes on: -D layout=FOLDER
 [vars]
@@ -95,3 +96,20 @@ reason = "monitor writes arrive only for the eleven writable addresses, each wit
 module = "lancelet_core_regs"
 text = ["far_rsp_data <= dec_read ? read_word : 32'd0;"]
 reason = "the ring sends the core link only writes, register reads and table accesses from 0x4000 up to 0x4000 + 1024 LANES, so a response that is neither a write nor a table access is always a register read and never takes the zero arm"
+
+# Hand-off views, each proved equal to the one that make views rebuilds from the layout
+[[rebuilt]]
+committed = "views/lancelet.lef"
+built = "build/lancelet/views/lancelet.lef"
+
+[[rebuilt]]
+committed = "views/lancelet_func_ss.lib"
+built = "build/lancelet/views/lancelet_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/lancelet_func_tt.lib"
+built = "build/lancelet/views/lancelet_func_tt.lib"
+
+[[rebuilt]]
+committed = "views/lancelet_func_ff.lib"
+built = "build/lancelet/views/lancelet_func_ff.lib"
