@@ -10,3 +10,18 @@ trial-8,2026-12-21,23f9dd2,4d7c17f,routed and GDS,145950,13.8,0.0,0,+12.3 SS / +
 trial-9,2026-12-21,23f9dd2,6e466d8,routed and GDS,145950,13.8,0.0,0,+12.3 SS / +4.6 FF,10 edges over adjusted capacity,0,38293,170.15x340.74,distinct net names for added cells; full sign-off run
 trial-10,2026-12-21,23f9dd2,67272b9,routed and GDS,145950,2.8,0.0,0,+18.7 SS / +4.0 FF,9 edges over adjusted capacity,0,38161,170.15x340.74,a buffer on every port (sign-off electrical check); SLVT 8.7%; SRAM clocks within 14.7 ps of the schedule
 trial-11,2026-12-21,23f9dd2,05f2750,routed and GDS,145950,6.8,0.0,0,+18.7 SS / +4.0 FF,9 edges over adjusted capacity,0,38161,170.15x340.74,ECO setup margin 5 ps; SIGNOFF PASS (full run, both modes)
+trial-12,2026-12-21,d9cbe26,e5cd9b0,routed and GDS,89833,11.3,0.0,0,+11.7 SS / +4.7 FF,5 edges over adjusted capacity,0,not recorded,133.76x267.84,first four-lane layout; bands sized by area; trace row on the middle band's south edge over band C's macro row
+trial-13,2026-12-21,d9cbe26,uncommitted,global route,89833,not recorded,not recorded,not recorded,not recorded,4 edges over adjusted capacity,not run,not recorded,133.76x267.84,trace row centred in the middle band; overflow moves to stacked lane rows and the keep-out's corners
+trial-14,2026-12-21,d9cbe26,uncommitted,global route,89833,8.9,0.0,0,+19.3 SS / +6.9 FF,1 edge over adjusted capacity,not run,not recorded,133.76x267.84,lane rows to their band's outer edge; 3 um soft blockage round the keep-out
+trial-15,2026-12-21,3b432c4,uncommitted,global route,83401,not recorded,not recorded,not recorded,not recorded,4 edges over adjusted capacity,not run,not recorded,131.49x262.98,generalized RTL with the link reset; lane bands at least a macro row and a 1 um channel
+trial-16,2026-12-21,3b432c4,uncommitted,global route,83401,not recorded,not recorded,not recorded,not recorded,8 edges over adjusted capacity,not run,not recorded,131.49x262.98,routability-driven placement and a 4 um halo; rejected
+trial-17,2026-12-21,3b432c4,uncommitted,global route,83401,not recorded,not recorded,not recorded,not recorded,2 edges over adjusted capacity,not run,not recorded,131.49x262.98,clock pin 6 um clear of the keep-out; gap between stacked rows blocked on M1 to M4 (2 edges) against a 1 um channel (2 edges); channel kept
+trial-18,2026-12-21,3b432c4,uncommitted,global route,83401,not recorded,not recorded,not recorded,not recorded,7 edges over adjusted capacity,not run,not recorded,131.49x262.98,6 um soft halo (7 edges) and routability-driven placement (7 edges) tried apart; both rejected
+trial-19,2026-12-21,3b432c4,uncommitted,global route,83401,not recorded,not recorded,not recorded,not recorded,14 edges over adjusted capacity,not run,not recorded,131.49x262.98,trace row kept west with its pairs 2 um apart; their facing pins overflowed; rejected
+trial-20,2026-12-21,3b432c4,uncommitted,global route,83401,not recorded,not recorded,not recorded,not recorded,3 edges over adjusted capacity,not run,not recorded,131.49x262.98,trace row kept west with its pairs 5% of the core apart; 15 um channel to the keep-out
+trial-21,2026-12-21,3b432c4,uncommitted,placement,83401,not run,not run,not run,not run,not run,not run,not recorded,131.49x262.98,keep-out routing blockage widened to whole gcells; rails of the end cells cut off; rejected
+trial-22,2026-12-21,3b432c4,uncommitted,global route,83401,not recorded,not recorded,not recorded,not recorded,2 edges over adjusted capacity,not run,not recorded,131.49x262.98,middle band's corners beside the keep-out guided to lanes B and C; keep-out corners clear
+trial-23,2026-12-21,3b432c4,uncommitted,global route,83401,not recorded,not recorded,not recorded,not recorded,6 edges over adjusted capacity,not run,not recorded,131.49x262.98,keep-out aligned to the router's gcell grid; rejected
+trial-24,2026-12-21,3b432c4,65d395e,routed and GDS,83401,16.4,0.0,0,+13.1 SS / +3.4 FF,1 edge over adjusted capacity,0,not recorded,131.49x262.98,lane rows alternate between north and south band edges so stacked rows stand 2 um apart; all SRAM clocks at the tree mean
+trial-25,2026-12-21,3b432c4,2aa3e48,routed and GDS,83401,11.3,0.0,0,+15.8 SS / +4.7 FF,2 edges over adjusted capacity,0,not recorded,131.49x262.98,tree stage builds written offsets (+15 ps on the quarter-sine Q macros); 4 SRAM clock pins 16.6 to 27.2 ps early after routing on long pin wires
+trial-26,2026-12-21,3b432c4,fd41f54,routed and GDS,83401,7.3,0.0,0,+16.8 SS / +4.3 FF,1 edge over adjusted capacity,0,14112,131.49x262.98,tree stage aims at the routed drift of the pin wire; every SRAM clock within 7.7 ps of its written offset; full sign-off run
