@@ -1,5 +1,5 @@
 Four-lane layout, runs trial-12 to trial-26
-==========================================
+===========================================
 
 These runs took the four-lane block from the new floorplan to a routed, filled and merged GDS on eight threads. Trial-12 used the landed RTL at LANES = 4 (89,833 cells). From trial-15 on the netlist is the generalized RTL with the link reset fixed (83,401 cells), which shrank the outline from 133.8 x 267.8 um to 131.5 x 263.0 um of core. Most runs were judged at global routing, which takes under four minutes from the floorplan, and only the candidates were routed. The table of every run is in ``runs.csv``.
 
