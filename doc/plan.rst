@@ -298,7 +298,7 @@ Clocks and resets
      - West edge
      - Local tree over the ring interface
 
-The first plan scheduled the SRAM clock pins early by about 40 ps at SS (about 22 ps at FF), to give the read data more time. In the RTL as built the read data reaches its register with more than 250 ps to spare, while the address path carries the Q arm's skew add and the fold and is the longest path into the macros. An early macro clock only moves that miss, so the schedule now starts with every SRAM clock pin at the tree mean at both corners. The written schedule gives each offset at SS and FF, and each routed arrival is held within 15 ps of its written value at that corner. Port registers stay within 30 ps of the tree mean, and other registers within 60 ps of each other.
+The written skew schedule gives every SRAM clock pin one designed offset from its tree's mean register arrival, chosen at SS, because one branch cannot take independent offsets at two corners. A macro is the capture of its address and write paths and the launch of its read path. A late macro clock helps the address path and costs the read path and, at FF, the hold on every macro input. The address path (phase, skew add and fold) is the long side into the quarter-sine Q macros, at about +25 ps at SS with every pin at the mean, while their read data has over 200 ps to spare, so those four pins are written +15 ps late. Trace macro 3 is also written +15 ps, because no clk_mon leaf stands near its pin and the trace paths have over 1.7 ns of slack. Every other pin is written at the mean, where its paths close. The tree stage hangs each macro's own clock buffer on a net of the register tree, with delay cells where needed, and aims it at the written offset plus the routed drift of the wire to the pin (about a third of a picosecond early a micron). The schedule's check holds every routed arrival within 15 ps of its written value at SS, and within 100 ps of the tree mean at SS and FF, and hold at FF is repaired against the arrivals as built. Port registers stay within 30 ps of the tree mean, and other registers within 60 ps of each other.
 
 Clock gates are ICGx1_ASAP7_75t_R behind ``lancelet_clock_gate``, with the test enable on ``scan_en``. Each lane has one gate for its datapath, and each bank of ring-written registers has one on its write enable. Every gate enable includes the domain's synchronized reset, so a gated register always sees its reset.
 
