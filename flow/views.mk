@@ -47,7 +47,8 @@ endef
 
 # Abstract and netlist
 # The abstract writer blocks every layer in use over the whole die, M8 and M9 included. The supply
-# pins are then cut out of the M8 and M9 obstructions, so that the top reaches them.
+# pins are then cut out of the M8 and M9 obstructions, so that the top reaches them, and the keep-out
+# out of M1 to M7, which the block leaves free for the DAC's PLL.
 RAW_LEF := $(VIEWS_RUN)/abstract.lef
 RAW_NETLIST := $(VIEWS_RUN)/routed.v
 $(eval $(call view_session,abstract,$(RAW_LEF),,VIEW=abstract NETLIST_FILE=$(RAW_NETLIST),))
@@ -56,7 +57,8 @@ $(RAW_NETLIST): $(RAW_LEF)
 
 VIEW_LEF := $(VIEWS_DIR)/$(DESIGN_TOP).lef
 $(VIEW_LEF): $(RAW_LEF) scripts/views.py
-	$(VIEWS_TOOL) abstract $< $@ --open-layers M8 M9 --header "$(VIEW_HEADER)"
+	$(VIEWS_TOOL) abstract $< $@ --open-layers M8 M9 --blockages-from $(VIEWS_FROM)/final.def \
+		--header "$(VIEW_HEADER)"
 
 # Layout and netlist with fill, and copies without it
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(VIEWS_RUN)/layout.sha256
@@ -120,14 +122,14 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds _nofill.gds .v _nofill.
 # the clocks of each mode.
 CHECK_VIEWS = python3 scripts/check_views.py --top $(DESIGN_TOP) --modes $(VIEW_MODES) \
 	--tech-lef $(TECH_LEF_FILE) --lib $(LAYOUT_SLOW_LIB_FILES) $(MACRO_LIB_FILES) --fill-cells $(FILL_CELLS)
-check_views = $(CHECK_VIEWS) --corners $(2) --work $(VIEWS_RUN)/$(3) $(1)
+check_views = $(CHECK_VIEWS) --corners $(2) --work $(VIEWS_RUN)/$(3) $(4) $(1)
 
 .PHONY: views check-views check-views-case views-commit
 views: $(VIEW_FILES) ## hand-off views of the routed block: GDS, netlist, SPEF, SDC, LEF, Liberty
-	$(call check_views,$(VIEWS_DIR),$(VIEW_CORNERS),check)
+	$(call check_views,$(VIEWS_DIR),$(VIEW_CORNERS),check,--keepout-from $(VIEWS_FROM)/final.def)
 
 check-views: ## check the hand-off views without building them
-	$(call check_views,$(VIEWS_DIR),$(VIEW_CORNERS),check)
+	$(call check_views,$(VIEWS_DIR),$(VIEW_CORNERS),check,--keepout-from $(VIEWS_FROM)/final.def)
 
 # The bad set is a small block with one pin off its edge, one port without arcs, one port missing from
 # a model and a mode without its clock. The check must refuse exactly those. Its layouts are drawn by

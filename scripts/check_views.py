@@ -8,6 +8,7 @@ from collections import defaultdict
 from pathlib import Path
 
 from check_floorplan import PIN_SIDES, SIGNAL_LAYERS
+from views import routing_blockages
 
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
@@ -275,9 +276,16 @@ def check_lef(args, views, ports, fail):
             supply[layer].insert(db.Box(*box))
 
     # Obstructions
+    # The layout's own routing blockages (the keep-out) are left open to the top, and nothing else is.
+    keepout = defaultdict(db.Region)
+    if args.keepout_from:
+        for layer, region in routing_blockages(args.keepout_from).items():
+            keepout[layer] = region
     for layer in SIGNAL_LAYERS:
-        if not (die - obstructions[layer]).is_empty():
-            fail(f"lef: {layer} is not obstructed over the whole block")
+        if not (die - obstructions[layer] - keepout[layer]).is_empty():
+            fail(f"lef: {layer} is not obstructed over the whole block outside the keep-out")
+        if not (obstructions[layer] & keepout[layer]).is_empty():
+            fail(f"lef: {layer} is obstructed in the keep-out, which the block leaves free")
     for layer in OPEN_LAYERS:
         if not (die - obstructions[layer] - supply[layer]).is_empty():
             fail(f"lef: {layer} is open outside the supply pins")
@@ -534,6 +542,7 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty files that link the netlist")
     parser.add_argument("--fill-cells", nargs="+", required=True)
     parser.add_argument("--work", required=True, help="folder for the tools' scripts and logs")
+    parser.add_argument("--keepout-from", help="routed DEF whose routing blockages the abstract must leave open")
     args = parser.parse_args()
     return check_command(args)
 

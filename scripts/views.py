@@ -111,9 +111,40 @@ def flatten_command(args):
 
 
 # Abstract LEF
-def open_supply_pins(text, layers):
-    """Cuts the supply pin shapes out of the die-wide obstruction on each of the given layers."""
+def routing_blockages(def_path):
+    """The layout's routing blockages, by layer, in thousandths of a micron."""
     import klayout.db as db
+
+    blockages = {}
+    units = None
+    in_blockages = False
+    with open(def_path) as layout:
+        for line in layout:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[:1] == ["BLOCKAGES"]:
+                in_blockages = True
+            elif words[:2] == ["END", "BLOCKAGES"]:
+                break
+            elif in_blockages and words[:2] == ["-", "LAYER"]:
+                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                if len(numbers) != 4 or "RECT" not in words:
+                    raise ViewError(f"unparsed routing blockage in {def_path}: {line.strip()}")
+                if units is None:
+                    raise ViewError(f"{def_path} gives no units before its blockages")
+                x1, y1, x2, y2 = (round(number * 1000 / units) for number in numbers)
+                blockages.setdefault(words[2], db.Region()).insert(db.Box(x1, y1, x2, y2))
+    return blockages
+
+
+def open_supply_pins(text, layers, blockages=None):
+    """Cuts the supply pin shapes out of the die-wide obstruction on each of the given layers, and on
+    the layers that the layout blocks for its own routing, the blocked areas, which hold no metal of it."""
+    import klayout.db as db
+
+    blockages = blockages or {}
+    layers = list(layers) + [layer for layer in blockages if layer not in layers]
 
     lines = text.splitlines(keepends=True)
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.MULTILINE)
@@ -125,6 +156,8 @@ def open_supply_pins(text, layers):
 
     # Supply pin shapes by layer
     pins = {layer: db.Region() for layer in layers}
+    for layer, region in blockages.items():
+        pins[layer] += region
     in_supply, layer = False, None
     for line in lines:
         words = line.split()
@@ -177,7 +210,8 @@ def open_supply_pins(text, layers):
 def abstract_command(args):
     text = Path(args.raw).read_text()
     try:
-        text = open_supply_pins(text, args.open_layers)
+        blockages = routing_blockages(args.blockages_from) if args.blockages_from else {}
+        text = open_supply_pins(text, args.open_layers, blockages)
     except ViewError as error:
         print(f"FAIL  {error}")
         return 1
@@ -247,6 +281,7 @@ def main():
     sub.add_argument("raw")
     sub.add_argument("output")
     sub.add_argument("--open-layers", nargs="+", default=["M8", "M9"])
+    sub.add_argument("--blockages-from", help="routed DEF whose routing blockages are opened too (the keep-out)")
     sub.add_argument("--header", required=True)
     sub.set_defaults(run=abstract_command)
 

@@ -1674,19 +1674,33 @@ MACRO lancelet
     LAYER SLVTP ;
      RECT  0 0 135.81 267.3 ;
     LAYER M1 ;
-     RECT  0 0 135.81 267.3 ;
+     RECT  103.65 0 135.81 121.65 ;
+     RECT  0 0 103.65 145.65 ;
+     RECT  0 145.65 135.81 267.3 ;
     LAYER M2 ;
-     RECT  0 0 135.81 267.3 ;
+     RECT  103.65 0 135.81 121.65 ;
+     RECT  0 0 103.65 145.65 ;
+     RECT  0 145.65 135.81 267.3 ;
     LAYER M3 ;
-     RECT  0 0 135.81 267.3 ;
+     RECT  103.65 0 135.81 121.65 ;
+     RECT  0 0 103.65 145.65 ;
+     RECT  0 145.65 135.81 267.3 ;
     LAYER M4 ;
-     RECT  0 0 135.81 267.3 ;
+     RECT  103.65 0 135.81 121.65 ;
+     RECT  0 0 103.65 145.65 ;
+     RECT  0 145.65 135.81 267.3 ;
     LAYER M5 ;
-     RECT  0 0 135.81 267.3 ;
+     RECT  103.65 0 135.81 121.65 ;
+     RECT  0 0 103.65 145.65 ;
+     RECT  0 145.65 135.81 267.3 ;
     LAYER M6 ;
-     RECT  0 0 135.81 267.3 ;
+     RECT  103.65 0 135.81 121.65 ;
+     RECT  0 0 103.65 145.65 ;
+     RECT  0 145.65 135.81 267.3 ;
     LAYER M7 ;
-     RECT  0 0 135.81 267.3 ;
+     RECT  103.65 0 135.81 121.65 ;
+     RECT  0 0 103.65 145.65 ;
+     RECT  0 145.65 135.81 267.3 ;
     LAYER M8 ;
      RECT  0 0 135.81 267.3 ;
     LAYER M9 ;
