@@ -136,7 +136,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - A pin written at 0 ps for SS and -30 ps for FF gets about 0 ps at both corners from one balanced branch, so independent offsets at two corners cannot be built.
      - serious
      - One designed offset per pin, chosen at SS and written with its routed arrivals at SS and FF; the tree stage builds any written offset
-     - ``make check-clock-schedule`` on run trial-26: five pins written at +15 ps land at +12.1 to +19.0 ps at SS, and every pin within 7.7 ps of its written offset at SS and within 19.1 ps of the tree mean at SS and FF; table ``views/clock_schedule_routed.csv``
+     - ``make check-clock-schedule`` on run trial-26: five pins written at +15 ps land at +12.1 to +19.1 ps at SS, and every pin within 7.7 ps of its written offset at SS and within 19.1 ps of the tree mean at SS and FF; table ``views/clock_schedule_routed.csv``
    * - R3-3
      - The review's first wording had an early macro clock costing the macro's input hold, where a late one does, on every input pin.
      - minor
