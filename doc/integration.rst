@@ -8,7 +8,7 @@ Outline and pins
 
 The die is 135.81 um wide and 267.30 um tall (36,302 um2), with a 2.16 um margin around the core. The origin is the south-west corner, and every position below is in um from it. The long edges face east and west, and the east edge abuts the DAC.
 
-The DAC's PLL sits in a keep-out centered on the east edge. The keep-out is 30 um deep from the core edge and 24 um tall (x = 103.65 to 133.65, y = 121.65 to 145.65) and holds no cells. Routing on M1 to M7 is blocked there out to the die edge, while the block's M8 and M9 supply mesh passes over it. The abstract leaves M1 to M7 open over the keep-out, out to the die edge, and obstructs them everywhere else. Its implant layers and M8 stay blocked over the whole outline, and M9 is open only outside the supply straps, so a top that places the PLL in the keep-out must still let it overlap the block's outline.
+The DAC's PLL sits in a keep-out centered on the east edge. The keep-out is 30 um deep from the core edge and 24 um tall (x = 103.65 to 133.65, y = 121.65 to 145.65) and holds no cells. Routing on M1 to M7 is blocked there out to the die edge, while the block's M8 and M9 supply mesh passes over it. The abstract leaves M1 to M7 open over the keep-out, out to the die edge, and obstructs them everywhere else. Its implant layers stay blocked over the whole outline, and M8 and M9 everywhere but over the supply pins, so a top that places the PLL in the keep-out must still let it overlap the block's outline.
 
 Signal pins are 24 nm wide. East and west pins are on M4, north and south pins on M5.
 
