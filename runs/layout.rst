@@ -36,7 +36,7 @@ Each later run moved the overflow somewhere else, always one track on a few edge
 * Two lane rows stacked in x stood under a micron apart, and the gap drew routes into the pin escapes at the macro edges. Lane bands are now at least a macro row, a setback and a 1 um channel, and the rows alternate between the north and the south edge of their bands, so the rows of A and B, and of C and D, stand 2 um or more apart (trial-15, trial-24). Blocking the gap on M1 to M4 instead gave no better result (trial-17).
 * Routes turned round the keep-out's corners. A 3 um soft blockage keeps global placement back from the keep-out (trial-14), the clock pin moved 6 um clear of its north-west corner (trial-17), and the first placement now guides the middle band's corners north and south of the keep-out to lanes B and C, whose output stages talk to the DAC pins beside them, so shared logic there no longer reaches the rest of the band round the corners (trial-22).
 
-Routability-driven placement and a 6 um halo made things worse (trial-16, trial-18), and so did a keep-out aligned to the router's 0.57 um gcells (trial-23). Widening only the keep-out's routing blockage to whole gcells cut the rails of the rows' end cells from the supply (trial-21).
+Routability-driven placement and a 6 um halo made things worse (trial-16, trial-18), and so did a keep-out aligned to the router's 0.57 um gcells (trial-23). Widening only the keep-out's routing blockage to whole gcells cut the rails of the rows' end cells from the supply (trial-21). Holding back 30% of the capacity in a 1.2 um ring round the keep-out spread the overflow to 32 edges along its sides (trial-27), so the demand at its corners is the pins of the cells placed beside it rather than routes passing by.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
-Sign-off of trial-11
-====================
+Sign-off of the eight-lane block, trial-11
+==========================================
 
 The sign-off command was run in full on the routed layout of trial-11 (``signoff run signoff/lancelet.toml --record -j 4``, with ``-D synthesis`` and ``-D layout`` pointing at a copy of that run's synthesized netlist, final DEF, GDS and netlist, so that the flow could go on meanwhile). The configuration was that of commit 9a65731, and the flow of commit b4ca390 rebuilds the same DEF byte for byte. It covers both modes, ``func`` and ``shift``, at SS, TT and FF with the extracted parasitics.
 
