@@ -150,16 +150,18 @@ foreach box [list \
   $blockage setSoft
 }
 
-# Rows that reach into the keep-out end at its west side.
+# Rows that reach into the keep-out or within 1.2 um of it end 1.2 um west of it. The pins of cells
+# placed against its edges overflowed global routing at its corners.
+set clearance 1.2
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [dbu $keepout_ly] || [$box yMin] >= [dbu $keepout_uy]} {
+  if {[$box yMax] <= [dbu [expr {$keepout_ly - $clearance}]] || [$box yMin] >= [dbu [expr {$keepout_uy + $clearance}]]} {
     continue
   }
   set name [$row getName]
   set origin [$row getOrigin]
   set orient [$row getOrient]
-  set sites [expr {([dbu $keepout_lx] - [lindex $origin 0]) / [$site getWidth]}]
+  set sites [expr {([dbu [expr {$keepout_lx - $clearance}]] - [lindex $origin 0]) / [$site getWidth]}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
 }
