@@ -225,8 +225,8 @@ CI_CASES = check-place-timing-case check-floorplan-case check-route-case check-c
 CI_LAYOUT = place-report check-place-timing check-floorplan early-place route check-route gds \
 	check-clock-tree check-clock-schedule check-cells check-scan-shift check-scan-shift-case check-reset-routed \
 	views equiv-final
-# The routed equivalence proof's bad case takes about ten minutes, so it stays a target of its own
-# (make equiv-final-case), run and recorded once, and is not repeated on every landing.
+# The routed equivalence proof's bad case took about ten minutes at eight lanes, so it stays a target of
+# its own (make equiv-final-case), run and recorded once, and is not repeated on every landing.
 ci: check-tools rtl-read model units units-case signoff-function bench-sim bench-case check-reset-rtl \
 	synth check-reset-netlist equiv-synth $(CI_LAYOUT) $(CI_CASES) ## what CI runs on every landing
 

@@ -1,7 +1,7 @@
 Lancelet-DDS integration notes
 ==============================
 
-Lancelet-DDS is delivered as one flat hard block, ``lancelet``, built with LANES = 4 and RING_ID = 1. It sits beside the transmit DAC, which it feeds with 5.9 GS/s on each arm, and also connects to the monitor ADC, the bias DAC and the register ring. The block contains 20 SRAM macros. Layout figures are from run trial-26, the routed layout that the committed views were written from.
+Lancelet-DDS is delivered as one flat hard block, ``lancelet``, built with LANES = 4 and RING_ID = 1. It sits beside the transmit DAC, which it feeds with 5.9 GS/s on each arm, and also connects to the monitor ADC, the bias DAC and the register ring. The block contains 20 SRAM macros. Layout figures are from run trial-28, the routed layout that the committed views were written from.
 
 Outline and pins
 ----------------
@@ -12,7 +12,7 @@ The DAC's PLL sits in a keep-out centered on the east edge. The keep-out is 30 u
 
 Signal pins are 24 nm wide. East and west pins are on M4, north and south pins on M5.
 
-.. list-table:: Pin groups of run trial-26
+.. list-table:: Pin groups of run trial-28
    :header-rows: 1
    :widths: 40 10 10 40
 
@@ -83,7 +83,7 @@ Signal pins are 24 nm wide. East and west pins are on M4, north and south pins o
 
 The DAC bus follows the DAC's own order from north to south. Lane 0 is at the top, each lane gives its I word before its Q word, and each word starts with bit 9. Lane k drives ``dac_i[10k+9:10k]`` and ``dac_q[10k+9:10k]``, so the east edge reads ``dac_i[9]`` to ``dac_i[0]``, ``dac_q[9]`` to ``dac_q[0]``, ``dac_i[19]`` and so on down to ``dac_q[30]``. Lanes 0 and 1 are north of the keep-out and lanes 2 and 3 south of it, each lane in front of its own band. The pitch is about 2.06 um within a lane (2.3 um in lane 3).
 
-.. list-table:: DAC pins of run trial-26, east edge
+.. list-table:: DAC pins of run trial-28, east edge
    :header-rows: 1
 
    * - Lane
@@ -114,7 +114,7 @@ Clocks
 
 The three clocks are asynchronous to each other. Each has its own tree, and every register has a synchronous reset, so the clocks must run while a reset is held.
 
-.. list-table:: Clock insertion of run trial-26 (ps)
+.. list-table:: Clock insertion of run trial-28 (ps)
    :header-rows: 1
    :widths: 12 28 12 16 16 16
 
@@ -127,27 +127,27 @@ The three clocks are asynchronous to each other. Each has its own tree, and ever
    * - ``clk_core``
      - DAC PLL divided by 8, east edge beside the keep-out
      - 677.966
-     - 245.6 / 144.0
-     - 216.0 to 286.4
-     - 125.2 to 172.6
+     - 238.8 / 141.1
+     - 206.3 to 283.6
+     - 122.1 to 169.6
    * - ``clk_mon``
      - monitor ADC, south edge
      - 2,500
-     - 174.6 / 105.0
-     - 157.1 to 205.6
-     - 92.7 to 131.3
+     - 176.3 / 103.5
+     - 157.7 to 196.4
+     - 90.5 to 128.7
    * - ``clk_ring``
      - register ring, west edge
      - 5,000
-     - 133.1 / 80.0
-     - 119.6 to 147.2
-     - 72.0 to 88.3
+     - 127.6 / 76.4
+     - 114.6 to 140.8
+     - 68.8 to 84.0
 
 Arrivals are measured from the block's clock pin with 5% on-chip variation, early and late, so the pin arrivals run from the earliest early to the latest late arrival at any register or SRAM clock pin. The mean register arrival is the mean of the registers' midpoints, SRAMs left out, and it is the edge that every port budget counts from. The timing models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on each clock pin, indexed by the input slew.
 
 The clock tree check holds ``clk_core`` to the plan. Its figures at SS are below, and the FF figures come from the same arrival files.
 
-.. list-table:: ``clk_core`` tree of run trial-26 (ps)
+.. list-table:: ``clk_core`` tree of run trial-28 (ps)
    :header-rows: 1
 
    * - Figure
@@ -155,19 +155,19 @@ The clock tree check holds ``clk_core`` to the plan. Its figures at SS are below
      - FF
      - Limit at SS
    * - Latest late arrival
-     - 286.4
-     - 172.6
+     - 283.6
+     - 169.6
      - 380
    * - Spread of register midpoints
-     - 19.9
-     - 19.4
+     - 34.5
+     - 24.5
      - 60
    * - Port registers against the mean
-     - -6.6 to +3.0
-     - -3.1 to +5.0
+     - -10.5 to -0.9
+     - -6.4 to +3.0
      - within 30
 
-The DAC samples the block's outputs with its own copy of ``clk_core``, and no clock is forwarded. The DAC bus and ``mark_start`` are launched by port registers that see the clock at the ``clk_core`` pin plus the mean insertion, 245.6 ps at SS and 144.0 ps at FF. The top must balance the DAC's sampling clock to that edge. Everything outside the block, meaning the wire, the DAC's setup time, the skew between the DAC's clock and that edge, and the top's own margin, must fit in the 240 ps output budget. The minimum budget is 0 ps, so the DAC's clock may lag that edge by no more than the shortest outside path less the DAC's hold time. Note that the insertion shrinks by about 100 ps from SS to FF, and the top's tree to the DAC has to track it at every corner.
+The DAC samples the block's outputs with its own copy of ``clk_core``, and no clock is forwarded. The DAC bus and ``mark_start`` are launched by port registers that see the clock at the ``clk_core`` pin plus the mean insertion, 238.8 ps at SS and 141.1 ps at FF. The top must balance the DAC's sampling clock to that edge. Everything outside the block, meaning the wire, the DAC's setup time, the skew between the DAC's clock and that edge, and the top's own margin, must fit in the 240 ps output budget. The minimum budget is 0 ps, so the DAC's clock may lag that edge by no more than the shortest outside path less the DAC's hold time. Note that the insertion shrinks by about 100 ps from SS to FF, and the top's tree to the DAC has to track it at every corner.
 
 The same rule applies to the trigger and marker on ``clk_core`` and, with much more room, to the ports of ``clk_mon`` and ``clk_ring``.
 
@@ -257,7 +257,7 @@ Scan
 
 The block has 16 scan chains, and each stays in one clock domain.
 
-.. list-table:: Scan chains of run trial-26
+.. list-table:: Scan chains of run trial-28
    :header-rows: 1
 
    * - Chains
@@ -317,7 +317,7 @@ The SRAM clock pins are placed on the register trees with an offset from the tre
 
 Fifteen pins are written at the tree mean. Five are written 15 ps late at SS. The four quarter-sine Q macros are late because their address path (phase, skew add and fold) is the worst path into the macros and the read path has over 200 ps to give. Trace macro 3 is late because no ``clk_mon`` leaf stands within 50 um of its pin, and the trace paths have over 1.7 ns of slack.
 
-.. list-table:: Late SRAM clock pins of run trial-26 (ps from the tree mean)
+.. list-table:: Late SRAM clock pins of run trial-28 (ps from the tree mean)
    :header-rows: 1
 
    * - Macro
@@ -326,26 +326,26 @@ Fifteen pins are written at the tree mean. Five are written 15 ps late at SS. Th
      - Routed at FF
    * - Quarter sine Q, lane 0
      - +15
-     - +12.1
-     - +14.4
+     - +11.4
+     - +14.5
    * - Quarter sine Q, lane 1
      - +15
-     - +17.8
-     - +14.0
+     - +13.9
+     - +6.7
    * - Quarter sine Q, lane 2
      - +15
-     - +19.1
-     - +16.4
+     - +18.8
+     - +13.5
    * - Quarter sine Q, lane 3
      - +15
-     - +19.0
-     - +13.1
+     - +12.8
+     - +12.7
    * - Trace macro 3
      - +15
-     - +16.1
-     - +17.5
+     - +6.1
+     - +17.2
 
-Every pin lands within 7.7 ps of its written offset at SS, against a tolerance of 15 ps, and within 19.1 ps of the tree mean at SS and at FF. The FF offsets are recorded but not designed. The late offsets cost hold margin on the macros' inputs, which hold repair pays for at FF (hold at FF is +4.3 ps in trial-26). The schedule is already in the netlist, the parasitics and the models, so the top needs nothing extra for it. The table is there so that the offsets are not mistaken for skew to be fixed.
+Every pin lands within 8.9 ps of its written offset at SS, against a tolerance of 15 ps, and within 18.8 ps of the tree mean at SS and at FF. The FF offsets are recorded but not designed. The late offsets cost hold margin on the macros' inputs, which hold repair pays for at FF (hold at FF is +5.5 ps in trial-28). The schedule is already in the netlist, the parasitics and the models, so the top needs nothing extra for it. The table is there so that the offsets are not mistaken for skew to be fixed.
 
 SRAM views
 ----------

@@ -1,4 +1,4 @@
-Four-lane layout, runs trial-12 to trial-26
+Four-lane layout, runs trial-12 to trial-28
 ===========================================
 
 These runs took the four-lane block from the new floorplan to a routed, filled and merged GDS on eight threads. Trial-12 used the landed RTL at LANES = 4 (89,833 cells). From trial-15 on the netlist is the generalized RTL with the link reset fixed (83,401 cells), which shrank the outline from 133.8 x 267.8 um to 131.5 x 263.0 um of core. Most runs were judged at global routing, which takes under four minutes from the floorplan, and only the candidates were routed. The table of every run is in ``runs.csv``.
@@ -62,8 +62,11 @@ Routability-driven placement and a 6 um halo made things worse (trial-16, trial-
    * - trial-26
      - tree stage with the written schedule
      - 1 (keep-out's north-west corner)
+   * - trial-28
+     - rows stop 1.2 um short of the keep-out
+     - 0 in the first route, 1 after the repair's reroute
 
-One edge remains at a corner of the keep-out, in the first route and, in trial-26, after the repair's incremental reroute too. It is one track over the adjusted capacity with free tracks left, detailed routing of trial-26 ends with no violation and no unrouted net, and the item stays open in ``signoff/pending`` under ``global_route_overflow``. The global route stage writes its congestion report, and ``make check-route`` fails on any overflow that the pending list does not name.
+Trial-26 still left one edge at a corner of the keep-out, in the first route and after the repair's incremental reroute. Holding back capacity round the keep-out only spread the overflow along its sides (trial-27), which showed that the demand was the pins of the cells placed against its edges. In trial-28 the rows that reach within 1.2 um of the keep-out end 1.2 um west of it, and the first global route has no edge over the adjusted capacity. The repair's incremental reroute, which detailed routing follows, leaves one edge one track over in the channel between the trace row and the keep-out (x 95.2 um, y 126.0 um), with free tracks left. Moving the trace row further west, to leave that channel 19 um wide, gave 2 and 3 edges instead. Detailed routing of trial-28 ends with no violation and no unrouted net, and the item stays open in ``signoff/pending`` under ``global_route_overflow``. The global route stage writes its congestion report, which the incremental reroute overwrites, and ``make check-route`` fails on any overflow that the pending list does not name.
 
 SRAM clock schedule
 -------------------
@@ -103,22 +106,26 @@ Trial-26 aims each tap and delay chain at the written offset plus that drift. Tr
      - not checked
      - 3.36%
 
-Trial-26
+Trial-28
 --------
 
-All figures by the flow's own extraction and the project's checks on trial-26:
+Trial-28 is the release layout. All figures are by the flow's own extraction and the project's checks:
 
 .. code-block:: text
 
-   PASS insertion at slow: latest late arrival 286.4 ps at gen_lane[2].u_lane.u_qsine_q.u_ram/clk, limit 380 ps
-   PASS port-registers at slow: 85 within 6.6 ps of the tree mean, limit 30 ps
-   PASS register-spread at slow: 13075 registers within 19.9 ps, limit 60 ps
-   PASS schedule-tracking: routed offsets within 7.7 ps of the written ones at SS, limit 15 ps
-   PASS slvt-share: 6.47% of 95,829 instances, limit 25%
-   PASS hold-buffers: 6,047 buffers, 474.2 um2, 3.36% of 14111.6 um2 of standard cells
-   PASS utilization: 67.1% of 33,859 um2 (core less 720 um2 of keep-out)
+   PASS insertion at slow: latest late arrival 283.6 ps at u_sequencer.p0[16]$_SDFFE_PP0P_/CLK, limit 380 ps
+   PASS port-registers at slow: 85 within 10.5 ps of the tree mean, limit 30 ps
+   PASS register-spread at slow: 13075 registers within 34.5 ps, limit 60 ps
+   PASS schedule-tracking: routed offsets within 8.9 ps of the written ones at SS, limit 15 ps
+   PASS schedule-bound: routed offsets within 18.8 ps of the tree mean at SS and FF, limit 100 ps
+   PASS slvt-share: 5.82% of 96,701 instances, limit 25%
+   PASS hold-buffers: 6,676 buffers, 532.5 um2, 3.76% of 14170.8 um2 of standard cells
+   PASS utilization: 67.3% of 33,859 um2 (core less 720 um2 of keep-out)
+   PASS  setup/func/SS: worst slack 8.8 ps
+   PASS  hold/func/SS: worst slack 16.7 ps
+   PASS  hold/func/FF: worst slack 5.5 ps
    OPEN  global route: 1 gcell edges over the adjusted capacity, listed in signoff/pending
    PASS  router violations: 0
    PASS  unrouted signal nets: 0
 
-The clk_core tree is the tree builder's own, from the root beside the keep-out. The plan's trunk with one branch per lane band was not built, and the tree meets the insertion and skew limits without it. The routed netlist was proved equal to the RTL (``make equiv-final``), and the four-state reset check passes on the synthesized and the routed netlist. The sign-off command's result on trial-26 is in ``signoff.rst``.
+Against trial-26 the register spread grew from 19.9 to 34.5 ps and the port registers moved from within 6.6 to within 10.5 ps of the mean, both well inside their limits. The clk_core tree is the tree builder's own, from the root beside the keep-out. The plan's trunk with one branch per lane band was not built, and the tree meets the insertion and skew limits without it. The sign-off command's result, with the equivalence proof and the scan and reset checks of the routed netlist, is in the sign-off record of the four-lane block.

@@ -2,9 +2,9 @@
 
 Lancelet-DDS is the transmit waveform generator of a lidar transceiver: a multi-lane serrodyne chirp synthesizer with modulator bias control. Its lane count is its sizing parameter, and it is built with four lanes, each producing one I and one Q sample per 1.475 GHz core clock, so each arm of the optical IQ modulator gets 5.9 GS/s. A lane runs a quadratic-phase recursion, looks up cosine and sine in quarter-wave tables, scales and offsets the result and predistorts it through an arcsine table for the 10-bit DAC. A bias controller on the 400 MHz monitor clock holds the modulator at its operating point with three pilot dithers, and a byte-wide register ring at 200 MHz configures the block, loads its 16 table macros and reads back its 4 trace buffers. The block is one flat level on ASAP7.
 
-![Routed layout, run trial-26](runs/images/trial26_routed.png)
+![Routed layout, run trial-28](runs/images/trial28_routed.png)
 
-The picture shows the routed block of run trial-26 (135.8 x 267.3 um, 0.5 um a pixel) with cell density as a heat map and the power mesh and signal wires left out: the four lane bands with one row of four table macros each (A and C at the north edge of their band, B and D at the south edge), the four trace macros in the middle band, the PLL keep-out on the east edge, the clock nets, and the clock pins.
+The picture shows the routed block of run trial-28 (135.8 x 267.3 um, 0.5 um a pixel) with cell density as a heat map and the power mesh and signal wires left out: the four lane bands with one row of four table macros each (A and C at the north edge of their band, B and D at the south edge), the four trace macros in the middle band, the PLL keep-out on the east edge, the clock nets, and the clock pins.
 
 ## Status
 
@@ -14,31 +14,31 @@ The RTL was frozen at commit 23f9dd2 for eight lanes. The change to four lanes r
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Per-arm sample rate, lanes times the core clock (5.9 GS/s at four lanes) | 4 samples per cycle, RATE_FIGURE | sign-off goals check, trial-26 |
+| Per-arm sample rate, lanes times the core clock (5.9 GS/s at four lanes) | 4 samples per cycle, RATE_FIGURE | sign-off goals check, trial-28 |
 | Trigger to first DAC sample at most 20 cycles, marker on the same cycle | 20 cycles pin to pin, every profile and after each reset | bench `latency` |
-| Setup and hold in both modes at SS, TT and FF, 5% OCV, the specification's uncertainties | SLACK_FIGURES | sign-off slack check, trial-26 |
-| clk_core insertion at most 380 ps at SS | 286.4 ps latest arrival (an SRAM clock pin written +15 ps) | `make check-clock-tree`, trial-26 |
-| Skew 60 ps outside the schedule | registers within 19.9 ps at SS, port registers within 6.6 ps of the mean | `make check-clock-tree`, trial-26 |
-| Scheduled offsets within 100 ps of the tree mean, each routed within 15 ps of its written value | five pins written +15 ps; every SRAM clock pin routed within 7.7 ps of its written offset at SS, within 19.1 ps of the mean at SS and FF | `make check-clock-schedule`, trial-26 |
-| Hold buffers under 7% of standard-cell area | 3.36% (6,047 buffers) | `make check-cells`, trial-26 |
-| SLVT at most 25% of instances | 6.47% of 95,829 | `make check-cells`, trial-26 |
-| Static IR drop 3% per rail | IR_FIGURES | sign-off ir check, trial-26 |
-| Starting utilization 63% | 63.0% at the floorplan, 67.1% after routing | floorplan, `make check-cells`, trial-26 |
-| Die within 38,000 um2 (63% outline of the four-lane netlist) | 36,302 um2 | sign-off goals check, trial-26 |
-| Signals on M1 to M7, no router violation | M2 to M7, 0 violations, 0 unrouted nets | `make check-route`, trial-26 |
+| Setup and hold in both modes at SS, TT and FF, 5% OCV, the specification's uncertainties | SLACK_FIGURES | sign-off slack check, trial-28 |
+| clk_core insertion at most 380 ps at SS | 283.6 ps latest arrival | `make check-clock-tree`, trial-28 |
+| Skew 60 ps outside the schedule | registers within 34.5 ps at SS, port registers within 10.5 ps of the mean | `make check-clock-tree`, trial-28 |
+| Scheduled offsets within 100 ps of the tree mean, each routed within 15 ps of its written value | five pins written +15 ps; every SRAM clock pin routed within 8.9 ps of its written offset at SS, within 18.8 ps of the mean at SS and FF | `make check-clock-schedule`, trial-28 |
+| Hold buffers under 7% of standard-cell area | 3.76% (6,676 buffers) | `make check-cells`, trial-28 |
+| SLVT at most 25% of instances | 5.82% of 96,701 | `make check-cells`, trial-28 |
+| Static IR drop 3% per rail | IR_FIGURES | sign-off ir check, trial-28 |
+| Starting utilization 63% | 63.0% at the floorplan, 67.3% after routing | floorplan, `make check-cells`, trial-28 |
+| Die within 38,000 um2 (63% outline of the four-lane netlist) | 36,302 um2 | sign-off goals check, trial-28 |
+| Signals on M1 to M7, no router violation | M2 to M7, 0 violations, 0 unrouted nets | `make check-route`, trial-28 |
 | Spurs below -60 dBc in the bit-true model | -60.7 dBc worst at field 0.2 (tones of 2048 samples or longer), -86.1 dBc on a four-lane chirp | `make model` |
 | Coverage of 90% of lines and branches | COVERAGE_FIGURES | sign-off coverage check |
-| About 82,000 instances | 83,401 cells synthesized, 95,829 instances routed (fill and taps aside) | trial-26 |
+| About 82,000 instances | 83,401 cells synthesized, 96,701 instances routed (fill and taps aside) | trial-28 |
 
 Open items, each in `signoff/pending`:
 
-- Global routing of trial-26 leaves one gcell edge at the keep-out's north-west corner one track over the 15% adjusted capacity, with free tracks left. Detailed routing is clean. The floorplan changes that cleared the other overflows are in the run record of the four-lane layout.
+- The first global route of trial-28 is clean, but the repair's incremental reroute, which detailed routing follows, leaves one gcell edge one track over the 15% adjusted capacity, with free tracks left, in the channel between the trace row and the keep-out. Detailed routing is clean. The floorplan changes that cleared the other overflows are in the run record of the four-lane layout.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on every landing. At full size it runs the reference model; the lane and core unit benches at 4, 8 and 10 lanes; the sign-off command's lock, design, bench, coverage and mutant checks; the testbench in the simulator and its bad link case; the four-state reset check on the RTL and the synthesized netlist; synthesis and its equivalence proof; placement with the placed-timing and floorplan rule checks and the sign-off command's early checks on the placed DEF; the clock trees, routing, the routed ECO, fill and the GDS; the routed-layout, clock, schedule, cell-share, scan shift and four-state reset checks; the equivalence proof of the routed netlist; and the hand-off views with their check. Each project check is also seen to refuse a bad input (the `-case` targets). CI fails on negative slack by the flow's extraction, a router violation, an unrouted net or a global-route overflow unless `signoff/pending` lists it. CI_TIME
 
-The routed equivalence proof's bad case (`make equiv-final-case`, a netlist copy with one flop's D inverted) takes about ten minutes, so it is not part of CI. It was run once on trial-26 and refused the copy as expected (EQUIV_CASE).
+The routed equivalence proof's bad case (`make equiv-final-case`, a netlist copy with one flop's D inverted) took about ten minutes at eight lanes, so it is a target of its own and not part of CI. It was run once on trial-26 and refused the copy as expected (`dac_i_q[0]` inverted, NOT-EQUIVALENT, 3 minutes 21 seconds).
 
 `make signoff` is not part of CI: it builds the views, runs the sign-off command on the routed layout in both modes and all corners, records `runs/signoff.csv`, and then runs the project's checks of the same layout. SIGNOFF_TIME Other targets are listed by `make help`: `make model`, `make units`, `make synth`, `make place`, `make route`, `make gds`, `make views`, `make views-commit`, `make schedule-table`, `make measure`, `make picture-routed`, `make bench-sim`, `make check-reset`, `make check-scan-shift`.
 
