@@ -170,8 +170,10 @@ include tools/scan.mk
 SIGNOFF_SCRIPTS = check-route check-floorplan check-clock-tree check-clock-schedule check-cells check-scan-shift \
 	check-reset-routed
 .PHONY: signoff
+# SIGNOFF_FLAGS=--release holds the run to the release bars.
+SIGNOFF_FLAGS ?=
 signoff: $(PNR_RESULTS)/final.gds views ## every sign-off check on the routed layout, both modes, and the project's checks
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full -j 4 --record
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full -j 4 --record $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
 
 
