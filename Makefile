@@ -170,11 +170,14 @@ include tools/scan.mk
 SIGNOFF_SCRIPTS = check-route check-floorplan check-clock-tree check-clock-schedule check-cells check-scan-shift \
 	check-reset-routed
 .PHONY: signoff
-# SIGNOFF_FLAGS=--release holds the run to the release bars.
-SIGNOFF_FLAGS ?=
 signoff: $(PNR_RESULTS)/final.gds views ## every sign-off check on the routed layout, both modes, and the project's checks
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full -j 4 --record $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full -j 4 --record
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
+
+# The release bars compare the figures with the record that make signoff wrote, so they run apart.
+.PHONY: signoff-release
+signoff-release: $(PNR_RESULTS)/final.gds views ## every sign-off check at the release bars, against runs/signoff.csv
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff_release -j 4
 
 
 # Placed timing against the trial targets, and a bad summary that the check must refuse
