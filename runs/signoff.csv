@@ -1,18 +1,18 @@
 name,figure,value
-lancelet,bench_chirps_end_ns,84941.9
-lancelet,bench_chirps_start_ns,81766.1
-lancelet,bench_samples_per_cycle,8
-lancelet,cell_area_um2,23822
-lancelet,core_area_um2,57831.3
-lancelet,die_area_um2,60054
-lancelet,excepted_endpoints,796
+lancelet,bench_chirps_end_ns,87685.8
+lancelet,bench_chirps_start_ns,81866.1
+lancelet,bench_samples_per_cycle,4
+lancelet,cell_area_um2,14170.8
+lancelet,core_area_um2,34579.2
+lancelet,die_area_um2,36302
+lancelet,excepted_endpoints,812
 lancelet,exceptions,6
-lancelet,hold_slack_ns,0.001947
+lancelet,hold_slack_ns,0.005244
 lancelet,max_delays_ns,8.17797
 lancelet,period_ns,0.677966
-lancelet,power_mw,228.353
-lancelet,sample_rate_gsps,11.8
-lancelet,setup_slack_ns,0.011051
-lancelet,synth_cells,145914
-lancelet,timed_endpoints,97814
-lancelet,wire_length_um,1.0543e+06
+lancelet,power_mw,118.822
+lancelet,sample_rate_gsps,5.9
+lancelet,setup_slack_ns,0.012828
+lancelet,synth_cells,83381
+lancelet,timed_endpoints,66314
+lancelet,wire_length_um,622100
