@@ -107,3 +107,46 @@ The project's checks of the same layout, run by ``make signoff`` after the comma
    routed: every output known after reset
 
 The flow's own extraction reads setup 4 ps and hold at FF 0.3 ps below the command's, so the flow's figures are the more careful ones. The full run of trial-26 was stopped after 37 minutes, with its 20 finished checks passing, when trial-28 replaced it.
+
+Release bars
+------------
+
+``signoff run signoff/lancelet.toml --release`` ran on the same clone after the record was written, with a CI rehearsal of the final commit sharing the machine for its first 27 minutes, and took 84 minutes. It compares every figure with the record of the run above. It said:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 83 s
+   PASS  placement    4 of 4 items passed, 97 s
+   PASS  structure    6 of 6 items passed, 121 s
+   PASS  design       14 of 14 items passed, 130 s
+   PASS  grid         7 of 7 items passed, 176 s
+   PASS  equiv        6 of 6 items passed, 543 s
+   PASS  lvs          7 of 7 items passed, 642 s
+   PASS  electrical   13 of 13 items passed, 1070 s
+   PASS  parasitics   3 of 3 items passed, 1075 s
+   PASS  slack        36 of 36 items passed, 1081 s
+   PASS  corners      11 of 11 items passed, 1081 s
+   PASS  macros       11 of 11 items passed, 1340 s
+   PASS  bench        17 of 17 items passed, 1513 s
+   PASS  crossings    7 of 7 items passed, 2159 s
+   PASS  rtl          7 of 7 items passed, 2233 s
+   PASS  power        5 of 5 items passed, 2494 s
+   PASS  coverage     7 of 7 items passed, 2643 s
+   PASS  exceptions   3 of 3 items passed, 2668 s
+   PASS  constrained  19 of 19 items passed, 2669 s
+   PASS  clocks       22 of 22 items passed, 2669 s
+   PASS  sdc          22 of 22 items passed, 2669 s
+   PASS  routing      5 of 5 items passed, 2765 s
+   PASS  ir           2 of 2 items passed, 3181 s
+   PASS  gatesim      24 of 24 items passed, 4545 s
+   PASS  drc          3 of 3 items passed, 4765 s
+   PASS  mutants      2 of 2 items passed, 5038 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lancelet: 30 passed; not applicable: frozen, antenna, levels, faults

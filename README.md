@@ -38,11 +38,11 @@ Open items, each in `signoff/pending`:
 
 Release 1.0 is commit 5ec2c80, the commit from whose clean clone `make signoff` gave SIGNOFF PASS on trial-28 (run above, 74 minutes). It is tagged `v1.0` in this repository, which kept no tags before; where a copy carries no tags, the commit name stands. It contains the four-lane RTL (frozen at 3b432c4), the testbench, unit benches and model, the constraints by mode, the layout flow, the sign-off configuration with the locked limits, the committed hand-off views in `views/` (abstract LEF, functional Liberty at SS, TT and FF, and the routed SRAM clock schedule), the integration notes and the run records. `make views` rebuilds every view, GDS, netlists and SPEF included, from a clean clone, and sign-off proves the committed ones equal to the rebuilt ones. Later commits add `make signoff-release`, remove a smoke bench that no target ran, and bring this README and the records up to the release run. None of them changes an input of the layout, the views or the checks.
 
-The command's release bars (`signoff run signoff/lancelet.toml --release`, `make signoff-release`) compare every figure with the record that `make signoff` wrote, so they run apart from it. That run was started on the same clone once the record was written, and it had not finished when this README was written.
+The command's release bars (`signoff run signoff/lancelet.toml --release`, `make signoff-release`) compare every figure with the record that `make signoff` wrote, so they run apart from it. That run was made on the same clone once the record was written and gave **SIGNOFF PASS** at the release bars: 30 checks pass, the record's 19 figures among them, in 84 minutes (sign-off record of the four-lane block).
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on every landing. At full size it runs the reference model; the lane and core unit benches at 4, 8 and 10 lanes; the sign-off command's lock, design, bench, coverage and mutant checks; the testbench in the simulator and its bad link case; the four-state reset check on the RTL and the synthesized netlist; synthesis and its equivalence proof; placement with the placed-timing and floorplan rule checks and the sign-off command's early checks on the placed DEF; the clock trees, routing, the routed ECO, fill and the GDS; the routed-layout, clock, schedule, cell-share, scan shift and four-state reset checks; the equivalence proof of the routed netlist; and the hand-off views with their check. Each project check is also seen to refuse a bad input (the `-case` targets). CI fails on negative slack by the flow's extraction, a router violation, an unrouted net or a global-route overflow unless `signoff/pending` lists it. On a clean clone of this machine with an empty HOME it took 25 minutes while a sign-off run shared the cores, and rebuilt the DEF of trial-28 byte for byte.
+The test command is `make ci`, which `.ci/run` calls on every landing. At full size it runs the reference model; the lane and core unit benches at 4, 8 and 10 lanes; the sign-off command's lock, design, bench, coverage and mutant checks; the testbench in the simulator and its bad link case; the four-state reset check on the RTL and the synthesized netlist; synthesis and its equivalence proof; placement with the placed-timing and floorplan rule checks and the sign-off command's early checks on the placed DEF; the clock trees, routing, the routed ECO, fill and the GDS; the routed-layout, clock, schedule, cell-share, scan shift and four-state reset checks; the equivalence proof of the routed netlist; and the hand-off views with their check. Each project check is also seen to refuse a bad input (the `-case` targets). CI fails on negative slack by the flow's extraction, a router violation, an unrouted net or a global-route overflow unless `signoff/pending` lists it. On a clean clone of this machine with an empty HOME it took 25 to 27 minutes while a sign-off run shared the cores, and rebuilt the DEF of trial-28 byte for byte.
 
 The routed equivalence proof's bad case (`make equiv-final-case`, a netlist copy with one flop's D inverted) took about ten minutes at eight lanes, so it is a target of its own and not part of CI. It was run once on trial-26 and refused the copy as expected (`dac_i_q[0]` inverted, NOT-EQUIVALENT, 3 minutes 21 seconds).
 
