@@ -5,6 +5,8 @@ DESIGN_TOP := lancelet
 RESET_PORTS := rst_core_n rst_mon_n rst_ring_n
 THREADS ?= 8
 BUILD_DIR ?= build/$(DESIGN)
+# A clean checkout has no build folder; every rule below writes under it.
+$(shell mkdir -p build $(BUILD_DIR))
 
 include tools/tools.mk
 
