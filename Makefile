@@ -8,6 +8,10 @@ BUILD_DIR ?= build/$(DESIGN)
 # A clean checkout has no build folder; every rule below writes under it.
 $(shell mkdir -p build $(BUILD_DIR))
 
+# The kit's flow folder of the machine image, unless the environment names another
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 
 .DEFAULT_GOAL := help

@@ -1,5 +1,6 @@
 # Unit testbench of the lane: make -C tests/lane LANES=4
 ROOT  := $(abspath ../..)
+FLOW_HOME ?= /opt/orfs/flow
 LANES ?= 4
 BUILD ?= $(ROOT)/build/lane/lanes_$(LANES)
 RTL_DIR ?= $(ROOT)/rtl
