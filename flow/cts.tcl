@@ -78,6 +78,87 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# Trunk, spine and lane branches of clk_core
+# The plan's tree: from the east-edge root a trunk runs west along the middle band to the spine, which
+# runs north and south with one branch buffer at the centre of each band. Each register and clock gate
+# hangs on the branch of the band it stands in, and the tree builder builds each branch's own tree below
+# its buffer and balances the branches against each other. The spine stands at the mean x of the sinks.
+proc clock_buffer {name master net x y} {
+  global block
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$cell findITerm A] connect $net
+  set out [odb::dbNet_create $block ${name}_out]
+  $out setSigType CLOCK
+  [$cell findITerm Y] connect $out
+  $cell setLocation [dbu $x] [dbu $y]
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+set bands {}
+set bands_file [open [report_file bands.csv]]
+gets $bands_file
+while {[gets $bands_file line] >= 0} {
+  lassign [split $line ,] band bottom top
+  lappend bands [list $band $bottom $top]
+}
+close $bands_file
+
+set root_net [[$block findBTerm clk_core] getNet]
+set sinks {}
+set sum_x 0.0
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+    set sum_x [expr {$sum_x + [microns [lindex [[$iterm getInst] getLocation] 0]]}]
+  }
+}
+set spine_x [expr {$sum_x / [llength $sinks]}]
+set pin_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
+set core [$block getCoreArea]
+set root_x [expr {[microns [$core xMax]] - 2.0}]
+set root_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set trunk_master $::env(CTS_ROOT_BUF)
+set trunk [clock_buffer clk_core_trunk $trunk_master $root_net $root_x $root_y]
+foreach band $bands {
+  if {[lindex $band 0] eq "middle"} {
+    set spine_y [expr {([lindex $band 1] + [lindex $band 2]) / 2.0}]
+  }
+}
+set spine [clock_buffer clk_core_spine $trunk_master [[$trunk findITerm Y] getNet] $spine_x $spine_y]
+set branch_nets {}
+set clock_cells [list $trunk $spine]
+foreach band $bands {
+  lassign $band name bottom top
+  set branch [clock_buffer clk_core_branch_$name $trunk_master [[$spine findITerm Y] getNet] $spine_x \
+    [expr {($bottom + $top) / 2.0}]]
+  lappend clock_cells $branch
+  lappend branch_nets [list $bottom $top [[$branch findITerm Y] getNet]]
+}
+set counts {}
+foreach iterm $sinks {
+  set y [microns [lindex [[$iterm getInst] getLocation] 1]]
+  set target ""
+  foreach item $branch_nets {
+    lassign $item bottom top net
+    if {$y >= $bottom && $y < $top} {
+      set target $net
+    }
+  }
+  if {$target eq ""} {
+    set target [lindex $branch_nets [expr {$y < [lindex $branch_nets end 0] ? "end" : 0}] 2]
+  }
+  $iterm disconnect
+  $iterm connect $target
+  dict incr counts [$target getName]
+}
+foreach cell $clock_cells {
+  $cell setDoNotTouch 1
+}
+global_connect
+detailed_placement
+puts "clk_core trunk to the spine at x [format %.1f $spine_x] um, branches: $counts"
+
 # Trees
 set tree_limits {}
 if {[llength [info procs clock_tree_limits]]} {
