@@ -149,6 +149,15 @@ foreach box [list \
   set blockage [odb::dbBlockage_create $block [dbu $lx] [dbu $ly] [dbu $ux] [dbu $uy]]
   $blockage setSoft
 }
+# Every route between the north and south sides of the keep-out passes west of it, and the gcells at its
+# west corners stayed one track over after the repair's reroute (trial-28, trial-29). A strip 5 um wide
+# beyond the halo on that side, 8 um past each corner, is a partial blockage: global placement holds it to
+# 40% of its area, and legalization, which takes it as a hard blockage, moves the cells out, so the routes
+# there meet no cell pins (trial-30: 24% placed, none left after legalization, no edge over).
+set strip 8.0
+set blockage [odb::dbBlockage_create $block [dbu [expr {$keepout_lx - $strip}]] [dbu [expr {$keepout_ly - $strip}]] \
+  [dbu [expr {$keepout_lx - $halo}]] [dbu [expr {$keepout_uy + $strip}]]]
+$blockage setMaxDensity 40.0
 
 # Rows that reach into the keep-out or within 1.2 um of it end 1.2 um west of it. The pins of cells
 # placed against its edges overflowed global routing at its corners.
