@@ -290,7 +290,7 @@ Clocks and resets
      - Tree
    * - clk_core
      - East edge beside the keep-out
-     - Built by the tree builder from the root beside the keep-out, on the M5 wire estimate with BUFx4 to BUFx12f and a BUFx16f root. Insertion delay at most 380 ps at SS.
+     - A BUFx16f beside the pin drives a trunk west along the middle band to a BUFx16f spine buffer at the mean x of the registers and clock gates, which drives one BUFx16f branch buffer at the centre of each band, north and south. Each register and clock gate hangs on the branch of its band, and the tree builder builds and balances a tree under each branch on the M5 wire estimate with BUFx4 to BUFx12f. Insertion delay at most 380 ps at SS.
    * - clk_mon
      - South edge
      - Local tree over the bias controller and a branch to the trace macros
@@ -311,7 +311,7 @@ The core outline follows from synthesis. With A_scan the standard-cell area of t
 
 From north to south the core has lane band A (lane 0), band B (lane 1), a middle band, band C (lane 2) and band D (lane 3). Each band is as tall as the synthesized area of the cells it holds needs at 63%, and a lane band is never lower than its macro row, a 0.2 um setback and a 1 um channel (43.2 um). A cell belongs to a band by its name (a lane, the bias controller, or a shared unit) or, for unnamed logic, by the nearest named cell through nets of up to 24 pins. The floorplan writes the band table and the floorplan check reports each band's utilization. For the four-lane netlist the lane bands are 43.2 um tall (a lane holds about 1,830 um2 of cells and 1,404 um2 of macros, so its minimum sets the height), band D is 48.1 um with the bias controller, and the middle band takes the remaining 85.3 um for about 4,800 um2 of shared logic, the trace macros and the keep-out. Equal bands would have left the lanes near 50% and the middle band over 80%.
 
-* The keep-out is 30 um deep and 24 um tall, centered on the east edge, and blocks placement and routing on M1 to M7. A soft blockage of 4 um around it keeps global placement back from its corners, where turning routes overflowed.
+* The keep-out is 30 um deep and 24 um tall, centered on the east edge, and blocks placement and routing on M1 to M7. A soft blockage of 3 um around it keeps global placement back from its corners, where turning routes overflowed. Every route between the parts of the block north and south of the keep-out passes west of it, so a strip 5 um wide beyond that halo, reaching 8 um past the keep-out's north and south sides, holds no cells.
 * Each lane band holds its four 256x32 macros in one row, the quarter-sine pair west of the arcsine pair, each pair back to back with I in R0 (pins west) and Q in MY (pins east). The phase generator sits west of the macros, the interpolation and amplitude stages in the channel between the pairs, and the arcsine interpolation and output registers east of them by the DAC pins. North of the middle band a row keeps to the north edge of its band, south of it to the south edge, so that the rows of A and B, and of C and D, stand 2 um apart.
 * The DAC pins follow the lanes along the east edge, lane 0 at the top, I before Q, bit 9 first, each lane's 20 pins in front of its own band. Lanes 0 and 1 lie north of the keep-out and lanes 2 and 3 south of it.
 * The trigger and marker pins are on the north edge over the amplitude channel, the monitor ADC and bias DAC on the south edge, and the ring, resets and scan on the west edge.

@@ -1,4 +1,4 @@
-Four-lane layout, runs trial-12 to trial-28
+Four-lane layout, runs trial-12 to trial-30
 ===========================================
 
 These runs took the four-lane block from the new floorplan to a routed, filled and merged GDS on eight threads. Trial-12 used the landed RTL at LANES = 4 (89,833 cells). From trial-15 on the netlist is the generalized RTL with the link reset fixed (83,401 cells), which shrank the outline from 133.8 x 267.8 um to 131.5 x 263.0 um of core. Most runs were judged at global routing, which takes under four minutes from the floorplan, and only the candidates were routed. The table of every run is in ``runs.csv``.
@@ -30,7 +30,7 @@ Trial-12 routed cleanly in detail (no router violation, setup +11.3 ps), but its
        comment: capacity:18 usage:19 congestion:1
        bbox = (26.7900, 94.0500) - (27.3600, 94.6200) on Layer -
 
-Each later run moved the overflow somewhere else, always one track on a few edges, so we fixed each kind of place by its cause:
+Each later run moved the overflow somewhere else, always one track on a few edges, so each kind of place was fixed by its cause:
 
 * The trace row is centred in the middle band (trial-13). Centred, it faces the keep-out, so it keeps west with its pairs 5% of the core apart and leaves a 15 um channel to the keep-out (trial-20). Pairs 2 um apart put the facing pins of two macros into one narrow channel and overflowed 14 edges (trial-19).
 * Two lane rows stacked in x stood under a micron apart, and the gap drew routes into the pin escapes at the macro edges. Lane bands are now at least a macro row, a setback and a 1 um channel, and the rows alternate between the north and the south edge of their bands, so the rows of A and B, and of C and D, stand 2 um or more apart (trial-15, trial-24). Blocking the gap on M1 to M4 instead gave no better result (trial-17).
@@ -65,8 +65,16 @@ Routability-driven placement and a 6 um halo made things worse (trial-16, trial-
    * - trial-28
      - rows stop 1.2 um short of the keep-out
      - 0 in the first route, 1 after the repair's reroute
+   * - trial-29
+     - clk_core tree with one branch per band
+     - 2 in the first route, 1 after the repair's reroute (keep-out's south-west corner)
+   * - trial-30
+     - no cells in a 5 um strip west of the keep-out's halo
+     - 0 in the first route and after the repair's reroute
 
 Trial-26 still left one edge at a corner of the keep-out, in the first route and after the repair's incremental reroute. Holding back capacity round the keep-out only spread the overflow along its sides (trial-27), which showed that the demand was the pins of the cells placed against its edges. In trial-28 the rows that reach within 1.2 um of the keep-out end 1.2 um west of it, and the first global route has no edge over the adjusted capacity. The repair's incremental reroute, which detailed routing follows, leaves one edge one track over in the channel between the trace row and the keep-out (x 95.2 um, y 126.0 um), with free tracks left. Moving the trace row further west, to leave that channel 19 um wide, gave 2 and 3 edges instead. Detailed routing of trial-28 ends with no violation and no unrouted net, and the item stays open in ``signoff/pending`` under ``global_route_overflow``. The global route stage writes its congestion report, which the incremental reroute overwrites, and ``make check-route`` fails on any overflow that the pending list does not name.
+
+The edges left over by trial-28 and trial-29 were always the gcells just west of the keep-out, at its corners or in the channel beside it, and the congestion report gave them as vertical: every route between the parts of the block north and south of the keep-out passes west of it, and the nearest column of gcells also carried the pins of the cells placed there. A second full global route after the repair, in place of the incremental reroute, left one edge too (at the north-west corner), and a first route without timing weights left two. Trial-30 adds a partial placement blockage, 5 um wide, from the west edge of the 3 um halo to 8 um west of it, reaching 8 um past the keep-out's north and south sides. Global placement held it to 24% of its area against the 40% allowed, and legalization, which takes a partial blockage as a hard one, moved the rest out, so the routed layout has no cell in it. The first global route and the repair's reroute then end with no edge over the adjusted capacity (``make check-route``: no gcell edge over the adjusted capacity), and ``signoff/pending`` has no open item.
 
 SRAM clock schedule
 -------------------
@@ -106,26 +114,63 @@ Trial-26 aims each tap and delay chain at the written offset plus that drift. Tr
      - not checked
      - 3.36%
 
-Trial-28
+Clock tree with one branch per band (trial-29)
+----------------------------------------------
+
+Up to trial-28 the clk_core tree was the tree builder's own, from the root beside the keep-out. From trial-29 the tree stage builds the plan's trunk and branches first: a BUFx16f beside the clock pin, a trunk to a spine buffer at the mean x of the sinks (75.7 um) in the middle of the middle band, and one branch buffer at the centre of each band. Each register and clock gate moves to the branch of the band it stands in (trial-29: middle 1,669 sinks, A 450, B 1,130, C 689, D 354, clock gates counted once). These cells are kept from the tree builder's changes, which builds a tree under each branch and balances the branches against each other. Against trial-28:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - trial-28
+     - trial-29
+     - trial-30
+   * - Latest clk_core arrival (ps, limit 380)
+     - 283.6
+     - 310.8
+     - 312.8
+   * - Register spread (ps, limit 60)
+     - 34.5
+     - 20.9
+     - 26.7
+   * - Port registers from the tree mean (ps, limit 30)
+     - 10.5
+     - 6.6
+     - 4.8
+   * - SRAM clocks from their written offsets (ps, limit 15)
+     - 8.9
+     - 10.2
+     - 6.6
+   * - Setup by the flow's extraction (ps)
+     - +8.8
+     - +9.5
+     - +9.3
+
+The trunk and spine add about 27 ps of insertion and take 8 to 14 ps off the register spread. Trace macro 3, the one clk_mon pin written +15 ps, landed 10.2 ps short of it in trial-29 and 6.6 ps in trial-30.
+
+Trial-30
 --------
 
-Trial-28 is the release layout. All figures are by the flow's own extraction and the project's checks:
+Trial-30 is the release layout. The figures below are by the flow's own extraction and the project's checks (``make check-route check-clock-tree check-clock-schedule check-cells check-floorplan check-scan-shift``):
 
 .. code-block:: text
 
-   PASS insertion at slow: latest late arrival 283.6 ps at u_sequencer.p0[16]$_SDFFE_PP0P_/CLK, limit 380 ps
-   PASS port-registers at slow: 85 within 10.5 ps of the tree mean, limit 30 ps
-   PASS register-spread at slow: 13075 registers within 34.5 ps, limit 60 ps
-   PASS schedule-tracking: routed offsets within 8.9 ps of the written ones at SS, limit 15 ps
-   PASS schedule-bound: routed offsets within 18.8 ps of the tree mean at SS and FF, limit 100 ps
-   PASS slvt-share: 5.82% of 96,701 instances, limit 25%
-   PASS hold-buffers: 6,676 buffers, 532.5 um2, 3.76% of 14170.8 um2 of standard cells
-   PASS utilization: 67.3% of 33,859 um2 (core less 720 um2 of keep-out)
-   PASS  setup/func/SS: worst slack 8.8 ps
-   PASS  hold/func/SS: worst slack 16.7 ps
-   PASS  hold/func/FF: worst slack 5.5 ps
-   OPEN  global route: 1 gcell edges over the adjusted capacity, listed in signoff/pending
+   PASS insertion at slow: latest late arrival 312.8 ps at u_core_regs.gen_profile[1].length[73]$_SDFFE_PP0P_/CLK, limit 380 ps
+   PASS port-registers at slow: 85 within 4.8 ps of the tree mean, limit 30 ps
+   PASS register-spread at slow: 13075 registers within 26.7 ps, limit 60 ps
+   PASS schedule-tracking: routed offsets within 6.6 ps of the written ones at SS, limit 15 ps
+   PASS schedule-bound: routed offsets within 16.0 ps of the tree mean at SS and FF, limit 100 ps
+   PASS slvt-share: 6.94% of 96,062 instances, limit 25%
+   PASS hold-buffers: 5,756 buffers, 448.9 um2, 3.18% of 14134.0 um2 of standard cells
+   PASS utilization: 67.2% of 33,859 um2 (core less 720 um2 of keep-out)
+   PASS band utilization: A 61.0 %, B 67.1 %, middle 65.8 %, C 66.4 %, D 62.6 %
+   PASS  setup/func/SS: worst slack 9.3 ps
+   PASS  hold/func/SS: worst slack 15.7 ps
+   PASS  hold/func/FF: worst slack 3.2 ps
+   PASS  global route: no gcell edge over the adjusted capacity
    PASS  router violations: 0
    PASS  unrouted signal nets: 0
+   scan shift: PASS (16 chains, 1161 pattern bits each)
 
-Against trial-26 the register spread grew from 19.9 to 34.5 ps and the port registers moved from within 6.6 to within 10.5 ps of the mean, both well inside their limits. The clk_core tree is the tree builder's own, from the root beside the keep-out. The plan's trunk with one branch per lane band was not built, and the tree meets the insertion and skew limits without it. The sign-off command's result, with the equivalence proof and the scan and reset checks of the routed netlist, is in the sign-off record of the four-lane block.
+The sign-off command's slack and electrical checks on the DEF of trial-30 (``signoff run --only slack,electrical``, 16 minutes) gave setup +14.3 ps and hold +1.8 ps. The worst hold paths are a scan input's port path into a lane-1 register and the write data into lane 3's quarter-sine Q and arcsine I macros (+1.8 to +3.4 ps at FF), where the late Q macro clocks and the 8 ps hold uncertainty meet. The sign-off command's full result on trial-30 is in the sign-off record of the four-lane block.

@@ -26,4 +26,6 @@ trial-24,2026-12-21,3b432c4,65d395e,routed and GDS,83401,16.4,0.0,0,+13.1 SS / +
 trial-25,2026-12-21,3b432c4,2aa3e48,routed and GDS,83401,11.3,0.0,0,+15.8 SS / +4.7 FF,2 edges over adjusted capacity,0,not recorded,131.49x262.98,tree stage builds written offsets (+15 ps on the quarter-sine Q macros); 4 SRAM clock pins 16.6 to 27.2 ps early after routing on long pin wires
 trial-26,2026-12-21,3b432c4,fd41f54,routed and GDS,83401,7.3,0.0,0,+16.8 SS / +4.3 FF,1 edge over adjusted capacity,0,14112,131.49x262.98,tree stage aims at the routed drift of the pin wire; every SRAM clock within 7.7 ps of its written offset; full sign-off run
 trial-27,2026-12-21,3b432c4,uncommitted,global route,83401,not recorded,not recorded,not recorded,not recorded,32 edges over adjusted capacity,not run,not recorded,131.49x262.98,trial-26 placement with 30% of the capacity held back in a 1.2 um ring round the keep-out; the overflow spreads along its edges, so the demand there is the pins of the cells beside it; rejected
-trial-28,2026-12-21,3b432c4,501d60d,routed and GDS,83401,8.8,0.0,0,+16.7 SS / +5.5 FF,0 edges in the first route; 1 after the repair's reroute,0,14171,131.49x262.98,rows stop 1.2 um short of the keep-out; first global route clean; release layout; SIGNOFF PASS (make signoff from a clean clone of 5ec2c80)
+trial-28,2026-12-21,3b432c4,501d60d,routed and GDS,83401,8.8,0.0,0,+16.7 SS / +5.5 FF,0 edges in the first route; 1 after the repair's reroute,0,14171,131.49x262.98,rows stop 1.2 um short of the keep-out; first global route clean; SIGNOFF PASS (make signoff from a clean clone of 5ec2c80); the CI of that landing failed on a clean checkout without a build folder
+trial-29,2026-12-22,3b432c4,8fa0cb6,routed and GDS,83401,9.5,0.0,0,+15.0 SS / +4.3 FF,2 edges in the first route; 1 after the repair's reroute,0,14158,131.49x262.98,clk_core trunk from the east-edge root to a spine at the sinks' mean x and one branch buffer per band; register spread 20.9 ps at SS (34.5 in trial-28); insertion 310.8 ps; one edge over at the keep-out's south-west corner
+trial-30,2026-12-22,3b432c4,9b12c34,routed and GDS,83401,9.3,0.0,0,+15.7 SS / +3.2 FF,0 in the first route and after the repair's reroute,0,14134,131.49x262.98,trial-29 with a partial placement blockage in a 5 um strip west of the keep-out's halo (24% placed globally; emptied by legalization); sign-off slack check: setup +14.3 ps and hold +1.8 ps at FF; release layout
