@@ -131,17 +131,17 @@ The plan was reviewed against the requirements by working concrete cases through
      - Four equal lane bands of 53 um and a 56 um middle band left each lane near 50% and the middle band with room for about 9,600 of the 33,700 shared cells, so the placer would spread the sequencer and FIFOs into the lanes.
      - serious
      - Each band's height follows from the synthesized area of the cells it holds (lane bands 43.2 um, band D 48.1 um with the bias controller, middle band 85.3 um), and the floorplan check reports each band's utilization
-     - ``make check-floorplan`` on the placed layout of run trial-28: bands A to D at 60.5 to 67.0%, middle band 66.3%; layout picture of trial-28
+     - ``make check-floorplan`` on the placed layout of run trial-30: bands A to D at 61.0 to 67.1%, middle band 65.8%; layout picture of trial-30
    * - R3-2
      - A pin written at 0 ps for SS and -30 ps for FF gets about 0 ps at both corners from one balanced branch, so independent offsets at two corners cannot be built.
      - serious
      - One designed offset per pin, chosen at SS and written with its routed arrivals at SS and FF; the tree stage builds any written offset
-     - ``make check-clock-schedule`` on run trial-28: five pins written at +15 ps land at +6.1 to +18.8 ps at SS, and every pin within 8.9 ps of its written offset at SS and within 18.8 ps of the tree mean at SS and FF; table ``views/clock_schedule_routed.csv``
+     - ``make check-clock-schedule`` on run trial-30: five pins written at +15 ps land at +8.4 to +16.0 ps at SS, and every pin within 6.6 ps of its written offset at SS and within 16.0 ps of the tree mean at SS and FF; table ``views/clock_schedule_routed.csv``
    * - R3-3
      - The review's first wording had an early macro clock costing the macro's input hold, where a late one does, on every input pin.
      - minor
      - The plan gives both directions; the late offsets of the schedule are paid for by hold repair at FF
-     - run trial-28: hold at FF +5.5 ps after the late offsets are built, hold buffers 3.76% of the standard-cell area (``make check-cells``)
+     - run trial-30: hold at FF +3.2 ps by the flow's extraction and +1.8 ps by the sign-off slack check after the late offsets are built, hold buffers 3.18% of the standard-cell area (``make check-cells``)
    * - R3-4
      - Two core resets about 2 ns apart during ring traffic: resetting the handshake's synchronizer stages let the core take a stale high acknowledge, pop an entry and execute phantom register writes.
      - serious

@@ -1,7 +1,7 @@
 Lancelet-DDS integration notes
 ==============================
 
-Lancelet-DDS is delivered as one flat hard block, ``lancelet``, built with LANES = 4 and RING_ID = 1. It sits beside the transmit DAC, which it feeds with 5.9 GS/s on each arm, and also connects to the monitor ADC, the bias DAC and the register ring. The block contains 20 SRAM macros. Layout figures are from run trial-28, the routed layout that the committed views were written from.
+Lancelet-DDS is delivered as one flat hard block, ``lancelet``, built with LANES = 4 and RING_ID = 1. It sits beside the transmit DAC, which it feeds with 5.9 GS/s on each arm, and also connects to the monitor ADC, the bias DAC and the register ring. The block contains 20 SRAM macros. Layout figures are from run trial-30, the routed layout that the committed views were written from.
 
 Outline and pins
 ----------------
@@ -12,7 +12,7 @@ The DAC's PLL sits in a keep-out centered on the east edge. The keep-out is 30 u
 
 Signal pins are 24 nm wide. East and west pins are on M4, north and south pins on M5.
 
-.. list-table:: Pin groups of run trial-28
+.. list-table:: Pin groups of run trial-30
    :header-rows: 1
    :widths: 40 10 10 40
 
@@ -83,7 +83,7 @@ Signal pins are 24 nm wide. East and west pins are on M4, north and south pins o
 
 The DAC bus follows the DAC's own order from north to south. Lane 0 is at the top, each lane gives its I word before its Q word, and each word starts with bit 9. Lane k drives ``dac_i[10k+9:10k]`` and ``dac_q[10k+9:10k]``, so the east edge reads ``dac_i[9]`` to ``dac_i[0]``, ``dac_q[9]`` to ``dac_q[0]``, ``dac_i[19]`` and so on down to ``dac_q[30]``. Lanes 0 and 1 are north of the keep-out and lanes 2 and 3 south of it, each lane in front of its own band. The pitch is about 2.06 um within a lane (2.3 um in lane 3).
 
-.. list-table:: DAC pins of run trial-28, east edge
+.. list-table:: DAC pins of run trial-30, east edge
    :header-rows: 1
 
    * - Lane
@@ -114,7 +114,7 @@ Clocks
 
 The three clocks are asynchronous to each other. Each has its own tree, and every register has a synchronous reset, so the clocks must run while a reset is held.
 
-.. list-table:: Clock insertion of run trial-28 (ps)
+.. list-table:: Clock insertion of run trial-30 (ps)
    :header-rows: 1
    :widths: 12 28 12 16 16 16
 
@@ -127,27 +127,27 @@ The three clocks are asynchronous to each other. Each has its own tree, and ever
    * - ``clk_core``
      - DAC PLL divided by 8, east edge beside the keep-out
      - 677.966
-     - 238.8 / 141.1
-     - 206.3 to 283.6
-     - 122.1 to 169.6
+     - 269.6 / 159.9
+     - 237.1 to 312.8
+     - 139.1 to 187.6
    * - ``clk_mon``
      - monitor ADC, south edge
      - 2,500
-     - 176.3 / 103.5
-     - 157.7 to 196.4
-     - 90.5 to 128.7
+     - 174.0 / 105.6
+     - 155.4 to 196.0
+     - 93.3 to 127.2
    * - ``clk_ring``
      - register ring, west edge
      - 5,000
-     - 127.6 / 76.4
-     - 114.6 to 140.8
-     - 68.8 to 84.0
+     - 133.0 / 80.6
+     - 119.7 to 146.2
+     - 72.9 to 89.0
 
 Arrivals are measured from the block's clock pin with 5% on-chip variation, early and late, so the pin arrivals run from the earliest early to the latest late arrival at any register or SRAM clock pin. The mean register arrival is the mean of the registers' midpoints, SRAMs left out, and it is the edge that every port budget counts from. The timing models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on each clock pin, indexed by the input slew.
 
-The clock tree check holds ``clk_core`` to the plan. Its figures at SS are below, and the FF figures come from the same arrival files.
+``clk_core`` is built as the plan draws it: a BUFx16f beside the pin drives a trunk west along the middle band to a spine buffer at x = 75.7 um, which drives one branch buffer at the centre of each of the five bands, and the tree builder balances a tree under each branch. The clock tree check holds ``clk_core`` to the plan. Its figures at SS are below, and the FF figures come from the same arrival files.
 
-.. list-table:: ``clk_core`` tree of run trial-28 (ps)
+.. list-table:: ``clk_core`` tree of run trial-30 (ps)
    :header-rows: 1
 
    * - Figure
@@ -155,19 +155,19 @@ The clock tree check holds ``clk_core`` to the plan. Its figures at SS are below
      - FF
      - Limit at SS
    * - Latest late arrival
-     - 283.6
-     - 169.6
+     - 312.8
+     - 187.6
      - 380
    * - Spread of register midpoints
-     - 34.5
-     - 24.5
+     - 26.7
+     - 17.2
      - 60
    * - Port registers against the mean
-     - -10.5 to -0.9
-     - -6.4 to +3.0
+     - -4.8 to +4.5
+     - +0.1 to +8.0
      - within 30
 
-The DAC samples the block's outputs with its own copy of ``clk_core``, and no clock is forwarded. The DAC bus and ``mark_start`` are launched by port registers that see the clock at the ``clk_core`` pin plus the mean insertion, 238.8 ps at SS and 141.1 ps at FF. The top must balance the DAC's sampling clock to that edge. Everything outside the block, meaning the wire, the DAC's setup time, the skew between the DAC's clock and that edge, and the top's own margin, must fit in the 240 ps output budget. The minimum budget is 0 ps, so the DAC's clock may lag that edge by no more than the shortest outside path less the DAC's hold time. Note that the insertion shrinks by about 100 ps from SS to FF, and the top's tree to the DAC has to track it at every corner.
+The DAC samples the block's outputs with its own copy of ``clk_core``, and no clock is forwarded. The DAC bus and ``mark_start`` are launched by port registers that see the clock at the ``clk_core`` pin plus the mean insertion, 269.6 ps at SS and 159.9 ps at FF. The top must balance the DAC's sampling clock to that edge. Everything outside the block, meaning the wire, the DAC's setup time, the skew between the DAC's clock and that edge, and the top's own margin, must fit in the 240 ps output budget. The minimum budget is 0 ps, so the DAC's clock may lag that edge by no more than the shortest outside path less the DAC's hold time. Note that the insertion shrinks by about 110 ps from SS to FF, and the top's tree to the DAC has to track it at every corner.
 
 The same rule applies to the trigger and marker on ``clk_core`` and, with much more room, to the ports of ``clk_mon`` and ``clk_ring``.
 
@@ -257,7 +257,7 @@ Scan
 
 The block has 16 scan chains, and each stays in one clock domain.
 
-.. list-table:: Scan chains of run trial-28
+.. list-table:: Scan chains of run trial-30
    :header-rows: 1
 
    * - Chains
@@ -265,15 +265,15 @@ The block has 16 scan chains, and each stays in one clock domain.
      - Flops per chain
    * - 0 to 11
      - clk_core
-     - 1,096 to 1,098
+     - 1,096 and 1,097
    * - 12 and 13
      - clk_mon
      - 768 and 769
    * - 14 and 15
      - clk_ring
-     - 584 and 583
+     - 583 and 584
 
-That makes 15,864 scan flops, and the longest chain of 1,098 flops takes about 5.5 us to load at the shift rate. Shift runs at 200 MHz with all three clock roots at 5.0 ns and ``scan_en`` high. ``scan_en`` must be low in functional use and must change only between shift cycles. The SRAM wrappers hold their enables low while ``scan_en`` is high, so shift never writes a table. Capture cycles run with ``scan_en`` low, when a table write can happen, so the tables must be reloaded after a scan test.
+That makes 15,864 scan flops, and the longest chain of 1,097 flops takes about 5.5 us to load at the shift rate. Shift runs at 200 MHz with all three clock roots at 5.0 ns and ``scan_en`` high. ``scan_en`` must be low in functional use and must change only between shift cycles. The SRAM wrappers hold their enables low while ``scan_en`` is high, so shift never writes a table. Capture cycles run with ``scan_en`` low, when a table write can happen, so the tables must be reloaded after a scan test.
 
 Leaving shift needs a reset of every domain before functional use, because shift leaves the link handshakes and FIFO pointers in arbitrary states. Note that only the routed netlist contains the chains. The RTL drives ``scan_out`` low, so a chip simulation on the RTL sees no scan path.
 
@@ -313,11 +313,11 @@ With the timing models instead of the netlist, the crossings are inside the mode
 SRAM clock schedule
 -------------------
 
-The SRAM clock pins are placed on the register trees with an offset from the tree mean, written by hand at SS. ``views/clock_schedule_routed.csv`` gives, for each of the 20 macros, the written offset and the routed arrival, tree mean and offset at SS and FF, and at SS the error against the written value. It is generated by ``make schedule-table`` from the written schedule and the routed arrivals, and copied by ``make views-commit``.
+The SRAM clock pins are placed on the register trees with an offset from the tree mean, written at SS in ``flow/clock_schedule.csv``. ``views/clock_schedule_routed.csv`` gives, for each of the 20 macros, the written offset and the routed arrival, tree mean and offset at SS and FF, and at SS the error against the written value. It is generated by ``make schedule-table`` from the written schedule and the routed arrivals, and copied by ``make views-commit``.
 
 Fifteen pins are written at the tree mean. Five are written 15 ps late at SS. The four quarter-sine Q macros are late because their address path (phase, skew add and fold) is the worst path into the macros and the read path has over 200 ps to give. Trace macro 3 is late because no ``clk_mon`` leaf stands within 50 um of its pin, and the trace paths have over 1.7 ns of slack.
 
-.. list-table:: Late SRAM clock pins of run trial-28 (ps from the tree mean)
+.. list-table:: Late SRAM clock pins of run trial-30 (ps from the tree mean)
    :header-rows: 1
 
    * - Macro
@@ -326,26 +326,26 @@ Fifteen pins are written at the tree mean. Five are written 15 ps late at SS. Th
      - Routed at FF
    * - Quarter sine Q, lane 0
      - +15
-     - +11.4
-     - +14.5
+     - +11.5
+     - +8.7
    * - Quarter sine Q, lane 1
      - +15
-     - +13.9
-     - +6.7
+     - +14.7
+     - +14.8
    * - Quarter sine Q, lane 2
      - +15
-     - +18.8
-     - +13.5
+     - +16.0
+     - +12.9
    * - Quarter sine Q, lane 3
      - +15
-     - +12.8
-     - +12.7
+     - +14.0
+     - +11.8
    * - Trace macro 3
      - +15
-     - +6.1
-     - +17.2
+     - +8.4
+     - +13.5
 
-Every pin lands within 8.9 ps of its written offset at SS, against a tolerance of 15 ps, and within 18.8 ps of the tree mean at SS and at FF. The FF offsets are recorded but not designed. The late offsets cost hold margin on the macros' inputs, which hold repair pays for at FF (hold at FF is +5.5 ps in trial-28). The schedule is already in the netlist, the parasitics and the models, so the top needs nothing extra for it. The table is there so that the offsets are not mistaken for skew to be fixed.
+Every pin lands within 6.6 ps of its written offset at SS, against a tolerance of 15 ps, and within 16.0 ps of the tree mean at SS and at FF. The FF offsets are recorded but not designed. The late offsets cost hold margin on the macros' inputs, which hold repair pays for at FF (hold at FF is +3.2 ps by the flow's extraction in trial-30). The schedule is already in the netlist, the parasitics and the models, so the top needs nothing extra for it. The table is there so that the offsets are not mistaken for skew to be fixed.
 
 SRAM views
 ----------

@@ -1,7 +1,7 @@
-Hand-off views of trial-28
+Hand-off views of trial-30
 ==========================
 
-``make views`` wrote the views of the routed layout of trial-28 into ``build/lancelet/views/``, and ``make views-commit`` copied the abstract, the functional timing models at SS, TT and FF and the routed clock schedule into ``views/``. Each committed file begins with a line that says it is generated and by which target. The sign-off command's rebuilt check proves each committed view equal to the one that the layout rebuilds.
+``make views`` wrote the views of the routed layout of trial-30 into ``build/lancelet/views/``, and ``make views-commit`` copied the abstract, the functional timing models at SS, TT and FF and the routed clock schedule into ``views/``. Against trial-28 the abstract is unchanged, because the outline, pins and keep-out are the same, and the timing models and the schedule table changed with the new tree. Each committed file begins with a line that says it is generated and by which target. The sign-off command's rebuilt check proves each committed view equal to the one that the layout rebuilds.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ The views check read every view back with the open tools and passed:
 
 .. code-block:: text
 
-   PASS  lancelet: 203 ports on their edges in the LEF and GDS, with arcs in 6 models, 2 SDCs read on the netlist with SPEF, 355433 fill cells left out of the copies
+   PASS  lancelet: 203 ports on their edges in the LEF and GDS, with arcs in 6 models, 2 SDCs read on the netlist with SPEF, 350221 fill cells left out of the copies
 
 The abstract first blocked every layer over the whole outline, keep-out included, as the abstract writer leaves it, so the top could not use the keep-out for the DAC's PLL. The layout's own routing blockages on M1 to M7, which are the keep-out and hold no metal of the block, are now open in the abstract, and the check holds the abstract to that. Run on the earlier abstract of trial-26, the check refused it on each of the seven layers:
 
