@@ -2,17 +2,17 @@ name,figure,value
 lancelet,bench_chirps_end_ns,87685.8
 lancelet,bench_chirps_start_ns,81866.1
 lancelet,bench_samples_per_cycle,4
-lancelet,cell_area_um2,14170.8
+lancelet,cell_area_um2,14134
 lancelet,core_area_um2,34579.2
 lancelet,die_area_um2,36302
 lancelet,excepted_endpoints,812
 lancelet,exceptions,6
-lancelet,hold_slack_ns,0.005244
+lancelet,hold_slack_ns,0.001809
 lancelet,max_delays_ns,8.17797
 lancelet,period_ns,0.677966
-lancelet,power_mw,118.822
+lancelet,power_mw,119.173
 lancelet,sample_rate_gsps,5.9
-lancelet,setup_slack_ns,0.012828
+lancelet,setup_slack_ns,0.014278
 lancelet,synth_cells,83381
 lancelet,timed_endpoints,66314
-lancelet,wire_length_um,622100
+lancelet,wire_length_um,632402
