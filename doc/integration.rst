@@ -107,7 +107,7 @@ Every data port is registered at the edge with only an input or output buffer be
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the block's own M9 straps. There are six of each, 1.6 um wide, running north to south from y = 2.151 to 265.149 at a 21.6 um pitch. The VDD straps start at x = 6.56, 28.16, 49.76, 71.36, 92.96 and 114.56, and each VSS strap lies 3.2 um west of its VDD strap. The top joins the supplies by running its own M9 straps over the block's. Inside, M8 and M9 form a mesh over the M5 and M6 straps, M7 straps join M6 to M8, and M1 and M2 carry the rails. The block's static drop limit is 3% of the supply on each rail, with ideal supplies at its M9 pins. In the sign-off run of trial-28 the block itself dropped 1.59% on VDD and 1.44% on VSS (11.1 mV and 10.1 mV) for the sustained workload's 118.8 mW at TT, so the chip grid must hold its own drop to the block's pins under 1.4% of the supply to keep the 3% in all. The SRAM power in that figure comes from their typical-only Liberty, so it is an estimate.
+``VDD`` and ``VSS`` are the block's own M9 straps. There are six of each, 1.6 um wide, running north to south from y = 2.151 to 265.149 at a 21.6 um pitch. The VDD straps start at x = 6.56, 28.16, 49.76, 71.36, 92.96 and 114.56, and each VSS strap lies 3.2 um west of its VDD strap. The top joins the supplies by running its own M9 straps over the block's. Inside, M8 and M9 form a mesh over the M5 and M6 straps, M7 straps join M6 to M8, and M1 and M2 carry the rails. The block's static drop limit is 3% of the supply on each rail, with ideal supplies at its M9 pins. In the sign-off run of trial-30 the block itself dropped 1.68% on VDD and 1.67% on VSS (11.8 mV and 11.7 mV) for the sustained workload's 119.2 mW at TT, so the chip grid must hold its own drop to the block's pins under 1.3% of the supply to keep the 3% in all. The SRAM power in that figure comes from their typical-only Liberty, so it is an estimate.
 
 Clocks
 ------

@@ -8,29 +8,35 @@ The picture shows the routed block of run trial-30 (135.8 x 267.3 um, 0.5 um a p
 
 ## Status
 
-The four-lane block is routed at full size, with a GDS, as run trial-30. Its clk_core tree is the plan's: a trunk from the east-edge root to a spine, and one branch per band. Its global routes leave no gcell edge over the adjusted capacity, so `signoff/pending` holds no open item. The project's own checks of trial-30 pass: clock insertion and skew, the written SRAM clock schedule, SLVT and hold-buffer shares, utilization, the floorplan, band and scan rules, the scan shift through all 16 chains, the routed-layout check and the hand-off views. The sign-off command's slack and electrical checks on the DEF of trial-30 pass (setup +14.3 ps, hold +1.8 ps at FF). The full `make signoff` run of the release is recorded in `runs/signoff.rst` and `runs/signoff.csv`.
+The four-lane block is routed at full size, with a GDS, as run trial-30. Its clk_core tree is the plan's: a trunk from the east-edge root to a spine, and one branch per band. Its global routes leave no gcell edge over the adjusted capacity, so `signoff/pending` holds no open item. The project's own checks of trial-30 pass: clock insertion and skew, the written SRAM clock schedule, SLVT and hold-buffer shares, utilization, the floorplan, band and scan rules, the scan shift through all 16 chains, the routed-layout check and the hand-off views. `make signoff` from a clean clone of commit fe97b27 rebuilt that layout byte for byte and gave **SIGNOFF PASS** in both modes at SS, TT and FF: all 28 checks that apply pass (sign-off record of the four-lane block, `runs/signoff.rst`, figures in `runs/signoff.csv`), and so do the project's checks that it runs after the command.
 
 The RTL was frozen at commit 23f9dd2 for eight lanes. The change to four lanes reopened it for the reasons of the four-lane review: the phase generator, sequencer, ring identifier and model now take any lane count from 4 to 10, and the link-reset handshake is reset in its own domains. The RTL of commit 3b432c4 is frozen again, and from here an RTL change needs a reason from a report, a review or a failing test.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Per-arm sample rate, lanes times the core clock (5.9 GS/s at four lanes) | 4 samples per cycle, 5.9 GS/s at 677.966 ps | sign-off goals check |
+| Per-arm sample rate, lanes times the core clock (5.9 GS/s at four lanes) | 4 samples per cycle, 5.9 GS/s at 677.966 ps | sign-off goals check, trial-30 |
 | Trigger to first DAC sample at most 20 cycles, marker on the same cycle | 20 cycles pin to pin, every profile and after each reset | bench `latency` |
-| Setup and hold in both modes at SS, TT and FF, 5% OCV, the specification's uncertainties | met everywhere: setup +14.3 ps at SS, hold +15.1 ps at SS and +1.8 ps at FF in `func`; `shift` met by over 4.5 ns (setup) with the same hold | sign-off slack check, trial-30 |
+| Setup and hold in both modes at SS, TT and FF, 5% OCV, the specification's uncertainties | met everywhere: setup +14.3 ps at SS, hold +15.1 ps at SS and +1.8 ps at FF in `func`; `shift` met by over 2.5 ns (setup) with the same hold | sign-off slack check, trial-30 |
 | clk_core insertion at most 380 ps at SS | 312.8 ps latest arrival | `make check-clock-tree`, trial-30 |
 | Skew 60 ps outside the schedule | registers within 26.7 ps at SS, port registers within 4.8 ps of the mean | `make check-clock-tree`, trial-30 |
 | Scheduled offsets within 100 ps of the tree mean, each routed within 15 ps of its written value | five pins written +15 ps; every SRAM clock pin routed within 6.6 ps of its written offset at SS, within 16.0 ps of the mean at SS and FF | `make check-clock-schedule`, trial-30 |
 | Hold buffers under 7% of standard-cell area | 3.18% (5,756 buffers) | `make check-cells`, trial-30 |
 | SLVT at most 25% of instances | 6.94% of 96,062 | `make check-cells`, trial-30 |
-| Static IR drop 3% per rail | checked by the sign-off ir check of the release run, figures in `runs/signoff.rst` | sign-off ir check, trial-30 |
+| Static IR drop 3% per rail | 1.68% VDD, 1.67% VSS at the workload's 119.2 mW at TT (SRAM power from Liberty, so an estimate) | sign-off ir check, trial-30 |
 | Starting utilization 63% | 63.0% at the floorplan, 67.2% after routing | floorplan, `make check-cells`, trial-30 |
-| Die within 38,000 um2 (63% outline of the four-lane netlist) | 36,302 um2 | sign-off goals check |
+| Die within 38,000 um2 (63% outline of the four-lane netlist) | 36,302 um2 | sign-off goals check, trial-30 |
 | Signals on M1 to M7, no router violation, no global-route overflow | M2 to M7, 0 violations, 0 unrouted nets, no gcell edge over the adjusted capacity | `make check-route`, trial-30 |
 | Spurs below -60 dBc in the bit-true model | -60.7 dBc worst at field 0.2 (tones of 2048 samples or longer), -86.1 dBc on a four-lane chirp | `make model` |
-| Coverage of 90% of lines and branches | 100% of lines, 99.8% of branches, three written exclusions; mutants 28 of 30 and 19 of 20 | sign-off coverage and mutant checks |
+| Coverage of 90% of lines and branches | 100% of lines, 99.8% of branches, three written exclusions; mutants 28 of 30 and 19 of 20 | sign-off coverage and mutant checks, trial-30 |
 | About 82,000 instances | 83,401 cells synthesized, 96,062 instances routed (fill and taps aside) | trial-30 |
 
-No item is open in `signoff/pending`. Hold at FF has 1.8 ps of slack beyond the 8 ps hold uncertainty, on a scan input's port path and on the write data into the lane 3 macros.
+No item is open in `signoff/pending`. Hold at FF has 1.8 ps of slack beyond the 8 ps hold uncertainty, on a scan input's port path and on the write data into the lane 3 macros. Three mutants survive (28 of 30 and 19 of 20 caught, above the bars); each was read against the RTL as changing no output, and none was proved (sign-off record).
+
+## Release 1.0
+
+Release 1.0 is commit fe97b27, the commit from whose clean clone `make signoff` gave SIGNOFF PASS on trial-30 (run above, 102 minutes). It is tagged `v1.0` in this repository; where a copy carries no tags, the commit name stands. It contains the four-lane RTL (frozen at 3b432c4), the testbench, unit benches and model, the constraints by mode, the layout flow with the per-band clk_core tree, the sign-off configuration with the locked limits, the committed hand-off views in `views/` (abstract LEF, functional Liberty at SS, TT and FF, and the routed SRAM clock schedule), the integration notes and the run records. `make views` rebuilds every view, GDS, netlists and SPEF included, from a clean clone, and sign-off proves the committed ones equal to the rebuilt ones. Later commits add the sign-off record (`runs/signoff.csv`), the records of the two runs, and these figures; none of them changes an input of the layout, the views or the checks. An earlier candidate, trial-28 from commit 5ec2c80, passed sign-off too, but its CI failed on a clean checkout without a build folder, so it was never released; its record is kept in `runs/signoff_trial28.rst`.
+
+RELEASE_BARS_README
 
 ## Building and testing
 
