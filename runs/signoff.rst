@@ -125,4 +125,42 @@ The flow's own extraction reads setup 5 ps lower and hold at FF 1.4 ps higher th
 Release bars
 ------------
 
-RELEASE_BARS
+``make signoff-release`` (``signoff run signoff/lancelet.toml --release``) ran from a clean clone of commit 57da3e0, which is the release commit fe97b27 with one commit of documents and the record above, beside the locked files, with the build folder of the run above copied in (its stamps matched, so nothing of the layout was rebuilt; the GDS merge and the views were rebuilt). A CI rehearsal shared the machine for its first 28 minutes. It took 83 minutes and 27 seconds, compares every figure with the record, and said:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 97 s
+   PASS  design       14 of 14 items passed, 97 s
+   PASS  structure    6 of 6 items passed, 130 s
+   PASS  placement    4 of 4 items passed, 141 s
+   PASS  crossings    7 of 7 items passed, 327 s
+   PASS  equiv        6 of 6 items passed, 357 s
+   PASS  grid         7 of 7 items passed, 463 s
+   PASS  lvs          7 of 7 items passed, 709 s
+   PASS  macros       11 of 11 items passed, 1340 s
+   PASS  coverage     7 of 7 items passed, 1817 s
+   PASS  rtl          7 of 7 items passed, 1856 s
+   PASS  electrical   13 of 13 items passed, 2337 s
+   PASS  parasitics   3 of 3 items passed, 2339 s
+   PASS  slack        36 of 36 items passed, 2343 s
+   PASS  corners      11 of 11 items passed, 2343 s
+   PASS  power        5 of 5 items passed, 2494 s
+   PASS  bench        17 of 17 items passed, 2663 s
+   PASS  routing      5 of 5 items passed, 2875 s
+   PASS  ir           2 of 2 items passed, 3181 s
+   PASS  exceptions   3 of 3 items passed, 3337 s
+   PASS  constrained  19 of 19 items passed, 3337 s
+   PASS  clocks       22 of 22 items passed, 3338 s
+   PASS  sdc          22 of 22 items passed, 3338 s
+   PASS  gatesim      24 of 24 items passed, 4072 s
+   PASS  drc          3 of 3 items passed, 4478 s
+   PASS  mutants      2 of 2 items passed, 4701 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lancelet: 30 passed; not applicable: frozen, antenna, levels, faults

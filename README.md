@@ -36,15 +36,15 @@ No item is open in `signoff/pending`. Hold at FF has 1.8 ps of slack beyond the 
 
 Release 1.0 is commit fe97b27, the commit from whose clean clone `make signoff` gave SIGNOFF PASS on trial-30 (run above, 102 minutes). It is tagged `v1.0` in this repository; where a copy carries no tags, the commit name stands. It contains the four-lane RTL (frozen at 3b432c4), the testbench, unit benches and model, the constraints by mode, the layout flow with the per-band clk_core tree, the sign-off configuration with the locked limits, the committed hand-off views in `views/` (abstract LEF, functional Liberty at SS, TT and FF, and the routed SRAM clock schedule), the integration notes and the run records. `make views` rebuilds every view, GDS, netlists and SPEF included, from a clean clone, and sign-off proves the committed ones equal to the rebuilt ones. Later commits add the sign-off record (`runs/signoff.csv`), the records of the two runs, and these figures; none of them changes an input of the layout, the views or the checks. An earlier candidate, trial-28 from commit 5ec2c80, passed sign-off too, but its CI failed on a clean checkout without a build folder, so it was never released; its record is kept in `runs/signoff_trial28.rst`.
 
-RELEASE_BARS_README
+The command's release bars (`signoff run signoff/lancelet.toml --release`, `make signoff-release`) compare every figure with the record that `make signoff` wrote, so they run apart from it. They ran from a clean clone of commit 57da3e0 (the release commit with that record) beside the locked files and gave **SIGNOFF PASS** at the release bars: 30 checks pass, the lock and the record's 19 figures among them, in 83 minutes (sign-off record of the four-lane block).
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on every landing. At full size it runs the reference model; the lane and core unit benches at 4, 8 and 10 lanes; the sign-off command's lock, design, bench, coverage and mutant checks; the testbench in the simulator and its bad link case; the four-state reset check on the RTL and the synthesized netlist; synthesis and its equivalence proof; placement with the placed-timing and floorplan rule checks and the sign-off command's early checks on the placed DEF; the clock trees, routing, the routed ECO, fill and the GDS; the routed-layout, clock, schedule, cell-share, scan shift and four-state reset checks; the equivalence proof of the routed netlist; and the hand-off views with their check. Each project check is also seen to refuse a bad input (the `-case` targets). CI fails on negative slack by the flow's extraction, a router violation, an unrouted net or a global-route overflow unless `signoff/pending` lists it. On a clean clone of this machine with an empty HOME and no build folder it took 31 minutes while layout runs shared the cores.
+The test command is `make ci`, which `.ci/run` calls on every landing. At full size it runs the reference model; the lane and core unit benches at 4, 8 and 10 lanes; the sign-off command's lock, design, bench, coverage and mutant checks; the testbench in the simulator and its bad link case; the four-state reset check on the RTL and the synthesized netlist; synthesis and its equivalence proof; placement with the placed-timing and floorplan rule checks and the sign-off command's early checks on the placed DEF; the clock trees, routing, the routed ECO, fill and the GDS; the routed-layout, clock, schedule, cell-share, scan shift and four-state reset checks; the equivalence proof of the routed netlist; and the hand-off views with their check. Each project check is also seen to refuse a bad input (the `-case` targets). CI fails on negative slack by the flow's extraction, a router violation, an unrouted net or a global-route overflow unless `signoff/pending` lists it. On a clean clone of this machine with no build folder, run with an empty HOME and only PATH in the environment, it took 28 and 30 minutes while sign-off runs shared the cores, and rebuilt the DEF of trial-30 byte for byte. The CI of an earlier submission failed at once, because the rehearsals then had a build folder that a clean checkout lacks; make now creates it.
 
 The routed equivalence proof's bad case (`make equiv-final-case`, a netlist copy with one flop's D inverted) took about ten minutes at eight lanes, so it is a target of its own and not part of CI. It was run once on trial-26 and refused the copy as expected (`dac_i_q[0]` inverted, NOT-EQUIVALENT, 3 minutes 21 seconds).
 
-`make signoff` is not part of CI: it builds the views, runs the sign-off command on the routed layout in both modes and all corners, records `runs/signoff.csv`, and then runs the project's checks of the same layout. At four lanes it takes about 75 minutes, views and checks included. `make signoff-release` runs the command again at the release bars against the record that `make signoff` wrote. Other targets are listed by `make help`: `make model`, `make units`, `make synth`, `make place`, `make route`, `make gds`, `make views`, `make views-commit`, `make schedule-table`, `make measure`, `make picture-routed`, `make bench-sim`, `make check-reset`, `make check-scan-shift`.
+`make signoff` is not part of CI: it builds the views, runs the sign-off command on the routed layout in both modes and all corners, records `runs/signoff.csv`, and then runs the project's checks of the same layout. At four lanes it takes 75 to 102 minutes, views and checks included, the longer while other runs share the cores. `make signoff-release` runs the command again at the release bars against the record that `make signoff` wrote. Other targets are listed by `make help`: `make model`, `make units`, `make synth`, `make place`, `make route`, `make gds`, `make views`, `make views-commit`, `make schedule-table`, `make measure`, `make picture-routed`, `make bench-sim`, `make check-reset`, `make check-scan-shift`.
 
 The project needs the installed `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), Verilator, OpenROAD, Yosys and KLayout, and the synthesis, layout, simulation and equivalence tools described in `tools/README.rst`. build/ may be a link to a folder elsewhere; everything under it is rebuilt from the committed files.
 
