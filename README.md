@@ -40,7 +40,7 @@ The command's release bars (`signoff run signoff/lancelet.toml --release`, `make
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on every landing. At full size it runs the reference model; the lane and core unit benches at 4, 8 and 10 lanes; the sign-off command's lock, design, bench, coverage and mutant checks; the testbench in the simulator and its bad link case; the four-state reset check on the RTL and the synthesized netlist; synthesis and its equivalence proof; placement with the placed-timing and floorplan rule checks and the sign-off command's early checks on the placed DEF; the clock trees, routing, the routed ECO, fill and the GDS; the routed-layout, clock, schedule, cell-share, scan shift and four-state reset checks; the equivalence proof of the routed netlist; and the hand-off views with their check. Each project check is also seen to refuse a bad input (the `-case` targets). CI fails on negative slack by the flow's extraction, a router violation, an unrouted net or a global-route overflow unless `signoff/pending` lists it. On a clean clone of this machine with no build folder, run with an empty HOME and only PATH in the environment, it took 28 and 30 minutes while sign-off runs shared the cores, and rebuilt the DEF of trial-30 byte for byte. The CI of an earlier submission failed at once, because the rehearsals then had a build folder that a clean checkout lacks; make now creates it.
+The test command is `make ci`, which `.ci/run` calls on every landing. At full size it runs the reference model; the lane and core unit benches at 4, 8 and 10 lanes; the sign-off command's lock, design, bench, coverage and mutant checks; the testbench in the simulator and its bad link case; the four-state reset check on the RTL and the synthesized netlist; synthesis and its equivalence proof; placement with the placed-timing and floorplan rule checks and the sign-off command's early checks on the placed DEF; the clock trees, routing, the routed ECO, fill and the GDS; the routed-layout, clock, schedule, cell-share, scan shift and four-state reset checks; the equivalence proof of the routed netlist; and the hand-off views with their check. Each project check is also seen to refuse a bad input (the `-case` targets). CI fails on negative slack by the flow's extraction, a router violation, an unrouted net or a global-route overflow unless `signoff/pending` lists it. On a clean clone of this machine with no build folder, run with an empty HOME and only PATH in the environment, it took 28 to 30 minutes (29.5 on the final commit, alone on the machine; 28 and 30 while sign-off runs shared the cores), and rebuilt the DEF of trial-30 byte for byte each time. The CI of an earlier submission failed at once, because the rehearsals then had a build folder that a clean checkout lacks; make now creates it.
 
 The routed equivalence proof's bad case (`make equiv-final-case`, a netlist copy with one flop's D inverted) took about ten minutes at eight lanes, so it is a target of its own and not part of CI. It was run once on trial-26 and refused the copy as expected (`dac_i_q[0]` inverted, NOT-EQUIVALENT, 3 minutes 21 seconds).
 
