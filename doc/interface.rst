@@ -271,7 +271,7 @@ Ring domain
    * - 0x0000
      - ``ID``
      - RO
-     - [7:0] 0x4C, [15:8] version 0x01, [23:16] ``LANES``, so 0x0004014C at four lanes
+     - [7:0] 0x4C, [15:8] version 0x02, [23:16] ``LANES``, so 0x0004024C at four lanes. Release 1.0 read version 0x01.
    * - 0x0001
      - ``RESET_FLAGS``
      - R/W1C
@@ -435,7 +435,7 @@ Monitor domain
    * - 0x2008
      - ``BIAS0``
      - R/W
-     - [15:0] bias word 0 before the dither. A write sets the loop's state. Reset 0x8000.
+     - [15:0] bias word 0 before the dither. A write sets the loop's state, and cancels the loop's update when it meets one (see below). Reset 0x8000.
    * - 0x2009
      - ``BIAS1``
      - R/W
@@ -447,11 +447,39 @@ Monitor domain
    * - 0x200C
      - ``TRACE_CONTROL``
      - R/W
-     - [0] armed, [1] start now (write only, reads 0), [2] start on chirp. Start now takes effect only with armed set in the same write and no capture running. A chirp start begins a capture only when armed and start on chirp are set, no capture runs and done is clear. Clearing armed stops a running capture. Every write clears done.
+     - [0] armed, [1] start now (write only, reads 0), [2] start on chirp. Start now takes effect only with armed set in the same write and no capture running. A chirp start begins a capture only when armed and start on chirp are set, no capture runs and done is clear. Clearing armed stops a running capture. A write clears done, unless a capture ends in the write's cycle. Writes that meet a chirp start or a capture's end are given below.
    * - 0x200D
      - ``TRACE_STATUS``
      - RO
-     - [0] capture running, [1] capture done
+     - [0] capture running, [1] capture done. Done is set at the edge at which the last buffer of a capture takes its 256th word, and stays set until a later ``TRACE_CONTROL`` write.
+
+Writes that meet an event
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A monitor register write takes effect at one ``clk_mon`` edge, the write edge. Three internal events change a register that a write also changes, and can fall on the same edge: the two edges of a bias loop's update, a chirp start and the end of a capture. Each outcome below keeps the host's request and never hides a finished capture. A write one cycle before or after the event is an ordinary write and meets nothing.
+
+A loop update takes two edges. At the first, S_i takes its integral step, and at the second, W_i takes S_i >> 8 plus the proportional step (see the plan, Bias controller).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Write and event on one edge
+     - Outcome
+   * - ``BIASi`` write, first edge of loop i's update
+     - S_i = 256 W and W_i = W, the written word. The second edge leaves W_i as written, so the whole update is cancelled and the loop resumes at the next window's update from the written state.
+   * - ``BIASi`` write, second edge of loop i's update
+     - S_i = 256 W and W_i = W. The integral step taken at the first edge is overwritten, so again the whole update is cancelled.
+   * - ``TRACE_CONTROL`` write with armed set (bit 0 = 1), chirp start
+     - A capture starts if armed and start on chirp were set before the write and no capture runs, whether done was set or not, because the write rearms the chirp start in its own cycle. The written settings apply from the next edge. Release 1.0 lost this chirp start.
+   * - ``TRACE_CONTROL`` write with armed clear, chirp start
+     - No capture starts, and a running capture stops.
+   * - ``TRACE_CONTROL`` write, the capture's last buffer write
+     - The capture ends and done is set, whatever the write holds. A write that clears armed then leaves the complete capture in the buffers. Release 1.0 cleared done here, so a host that polled ``TRACE_STATUS`` could wait forever.
+
+The other settings are taken at fixed points of a window rather than at the update's two edges. Let e be the window's last edge. The invert bits of ``LOOP_CONTROL`` are applied to the sum at e, and the gains of ``LOOP_GAIN`` give both steps at e + 1, so a write from e (invert) or e + 1 (gains) on is first used by the next window. The enable bits of ``LOOP_CONTROL`` and the dither amplitude d_i are read at each edge of the update, so a write on the first edge gives the integral step under the old value and the word step under the new one (a loop disabled on the first edge keeps its stepped S_i and its old W_i). A ``DITHER_PERIOD`` write changes the window at once, and the window in progress ends at the next count that closes the new window. A trace read is answered from the buffers only while no capture runs, but a capture may start in the cycle in which a read takes its macro. That buffer then skips the capture's first loop word, so it holds windows n + 1 to n + 256 where the other loop buffers hold n to n + 255, and the capture ends one window later. A host that reads the trace buffers while start on chirp is armed should clear armed first.
+
+In the core domain, a sticky ``CORE_STATUS`` flag that is set and cleared on one edge stays set. A profile or gain write that commits on the edge at which the sequencer accepts a trigger is taken by the next chirp, and a table access that reaches the sequencer in the cycle of a trigger is refused with busy.
 
 Trace words are read with the trace read command at address 0x3000 + 512 b + 2 w + h, for buffer b (0 to 3), word w (0 to 255) and half h (0 for bits [31:0], 1 for bits [63:32]).
 

@@ -222,7 +222,74 @@ Crossings
      - Request and acknowledge, level synchronizers
      - Link reset
 
-Synchronizers are three stages into clk_core and two into the other domains, behind ``lancelet_sync``. A link is reset by request and acknowledge, because the two halves of an asynchronous FIFO cannot clear at the same instant. The handshake is four-phase, and each half drives three levels to the other: a request, a restart and an acknowledge.
+Synchronizers are three stages into clk_core and two into the other domains, behind ``lancelet_sync``. The crossing constraints bound every path between two clocks to one period of the receiving clock, with clock latency ignored. That lets a FIFO word settle before the pointer that releases it, but a Gray pointer needs more. Its synchronizer can sample it while a step is still in flight, and it then takes the old or the new value only if the pointer never steps twice within the bound of its path. The fewest cycles between two steps of each pointer, in the clock that launches it, are given below for the worst traffic the interface allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 14 14 14 12
+
+   * - Pointer
+     - Stepped by
+     - Fewest cycles
+     - Interval (ns)
+     - Receiving period (ns)
+     - Launching period (ns)
+   * - core request, write
+     - ring push
+     - 9
+     - 45
+     - 0.678
+     - 5
+   * - core request, read
+     - core pop
+     - 6
+     - 4.07
+     - 5
+     - 0.678
+   * - core response, write
+     - core push
+     - 3
+     - 2.03
+     - 5
+     - 0.678
+   * - core response, read
+     - ring pop
+     - 1
+     - 5
+     - 0.678
+     - 5
+   * - monitor request, write
+     - ring push
+     - 9
+     - 45
+     - 2.5
+     - 5
+   * - monitor request, read
+     - monitor pop
+     - 2
+     - 5
+     - 5
+     - 2.5
+   * - monitor response, write
+     - monitor push
+     - 3
+     - 7.5
+     - 5
+     - 2.5
+   * - monitor response, read
+     - ring pop
+     - 1
+     - 5
+     - 2.5
+     - 5
+
+The ring acts on a frame at its eighth byte, and frames are separated by at least one idle cycle, so it pushes a request at most every nine ring cycles. It takes a response in every cycle in which one is valid, so responses that queued up leave on consecutive edges. The far ends only reach their own limits once several requests have queued, which the interface allows while a far clock is stopped (up to eight posted writes, or split accesses that cancel one another). The core keeps each request for six cycles before it pops the next. A granted table access is answered in the cycle in which the core becomes free, so a register read queued behind it pushes its answer three cycles later. After a refused table access the next answer can follow four cycles later, and after a read six. The monitor pops a queued write every other cycle. A read is answered two cycles after its pop, a trace read no sooner, and the next pop follows one cycle after the answer, so the monitor pushes at most every third cycle.
+
+With the receiving period as the bound, three pointers are not safe. The read pointer of the core request FIFO (4.07 ns) and the write pointer of the core response FIFO (2.03 ns) can step twice within one ring period, and the read pointer of the monitor request FIFO steps once every ring period exactly, with no margin. In ordinary traffic these pointers move at the ring's frame rate, because each far end empties its FIFO within a frame, but that holds only because of the frame length and the one outstanding split access per link. The four pointers that the far ends launch into the ring must therefore be bounded to their launching period, 0.678 ns from the core and 2.5 ns from the monitor, which is at most half of their interval. Release 1.0 was signed off with the receiving period on them. Release 1.1 adds the launching-period bounds in its own functional constraints (constraints/eco1/link_pointers.sdc) and is signed off with them, on the same layout. The monitor's response write pointer would pass with the receiving period, but the same rule keeps all four alike. The pointers that the ring launches already pass with a wide margin.
+
+A clear is not a step. The link-reset handshake holds the other half's pointer synchronizer in reset for the whole clear, so a pointer that returns to zero is never sampled in flight. Each FIFO asserts the fewest cycles of the table for both of its pointers (``WR_INTERVAL`` and ``RD_INTERVAL``, which the link sets for each of its ends), so any testbench run in which an end steps a pointer sooner fails.
+
+A link is reset by request and acknowledge, because the two halves of an asynchronous FIFO cannot clear at the same instant. The handshake is four-phase, and each half drives three levels to the other: a request, a restart and an acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +333,7 @@ The sums run over a window of 2^w cycles aligned to the cycle count, which must 
     S_i = clamp(S_i + (e_i >> ki), 256 d_i, 256 (65535 - d_i))
     W_i = clamp((S_i >> 8) + (e_i >> kp), d_i, 65535 - d_i)
 
-S_i is the 24-bit integrator with eight fraction bits, and W_i takes the updated S_i. A shift of 31 still leaves -1 for a negative error, so the reset gains nudge an enabled loop very slowly. A write to ``BIASi`` sets W_i and S_i = 256 W_i. The word on the pins is clamp(W_i, d_i, 65535 - d_i) + r_i d_i, so neither a write near a rail nor a larger dither amplitude can wrap it.
+S_i is the 24-bit integrator with eight fraction bits, and W_i takes the updated S_i. A shift of 31 still leaves -1 for a negative error, so the reset gains nudge an enabled loop very slowly. A write to ``BIASi`` sets W_i and S_i = 256 W_i, and a write on either edge of the loop's update cancels that update, so the written word holds until the next window. The word on the pins is clamp(W_i, d_i, 65535 - d_i) + r_i d_i, so neither a write near a rail nor a larger dither amplitude can wrap it.
 
 Trace buffers
 -------------
@@ -276,7 +343,7 @@ The four trace macros record, once armed and started by ``TRACE_CONTROL`` or by 
 * buffer 0: raw samples, four to a word, {n[15:0], x(n+3), x(n+2), x(n+1), x(n)} with n the sample count since the start
 * buffers 1 to 3: one word per window of loop 0 to 2, {e_i saturated to 24 bits, S_i, W_i}
 
-Each buffer stops when it holds 256 words, and the capture is done when all four have stopped. Disarming stops a running capture.
+Each buffer stops when it holds 256 words, and the capture is done when all four have stopped. Disarming stops a running capture. The end of a capture sets done even in the cycle of a ``TRACE_CONTROL`` write, and a write that keeps armed set lets a chirp start in its own cycle through (release 1.1, see the interface, Writes that meet an event).
 
 Clocks and resets
 -----------------
