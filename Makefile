@@ -125,6 +125,9 @@ signoff-bench: ## lock, design description and testbench runs on the RTL
 signoff-function: ## as signoff-bench, with coverage and the mutants
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(THREADS)
 
+eco1-signoff-function: $$(ECO1_DIR)/design.json ## lock, design, bench, coverage and mutants on the first ECO's patched sources
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_eco1_function -j $(THREADS)
+
 early-synth: $(SYNTH_NETLIST) ## check the constraints on the synthesized netlist
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(EARLY_DIR) -j $(THREADS)
 
@@ -170,19 +173,29 @@ units-case: ## lane bench at 10 lanes on the bad case in tests/cases/lanes, whic
 include flow/measure.mk
 include flow/views.mk
 include tools/scan.mk
+include eco/eco1.mk
+include tools/eco1.mk
 
-# The whole sign-off of the routed layout, recorded in runs/signoff.csv, then the project's own checks of
-# the same layout. The views go first, since sign-off proves the committed ones equal to them.
+# The whole sign-off of what ships, release 1.1: the ECO's layout, recorded in runs/signoff.csv, then the
+# project's own checks of the same layout. The views go first, since sign-off proves the committed ones
+# equal to them. The release 1.0 layout keeps its own targets.
+ECO1_SIGNOFF_CONFIG := signoff/lancelet-eco1.toml
+.PHONY: signoff signoff-release
+signoff: $(ECO1_RESULTS)/final.gds eco1-views ## every sign-off check on the shipped layout (release 1.1), and the project's checks
+	signoff run $(ECO1_SIGNOFF_CONFIG) --out build/signoff_eco1 -j 4 --record
+	$(MAKE) --no-print-directory eco1-checks eco1-equiv
+
+signoff-release: $(ECO1_RESULTS)/final.gds eco1-views ## the release bars on the shipped layout, against runs/signoff.csv
+	signoff run $(ECO1_SIGNOFF_CONFIG) --release --out build/signoff_eco1_release -j 4
+
 SIGNOFF_SCRIPTS = check-route check-floorplan check-clock-tree check-clock-schedule check-cells check-scan-shift \
 	check-reset-routed
-.PHONY: signoff
-signoff: $(PNR_RESULTS)/final.gds views ## every sign-off check on the routed layout, both modes, and the project's checks
+.PHONY: signoff-1.0 signoff-1.0-release
+signoff-1.0: $(PNR_RESULTS)/final.gds views ## every sign-off check on the release 1.0 layout, both modes, and the project's checks
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full -j 4 --record
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
 
-# The release bars compare the figures with the record that make signoff wrote, so they run apart.
-.PHONY: signoff-release
-signoff-release: $(PNR_RESULTS)/final.gds views ## every sign-off check at the release bars, against runs/signoff.csv
+signoff-1.0-release: $(PNR_RESULTS)/final.gds views ## the release bars on the release 1.0 layout
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff_release -j 4
 
 
@@ -238,8 +251,12 @@ CI_LAYOUT = place-report check-place-timing check-floorplan early-place route ch
 	views equiv-final
 # The routed equivalence proof's bad case took about ten minutes at eight lanes, so it stays a target of
 # its own (make equiv-final-case), run and recorded once, and is not repeated on every landing.
+# The first ECO: the patched sources' bench, coverage and mutants, its reset and interval cases, the ECO stage
+# on the release's routed database and the proof of its netlist against the patched synthesis.
+CI_ECO1 = eco1-signoff-function eco1-bench-interval-case eco1-check-reset-rtl eco1-route eco1-check-route \
+	eco1-equiv eco1-equiv-case
 ci: check-tools rtl-read model units units-case signoff-function bench-sim bench-case check-reset-rtl \
-	synth check-reset-netlist equiv-synth $(CI_LAYOUT) $(CI_CASES) ## what CI runs on every landing
+	synth check-reset-netlist equiv-synth $(CI_LAYOUT) $(CI_CASES) $(CI_ECO1) ## what CI runs on every landing
 
 .PHONY: help
 help: ## list the targets

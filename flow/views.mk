@@ -148,9 +148,11 @@ check-views-case: ## the views check fails on tests/cases/bad_views
 
 # Committed copies
 # The abstract and the functional models at SS, TT and FF are committed, and sign-off holds each to the
-# one just rebuilt from the layout.
+# one just rebuilt from the layout. The release 1.0 layout's copies stand in views/1.0, and the shipped
+# layout's in views/ (make eco1-views-commit).
 COMMITTED_VIEWS := $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_func_$(corner).lib)
-views-commit: views $(SCHEDULE_TABLE) ## copy the abstract, the functional timing models and the routed schedule into views/
-	@mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
-	cp $(SCHEDULE_TABLE) views/
+VIEWS_COMMIT_DIR ?= views/1.0
+views-commit: views $(SCHEDULE_TABLE) ## copy the abstract, the functional timing models and the routed schedule into views/1.0
+	@mkdir -p $(VIEWS_COMMIT_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(VIEWS_COMMIT_DIR)/
+	cp $(SCHEDULE_TABLE) $(VIEWS_COMMIT_DIR)/
