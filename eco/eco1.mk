@@ -114,3 +114,12 @@ eco1-check-reset-rtl: $(ECO1_SRC)/design.json ## four-state reset check on the p
 ECO1_CHECKS = check-clock-tree check-clock-schedule check-cells check-scan-shift check-reset-routed
 eco1-checks: eco1-check-route eco1-check-reset-rtl ## the project's own checks on the first ECO's layout
 	@$(MAKE) --no-print-directory $(ECO1_CHECKS) $(ECO1_CHECK_VARS)
+
+# Picture of the ECO's routed layout
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_REPORTS)/routed.png ## PNG of the first ECO's routed layout
+
+$(ECO1_REPORTS)/routed.png: $(ECO1_REPORTS)/final_summary.rpt flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEF_FILES)" DEF_FILE=$(ECO1_RESULTS)/final.def IMAGE_FILE=$@ \
+		IMAGE_RESOLUTION=0.5 openroad -no_init -exit flow/picture.tcl \
+		> $(ECO1_LOGS)/picture_routed.log 2>&1 || { tail -n 20 $(ECO1_LOGS)/picture_routed.log; exit 1; }

@@ -143,23 +143,6 @@ insert_before_d u_trace.done_q AO21x1_ASAP7_75t_R [list \
 # Bias loops
 # A BIASi write in either cycle of an update cancels the update. A new register per loop remembers a write
 # for one cycle, and in the next cycle it turns the word step into a hold.
-# The new registers join the end of scan chain 13, which already ends in the bias controller, ahead of its
-# output buffer. They take the clock leaf of the chain's last register, so that the shift path between
-# them has no skew.
-set chain 13
-set port_buffer [[lindex [[find_net scan_out\[$chain\]] getITerms] 0] getInst]
-set buffer_input [$port_buffer findITerm A]
-set chain_end [[$buffer_input getNet] getName]
-foreach iterm [[find_net $chain_end] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set chain_last [$iterm getInst]
-  }
-}
-if {![string match SDFH* [[$chain_last getMaster] getName]]} {
-  error "chain $chain ends on [$chain_last getName], not on a scan register"
-}
-set clock [[[$chain_last findITerm CLK] getNet] getName]
-set scan_enable [[[$chain_last findITerm SE] getNet] getName]
 set written_flops {}
 for {set loop 0} {$loop < 3} {incr loop} {
   set flop "u_bias.bias_written\\\[$loop\\\]\$_SDFF_PP0_"
@@ -168,8 +151,6 @@ for {set loop 0} {$loop < 3} {incr loop} {
   set flop [new_cell $flop SDFHx1_ASAP7_75t_L]
   odb::dbNet_create $block eco1_written_n$loop
   connect $flop D $written_d
-  connect $flop CLK $clock
-  connect $flop SE $scan_enable
   connect $flop QN eco1_written_n$loop
   lappend written_flops $flop
   set written_n eco1_written_n$loop
@@ -201,29 +182,7 @@ set id_read_n [add_gate eco1_id_read_n INVx1_ASAP7_75t_R [list A $id_read]]
 insert_before_d u_ring.reply_q\[8\] AND2x2_ASAP7_75t_R [list A $id_read_n] eco1_version8
 insert_before_d u_ring.reply_q\[9\] AO21x1_ASAP7_75t_R [list A1 $id_read A2 $reset_ring_n] eco1_version9
 
-# Scan chain
-set previous $chain_end
-foreach flop $written_flops {
-  connect $flop SI $previous
-  set previous [[[$flop findITerm QN] getNet] getName]
-}
-$buffer_input disconnect
-connect $port_buffer A $previous
-lappend touched_nets $chain_end
-
 puts "cells added: [llength $new_cells]"
-
-# Chain report
-set report [open [report_file scan_chains.txt]]
-set lines [split [string trimright [read $report] "\n"] "\n"]
-close $report
-set index [lsearch -regexp $lines "^chain +$chain "]
-regexp {^chain +\d+ +(\S+) +(\d+) flops, first (\S+), last} [lindex $lines $index] -> clock length first
-set lines [lreplace $lines $index $index [format "chain %2d %-9s %5d flops, first %s, last %s" \
-  $chain $clock [expr {$length + [llength $written_flops]}] $first [plain_name [lindex $written_flops end]]]]
-set report [open [report_file scan_chains.txt] w]
-puts $report [join $lines "\n"]
-close $report
 
 # Placement
 # Each new cell starts at the mean of the cells that drive its data inputs, new cells placed before it
@@ -259,6 +218,123 @@ foreach inst $release_cells status $statuses {
   $inst setPlacementStatus $status
 }
 check_placement
+
+# Scan chain
+# The new registers go into scan chain 13, which runs through the monitor registers and the bias
+# controller, between the two neighbours of the chain that lie nearest to them, so that no scan port
+# changes its path. They take the clock leaf and scan enable of the register before them, which must be
+# on the ungated clk_mon tree, as the new registers are.
+set chain 13
+# The register whose scan input a net reaches through buffers and inverters alone, or "" at the chain's end
+proc next_on_chain {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    error "[$net getName] reaches [llength $found] scan inputs"
+  }
+  return [lindex $found 0]
+}
+
+proc chain_registers {chain} {
+  set port [$::block findBTerm "scan_in\[$chain\]"]
+  set order {}
+  set register [next_on_chain [$port getNet]]
+  while {$register ne ""} {
+    lappend order $register
+    set register [next_on_chain [[$register findITerm QN] getNet]]
+  }
+  return $order
+}
+set chain_registers [chain_registers $chain]
+
+# Whether a clock net comes from the clock pin through buffers alone, and not through a clock gate
+proc ungated {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# The neighbour pair with a direct scan net and an ungated clock, nearest to the new registers
+set x0 0
+set y0 0
+foreach flop $written_flops {
+  lassign [$flop getLocation] x y
+  set x0 [expr {$x0 + $x / 3.0}]
+  set y0 [expr {$y0 + $y / 3.0}]
+}
+set best ""
+foreach before [lrange $chain_registers 0 end-1] after [lrange $chain_registers 1 end] {
+  set hop [[$before findITerm QN] getNet]
+  if {[[$after findITerm SI] getNet] ne $hop || ![ungated [[$before findITerm CLK] getNet]]} {
+    continue
+  }
+  lassign [$before getLocation] x y
+  set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+  if {$best eq "" || $distance < $best} {
+    set best $distance
+    set neighbours [list $before $after]
+  }
+}
+lassign $neighbours before after
+set clock [[[$before findITerm CLK] getNet] getName]
+set scan_enable [[[$before findITerm SE] getNet] getName]
+set previous [[[$before findITerm QN] getNet] getName]
+foreach flop $written_flops {
+  connect $flop CLK $clock
+  connect $flop SE $scan_enable
+  connect $flop SI $previous
+  set previous [[[$flop findITerm QN] getNet] getName]
+}
+[$after findITerm SI] disconnect
+connect $after SI $previous
+lappend touched_nets [[[$before findITerm QN] getNet] getName]
+puts "chain $chain: [llength $chain_registers] registers traced, the new ones between [plain_name $before] and [plain_name $after]"
+
+# Chain report
+set report [open [report_file scan_chains.txt]]
+set lines [split [string trimright [read $report] "\n"] "\n"]
+close $report
+set index [lsearch -regexp $lines "^chain +$chain "]
+regexp {^chain +\d+ +(\S+) +(\d+) flops, first (\S+), last (\S+)$} [lindex $lines $index] -> clock_name length first last
+if {$length != [llength $chain_registers]} {
+  error "chain $chain has $length registers in its report and [llength $chain_registers] traced"
+}
+set lines [lreplace $lines $index $index [format "chain %2d %-9s %5d flops, first %s, last %s" \
+  $chain $clock_name [expr {$length + [llength $written_flops]}] $first $last]]
+set report [open [report_file scan_chains.txt] w]
+puts $report [join $lines "\n"]
+close $report
 
 # Routing
 # The wires of every net whose pins changed are taken up, and those nets are routed again.
