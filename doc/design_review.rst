@@ -152,3 +152,23 @@ The plan was reviewed against the requirements by working concrete cases through
      - minor
      - The start values use the same mixed rule as a boundary
      - model per-lane check at 4, 8 and 10 lanes; lane unit bench at 10 lanes (``make units``), with a phase generator that never mixes in cycle 0 refused (``make units-case``)
+   * - R4-1
+     - A ``BIASi`` write on the first edge of a loop update (d = 100, kp = 0, ki = 4): W took 0x4000 at the write edge and 0x0064 one edge later, while the same write in a quiet cycle kept 0x4000.
+     - minor
+     - A ``BIASi`` write on either edge of an update cancels that loop's update (interface, Writes that meet an event). A register per loop remembers a write for one cycle and turns the word step into a hold. Release 1.1, as an ECO
+     - bench ``bias``: writes swept from one cycle before the first edge to one after the second, each edge hit, pins and read-back checked; fails on the 1.0 RTL on the first edge (pin 0x3500 where 0x3100 should hold) and passes on 1.1 (runs/eco1.rst)
+   * - R4-2
+     - Armed and start on chirp set, a ``TRACE_CONTROL`` write of 0x5 in the ``clk_mon`` cycle of a chirp start took the write branch of ``start``, and no capture started.
+     - minor
+     - A write that keeps armed set lets the chirp start of its cycle through, under the settings from before the write; a write that clears armed stops. Release 1.1, as an ECO
+     - bench ``trace``: 0x5 writes one cycle before, on and after a chirp start, each expecting a capture; fails on the 1.0 RTL on the chirp start's edge and passes on 1.1
+   * - R4-3
+     - A ``TRACE_CONTROL`` write that keeps armed set, in the cycle of a capture's last buffer write, cleared done as active fell to zero, so ``TRACE_STATUS`` read 0 and a host polling for done would wait forever.
+     - serious
+     - The end of a capture sets done whatever the write in its cycle holds, a stop included. Release 1.1, as an ECO
+     - bench ``trace``: stop, 0x5 and 0x1 writes one cycle before, on and after the last buffer write; fails on the 1.0 RTL on that edge (status 0x0 where 0x2 is due) and passes on 1.1
+   * - R4-4
+     - The crossing bounds were one period of the receiving clock, 5 ns from clk_core to clk_ring, for pointers launched at 0.678 ns, with a reason that did not hold.
+     - minor
+     - The plan's crossing section gives the fewest cycles between steps of each of the eight pointers. Three fail the receiving-period bound (core request read 4.07 ns, core response write 2.03 ns, monitor request read 5.0 ns against 5 ns), so the four pointers that the far ends launch are bounded by their launching period in release 1.1's constraints
+     - spacing assertions in the link FIFOs, in every bench run of release 1.1; ``make eco1-bench-interval-case`` (a monitor end that pops every cycle) fails the ``split`` run on the assertion; sign-off slack of release 1.1 with the tighter bounds

@@ -1,7 +1,19 @@
 Lancelet-DDS integration notes
 ==============================
 
-Lancelet-DDS is delivered as one flat hard block, ``lancelet``, built with LANES = 4 and RING_ID = 1. It sits beside the transmit DAC, which it feeds with 5.9 GS/s on each arm, and also connects to the monitor ADC, the bias DAC and the register ring. The block contains 20 SRAM macros. Layout figures are from run trial-30, the routed layout that the committed views were written from.
+Lancelet-DDS is delivered as one flat hard block, ``lancelet``, built with LANES = 4 and RING_ID = 1. It sits beside the transmit DAC, which it feeds with 5.9 GS/s on each arm, and also connects to the monitor ADC, the bias DAC and the register ring. The block contains 20 SRAM macros. The shipped block is release 1.1, the first ECO on the routed layout of run trial-30 (release 1.0), and the committed views are written from it. Layout figures are from trial-30 where the ECO left them as they were, which the next section lists.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the behaviour of three monitor registers and the ``ID`` register, and nothing at the pins. The outline, pins, pin order, supply straps, clock trees and the place of every cell of 1.0 are unchanged, which the sign-off command's frozen check proved against the 1.0 database, and the abstract LEF is byte for byte the one of 1.0.
+
+* ``BIASi``: a write on either edge of the loop's update cancels that update, so the written word holds until the next window. In 1.0 a write on the first edge was followed one edge later by the proportional step from the written state.
+* ``TRACE_CONTROL``: a write that keeps armed set lets a chirp start on its own edge start a capture. In 1.0 that chirp start was lost.
+* ``TRACE_STATUS``: the end of a capture sets done even under a ``TRACE_CONTROL`` write on the same edge. In 1.0 such a write cleared done, and a host polling for done could wait forever.
+* ``ID``: the version field reads 0x02 (0x0004024C at four lanes), where 1.0 reads 0x01, so software can tell the two apart.
+
+Lancelet-DDS interface, section Writes that meet an event, gives every outcome. Inside the block, three registers were added (``u_bias.bias_written[0..2]``, 27 cells in all). They sit inside scan chain 13, which has 772 flops, so the block has 15,867 scan flops, and both ends of every chain are as in 1.0. The timing models were rebuilt from the ECO's layout. Their arcs on the functional ports moved by at most 0.14 ps, the check on ``scan_in[13]`` by up to 9.7 ps, and the internal minimum period of clk_ring grew from 1.52 to 1.61 ns at SS. A top that times the block from its netlist must add the bounds on four link pointers given under Constraints for the top. Release 1.0's views are kept in ``views/1.0`` for a top that still uses that layout.
 
 Outline and pins
 ----------------
@@ -273,7 +285,7 @@ The block has 16 scan chains, and each stays in one clock domain.
      - clk_ring
      - 583 and 584
 
-That makes 15,864 scan flops, and the longest chain of 1,097 flops takes about 5.5 us to load at the shift rate. Shift runs at 200 MHz with all three clock roots at 5.0 ns and ``scan_en`` high. ``scan_en`` must be low in functional use and must change only between shift cycles. The SRAM wrappers hold their enables low while ``scan_en`` is high, so shift never writes a table. Capture cycles run with ``scan_en`` low, when a table write can happen, so the tables must be reloaded after a scan test.
+That makes 15,864 scan flops in trial-30 and 15,867 in release 1.1, whose chain 13 has 772, and the longest chain of 1,097 flops takes about 5.5 us to load at the shift rate. Shift runs at 200 MHz with all three clock roots at 5.0 ns and ``scan_en`` high. ``scan_en`` must be low in functional use and must change only between shift cycles. The SRAM wrappers hold their enables low while ``scan_en`` is high, so shift never writes a table. Capture cycles run with ``scan_en`` low, when a table write can happen, so the tables must be reloaded after a scan test.
 
 Leaving shift needs a reset of every domain before functional use, because shift leaves the link handshakes and FIFO pointers in arbitrary states. Note that only the routed netlist contains the chains. The RTL drives ``scan_out`` low, so a chip simulation on the RTL sees no scan path.
 
@@ -303,10 +315,20 @@ With the block instance in ``block`` and the top's clocks at the three clock pin
        set_false_path -hold -through [get_pins $block/$pin]
    }
 
+   # release 1.1: the four pointers that the far ends launch into the ring, bounded by their launching period
+   foreach {pointer period} {
+       u_link_core.u_req_fifo.rd_gray_q 677.966
+       u_link_core.u_rsp_fifo.wr_gray_q 677.966
+       u_link_mon.u_req_fifo.rd_gray_q 2500.0
+       u_link_mon.u_rsp_fifo.wr_gray_q 2500.0
+   } {
+       set_max_delay -ignore_clock_latency -from [get_cells $block/$pointer*] -to [get_clocks $ring_clock] $period
+   }
+
    # func mode, 1 in shift
    set_case_analysis 0 [get_pins $block/scan_en]
 
-The crossing lines apply to every path between these clocks, the top's own included. The top must not declare the clocks asynchronous with ``set_clock_groups`` or cut them with a false path, because either takes precedence over the bounds. Note that the reset bound through the pin also covers the top's own path to it, which is stricter than the block's. The five crossings are the only ones in the block. These lines are the block's own constraints restated for the top and have not been run on a top-level design.
+The crossing lines apply to every path between these clocks, the top's own included. The top must not declare the clocks asynchronous with ``set_clock_groups`` or cut them with a false path, because either takes precedence over the bounds. Note that the reset bound through the pin also covers the top's own path to it, which is stricter than the block's. The five crossings are the only ones in the block. The pointer lines are tighter bounds inside two of them, and they take precedence over the clock-to-clock bound because they name the cells (Lancelet-DDS plan, Crossings). These lines are the block's own constraints restated for the top and have not been run on a top-level design.
 
 With the timing models instead of the netlist, the crossings are inside the model and were closed at block sign-off. Each reset pin then has an ordinary setup check against its own clock and no hold check, so a top that releases a reset from another clock should apply the reset lines above in place of that check.
 

@@ -1,0 +1,161 @@
+First ECO, release 1.1
+======================
+
+A functional review of release 1.0 found three places in the monitor domain where a register write and an internal event on the same ``clk_mon`` edge gave a wrong or unstated result (R4-1 to R4-3 in the design review), and a crossing bound whose reason did not hold (R4-4). The fix is the block's first functional change after release, so it was made as an ECO on the routed database of trial-30 and not by a new run of the flow. The release's sources and flow stay as they were, and ``make gds`` still rebuilds the layout of trial-30 byte for byte (``final.def`` sha256 15cbe115).
+
+The change
+----------
+
+The interface now gives the outcome of each collision (Lancelet-DDS interface, Writes that meet an event), and the patch ``eco/eco1/design.patch`` follows it:
+
+* A ``BIASi`` write on either edge of a loop update cancels the update. A new register per loop remembers a write for one cycle, and the word step of the second edge becomes a hold.
+* A ``TRACE_CONTROL`` write that keeps armed set lets a chirp start on its edge through, under the settings from before the write.
+* The end of a capture sets done even under a ``TRACE_CONTROL`` write on the same edge.
+* The ``ID`` register reads version 0x02 (0x0004024C).
+* The link FIFOs assert the fewest cycles between steps of each Gray pointer (plan, Crossings), which is assertion-only RTL. The four pointers that the far ends launch into the ring are bounded by their launching period in release 1.1's functional constraints (``constraints/eco1/link_pointers.sdc``), because three of them step faster than the ring period when requests have queued.
+
+``make`` applies the patch to a copy of the sources in ``build/eco1/src`` and synthesizes the copy with the release's script and settings as the reference. Synthesis of the patched RTL gives 82,859 cells (15,867 flops) against the release's 83,401 (15,864 flops). It maps the whole netlist afresh for three changed modules, which is why the layout takes only the change and not the new netlist.
+
+Finding the changes
+-------------------
+
+``make eco1-compare`` proves the release's synthesis against the patched one register by register. It finds 55 next-state functions that differ, and three registers that only the patch has:
+
+::
+
+   points that differ, with registers paired by name or behaviour (55): u_ring.reply_q[8]$_SDFFE_PP0P_:data,
+   u_ring.reply_q[9]$_SDFFE_PP0P_:data, u_trace.write_address[0]$_SDFFE_PP0P_:data, ... and 51 more
+   registers without partner (none found): golden u_bias.bias_written[0]$_SDFF_PP0_, ...[1], ...[2]
+   48 points rest on registers without partner and were not compared in full
+
+The 55 are the trace's ``active`` (4), ``write_address`` (32), ``sample_count`` (16) and ``done_q``, which all follow ``start`` or the capture's end, and bits 8 and 9 of the ring's reply. The 48 are the bias words, whose next state reads the new registers.
+
+The release netlist has no names for internal nets, so ``eco/find_nets.py`` finds the nets that the change rewires or reads. It simulates the release netlist on 1,024 patterns of register values, half of them biased by ``eco/eco1/targets.py`` so that rare decodes (a write to one address, a buffer at its last word) occur, and half fully random, and takes the nets whose patterns equal a function written from the 1.0 RTL. A rewired function must be carried by exactly one net. The first version biased the ring address towards 0 only, took a net that decodes addresses 0 to 3 for the ID read, and set bit 9 in every ring register read; the proof below refused it and a netlist simulation showed the reads, so the stimulus now covers every ring register address. The anchors of the final run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Signal of the 1.0 RTL
+     - Net (polarity)
+     - Use
+   * - trace ``start``
+     - _069221_ (inverted)
+     - rewired: its one load, a buffer to the 52 start-dependent registers, moves to the new start
+   * - ``capture_end``
+     - _037521_
+     - read by the new done logic
+   * - ``control_write``, ``running``
+     - _066786_, _037250_ (inverted)
+     - read by the new start logic
+   * - word update of loop 0, 1, 2
+     - _076807_ (inverted), _066975_, _075429_
+     - rewired: gated by the new register
+   * - word hold of loop 0, 1, 2
+     - _076619_, _066977_, _066667_
+     - rewired: extended by the cancelled update
+   * - ``bias_write`` of loop 0, 1, 2
+     - _066648_, _066973_, _066654_
+     - D of the new registers, with the reset
+   * - ring decode cycle, register read
+     - _038383_ (inverted), _038229_
+     - read by the version logic, with address bits 0 and 1
+
+The ECO stage
+-------------
+
+``eco/eco1/eco.tcl`` runs on the release's ``14_eco.odb``, the routed database before fill. It adds each gate on a new net, moves the loads of a rewired net onto it, and inserts a gate ahead of the D pin where a register's whole next state changes (``done_q`` and reply bits 8 and 9). The script traces scan chain 13 from its scan input, which runs through the monitor registers and the bias controller, and puts the three new registers between the two neighbours with a direct scan net and an ungated clock that lie nearest to them (``u_bias.word[0]`` and ``u_mon_regs.proportional_shift[1]``), so that no scan port changes its path. They take the clock leaf and scan enable of the register before them, and the chain grows from 769 to 772 flops. Each new cell starts at the mean place of the cells that drive it, and detailed placement legalizes the new cells with every release cell locked. The wires of every net whose pins changed are taken up and routed again incrementally. The release's fill and final steps then follow.
+
+.. list-table:: Cells added
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - SDFHx1_ASAP7_75t_L
+     - 3
+     - ``u_bias.bias_written[0..2]``, on clock leaf ``clknet_leaf_13_clk_mon``
+   * - AO21x2, AND2x2, OR2x2, INVx1
+     - 13
+     - bias loops: the new registers' D, the gated update and the extended hold of each loop
+   * - OR4x1, NAND2x1, OA21x2
+     - 3
+     - trace start
+   * - AO21x1
+     - 1
+     - trace done
+   * - INVx1, AND4x1, AND2x2, AO21x1
+     - 5
+     - ID version bits 8 and 9
+   * - INVx2, INVx1
+     - 2
+     - the monitor and ring resets' inverse, from their synchronizers' last stage
+
+The stage took 5 seconds of routing: 7 violations after the first pass, none after the third. Legalization moved new cells by at most 1.5 um.
+
+Proofs and checks
+-----------------
+
+``make eco1-equiv`` proves the ECO's routed netlist equal to the patched synthesis register by register (mode strict, scan_en held at 0, scan outputs left out), and its folded copy equal to the netlist itself. ``make eco1-equiv-case`` inverts the D of ``u_bias.bias_written[1]`` in a copy, and the proof refuses it (NOT-EQUIVALENT, exit 1).
+
+::
+
+   synth_final: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register
+   final_gates: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+   synth_case:  Verdict: NOT-EQUIVALENT (exit 1)
+
+The bench cases of the patch were seen to fail on the 1.0 RTL and pass on the patched RTL, in the simulator and in the sign-off command's Verilator runs. On the 1.0 RTL every run also fails its power-up ID read. Lines from the simulator:
+
+::
+
+   1.0, bias:   BENCH FAIL bias: BIAS0 write 0x3100 at clk_mon edge 51880, 0 from the first edge 51880 of loop 0's
+                update: bias_word0 0x3500 in cycle 51882, expected 0x3100 held to cycle 52009
+   1.1, bias:   bias: R4-1 BIAS0 write 0x3100 on the first edge of loop 0's update (write edge 51880, update edges
+                51880 and 51881): pins and BIAS0 show 0x3100 until the next window, which gives 0x3508
+   1.0, trace:  BENCH FAIL trace: R4-2 TRACE_CONTROL 0x5 write at clk_mon edge 9406 with armed and start on chirp set,
+                chirp start expected near edge 9406 (write 0 from it): TRACE_STATUS 0x00000000, expected 0x1
+   1.1, trace:  trace: R4-2 TRACE_CONTROL 0x5 write on the edge of the chirp start (write edge 9406, chirp start edge
+                9406): TRACE_STATUS 0x1, a capture runs, TRACE_CONTROL 0x5
+   1.0, trace:  BENCH FAIL trace: R4-3 TRACE_CONTROL 0x0 write 0 from (on the edge of) the last buffer write left
+                TRACE_STATUS 0x00000000, expected 0x2
+   1.0, every run: BENCH FAIL register 0x0000 reads 0x0004014c, expected 0x0004024c
+
+The writes one cycle before and after each event pass on both RTLs, because 1.0 already behaves as the interface says there. R4-1's sweep hit every offset from -3 to +4 cycles of the update's first edge, and R4-2's from -1 to +1 of the chirp start. ``make eco1-bench-interval-case`` lets the monitor pop a queued request in every cycle, and the ``split`` run fails on the spacing assertion of the monitor's request FIFO:
+
+::
+
+   ERROR: .../lancelet_async_fifo.sv:135: [ProcAssertFail] concurrent assertion failed Time: 10142320
+   Scope: lancelet_tb.dut.u_link_mon.u_req_fifo.gen_rd_spacing[1].rd_spacing
+
+``make eco1-checks`` runs the project's checks on the ECO's layout. All pass: no router violation or unrouted net, clk_core insertion 312.8 ps and register spread 26.7 ps at SS, the SRAM schedule within 6.8 ps of its written offsets, SLVT 6.93% of 96,089 instances, hold buffers 3.18%, utilization 67.2%, the scan shift through all 16 chains (chain 13 with 772 flops), and the four-state reset check on the patched RTL and the routed netlist. The floorplan check stays with the release's placement, which the ECO keeps, and the global-route congestion report is the release's, since the ECO routes incrementally.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (trial-30)
+     - Release 1.1 (eco1)
+   * - Flow's extraction: setup SS, hold SS, hold FF (ps)
+     - +9.3, +15.7, +3.2
+     - +9.3, +15.7, +3.2
+   * - Instances (fill and taps aside)
+     - 96,062
+     - 96,089
+   * - Scan flops, chain 13
+     - 15,864, 769
+     - 15,867, 772
+   * - Router violations, unrouted nets
+     - 0, 0
+     - 0, 0
+
+Two earlier versions of the stage were rejected. The first clocked each new register from the leaf of its loop's bias word, so the scan path from the first new register to the second crossed two leaves 23 ps apart, and hold at FF fell from +3.2 ps to +1.1 ps by the flow's extraction. The second appended the registers to the end of chain 13, which moved ``scan_out[13]``'s clock-to-output by 118 ps at SS in the timing model. In the version signed off all three share one leaf inside the chain, the flow's figures are those of the release, and the models' arcs of the functional ports move by at most 0.14 ps (``rst_mon_n`` at SS). The largest changes in the models are the minimum periods of clk_ring (1,519.5 to 1,611.4 ps at SS, from the longer path into the reply register) and clk_mon (up to 9.8 ps), both internal and far inside their periods, and up to 9.7 ps on the check of ``scan_in[13]``.
+
+Sign-off
+--------
+
+The sign-off configuration ``signoff/lancelet-eco1.toml`` includes the same locked limits, names the patched design and synthesis, adds the pointer bounds to the ``func`` mode, and freezes ports, pins, pin order, outline, clock tree and placement against the release's ``14_eco.def``. The clock tree's exception is the three new registers, which are new sinks of the clk_mon tree. Its goals bound the frozen figures: no cell moved, removed or resized, at most 27 cells added and 58 nets rerouted, the figures of this ECO. The views rebuilt from the ECO's layout have the release's abstract LEF byte for byte; the Liberty models differ in their tables, so the ECO's are committed in ``views/`` and the release's kept in ``views/1.0``.
