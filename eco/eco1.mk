@@ -42,6 +42,7 @@ endif
 # Nets of the release that carry the signals the change rewires or reads
 ECO1_ANCHORS := $(ECO1_DIR)/anchors.tcl
 $(ECO1_ANCHORS): $(PNR_REPORTS)/final_summary.rpt eco/find_nets.py eco/eco1/targets.py
+	@mkdir -p $(@D)
 	python3 eco/find_nets.py --netlist $(PNR_RESULTS)/final.v --targets eco/eco1/targets.py \
 		$(addprefix --liberty ,$(LAYOUT_SLOW_LIB_FILES)) --out $@ > $(ECO1_DIR)/anchors.log \
 		|| { cat $(ECO1_DIR)/anchors.log; exit 1; }

@@ -14,7 +14,7 @@ The interface now gives the outcome of each collision (Lancelet-DDS interface, W
 * The ``ID`` register reads version 0x02 (0x0004024C).
 * The link FIFOs assert the fewest cycles between steps of each Gray pointer (plan, Crossings), which is assertion-only RTL. The four pointers that the far ends launch into the ring are bounded by their launching period in release 1.1's functional constraints (``constraints/eco1/link_pointers.sdc``), because three of them step faster than the ring period when requests have queued.
 
-``make`` applies the patch to a copy of the sources in ``build/eco1/src`` and synthesizes the copy with the release's script and settings as the reference. Synthesis of the patched RTL gives 82,859 cells (15,867 flops) against the release's 83,401 (15,864 flops). It maps the whole netlist afresh for three changed modules, which is why the layout takes only the change and not the new netlist.
+The reference model computes the loops and the chirps but not register writes, so it needed no change. ``make`` applies the patch to a copy of the sources in ``build/eco1/src`` and synthesizes the copy with the release's script and settings as the reference. Synthesis of the patched RTL gives 82,859 cells (15,867 flops) against the release's 83,401 (15,864 flops). It maps the whole netlist afresh for three changed modules, which is why the layout takes only the change and not the new netlist.
 
 Finding the changes
 -------------------
