@@ -181,11 +181,12 @@ include tools/eco1.mk
 # equal to them. The release 1.0 layout keeps its own targets.
 ECO1_SIGNOFF_CONFIG := signoff/lancelet-eco1.toml
 .PHONY: signoff signoff-release
-signoff: $(ECO1_RESULTS)/final.gds eco1-views ## every sign-off check on the shipped layout (release 1.1), and the project's checks
+ECO1_SIGNOFF_INPUTS = $(ECO1_RESULTS)/final.gds $(ECO1_DIR)/design.json $(ECO1_SYNTH_NETLIST) eco1-views
+signoff: $$(ECO1_SIGNOFF_INPUTS) ## every sign-off check on the shipped layout (release 1.1), and the project's checks
 	signoff run $(ECO1_SIGNOFF_CONFIG) --out build/signoff_eco1 -j 4 --record
 	$(MAKE) --no-print-directory eco1-checks eco1-equiv
 
-signoff-release: $(ECO1_RESULTS)/final.gds eco1-views ## the release bars on the shipped layout, against runs/signoff.csv
+signoff-release: $$(ECO1_SIGNOFF_INPUTS) ## the release bars on the shipped layout, against runs/signoff.csv
 	signoff run $(ECO1_SIGNOFF_CONFIG) --release --out build/signoff_eco1_release -j 4
 
 SIGNOFF_SCRIPTS = check-route check-floorplan check-clock-tree check-clock-schedule check-cells check-scan-shift \
