@@ -237,7 +237,7 @@ index 63abe60..b4ab56b 100644
      end
    end
 diff --git a/tb/lancelet_tb.sv b/tb/lancelet_tb.sv
-index a034727..dcfe34a 100644
+index a034727..34bbc9f 100644
 --- a/tb/lancelet_tb.sv
 +++ b/tb/lancelet_tb.sv
 @@ -967,6 +967,124 @@ module lancelet_tb;
@@ -382,7 +382,7 @@ index a034727..dcfe34a 100644
  
      // A frame starting at R + 2 is dropped whole
      @(negedge clk_ring);
-@@ -1741,6 +1864,137 @@ module lancelet_tb;
+@@ -1741,6 +1864,179 @@ module lancelet_tb;
      dac.wait_idle();
    endtask
  
@@ -399,8 +399,10 @@ index a034727..dcfe34a 100644
 +    string    edge_name [4];
 +    string    landed;
 +    bit       hit [4];
++    bit       other_loops;
 +    int       trials;
 +    landed = "";
++    other_loops = 1'b0;
 +    edge_name = '{"one cycle before the first edge", "on the first edge", "on the second edge",
 +                  "one cycle after the second edge"};
 +    hit = '{1'b0, 1'b0, 1'b0, 1'b0};
@@ -408,13 +410,14 @@ index a034727..dcfe34a 100644
 +    monitor.dither_check = 1'b0;
 +    monitor.mode = monitor.ADC_COUNTER;
 +    monitor.counter_step = 4096 / WINDOW;
-+    for (int half = 0; half < 3 && !(hit[0] && hit[1] && hit[2] && hit[3]); half++) begin
++    for (int half = 0; half < 3 && !(hit[0] && hit[1] && hit[2] && hit[3] && other_loops); half++) begin
 +      longint byte0;
 +      longint latency;
 +      longint update;
 +      longint previous;
 +      int     step;
 +      int     delta;
++      bit     exact;
 +      write_reg(A_LOOP_CONTROL, 32'h0);
 +      @(negedge clk_ring);
 +      mon_reset_pulse(4 + half);
@@ -473,6 +476,7 @@ index a034727..dcfe34a 100644
 +          continue;
 +        end
 +        offset = shown - 1 - first_edge;
++        exact = (offset == aim);
 +        landed = $sformatf("%s %0d", landed, offset);
 +        // Before the update the write is ordinary and the update starts from it; on either edge the update is
 +        // cancelled and W holds until the next window's update, which starts from it; after the update W holds
@@ -507,9 +511,47 @@ index a034727..dcfe34a 100644
 +                     pin_at(0, update + WINDOW));
 +        end
 +      end
++
++      // Loops 1 and 2 share the update's edges with loop 0. Where this half's writes land where they are aimed,
++      // a BIAS1 and then a BIAS2 write on the first edge, with that loop on, must hold until the next window.
++      if (exact && !other_loops) begin
++        for (int k = 1; k < 3; k++) begin
++          longint    first_edge;
++          longint    shown;
++          longint    bad;
++          bit [15:0] w;
++          write_reg(A_LOOP_CONTROL, 32'h1 | (32'h1 << k));
++          while (update - 2 - latency - 4 <= mon_edges) update += WINDOW;
++          first_edge = update - 2;
++          while (mon_edges < first_edge - latency - 3) @(negedge clk_mon);
++          do @(negedge clk_ring); while (mon_index_at($realtime) < first_edge - latency - 1);
++          ring.align_now();
++          w = 16'h4000 + 16'(16'h0100 * k);
++          marked_write(A_BIAS0 + 16'(k), {16'h0, w}, byte0);
++          while (pins_seen < update + WINDOW + 2) @(negedge clk_mon);
++          shown = pin_first(k, w, byte0, update + WINDOW);
++          if (shown < 0) begin
++            fail($sformatf("bias: BIAS%0d write 0x%04h never showed on bias_word%0d", k, w, k));
++          end else if (shown - 1 != first_edge) begin
++            fail($sformatf("bias: BIAS%0d write 0x%04h landed %0d from the first edge %0d of the update, aimed at 0",
++                           k, w, shown - 1 - first_edge, first_edge));
++          end else begin
++            bad = pin_differs(k, w, shown, update + WINDOW - 1);
++            if (bad >= 0)
++              fail($sformatf("bias: BIAS%0d write 0x%04h on the first edge %0d of loop %0d's update: bias_word%0d 0x%04h in cycle %0d, expected 0x%04h held to cycle %0d",
++                             k, w, first_edge, k, k, pin_at(k, bad), bad, w, update + WINDOW - 1));
++            else
++              $display("bias: R4-1 BIAS%0d write 0x%04h on the first edge of loop %0d's update (write edge %0d): bias_word%0d shows 0x%04h until the next window, which gives 0x%04h",
++                       k, w, k, first_edge, k, w, pin_at(k, update + WINDOW));
++          end
++        end
++        other_loops = 1'b1;
++      end
 +    end
 +    for (int k = 0; k < 4; k++)
 +      if (!hit[k]) fail($sformatf("bias: R4-1 no BIAS0 write of the sweep landed %s of loop 0's update", edge_name[k]));
++    if (!other_loops)
++      fail("bias: R4-1 no half of the sweep landed its writes exactly, so loops 1 and 2 were not tried");
 +    $display("bias: R4-1 %0d BIAS0 writes swept across loop 0's update landed at%s from its first edge", trials,
 +             landed);
 +    write_reg(A_LOOP_CONTROL, 32'h0);
@@ -520,7 +562,7 @@ index a034727..dcfe34a 100644
    task automatic run_bias();
      bit [63:0] value;
      real kappa;
-@@ -1899,6 +2153,7 @@ module lancelet_tb;
+@@ -1899,6 +2195,7 @@ module lancelet_tb;
      if (value[39:16] != 24'(256 * (65535 - 100)) || value[15:0] != 16'(65535 - 100))
        fail($sformatf("bias: trace of loop 0 holds S 0x%06h W 0x%04h at the upper rail", value[39:16], value[15:0]));
      write_reg(A_LOOP_CONTROL, 32'h0);
@@ -528,7 +570,7 @@ index a034727..dcfe34a 100644
      core_run = 1'b1;
      monitor.mode = monitor.ADC_CONSTANT;
      expect_reg(A_ID, ID_VALUE);
-@@ -2148,6 +2403,336 @@ module lancelet_tb;
+@@ -2148,6 +2445,336 @@ module lancelet_tb;
      expect_reg(A_SCRATCH, 32'h0101_0101);
    endtask
  
@@ -865,7 +907,7 @@ index a034727..dcfe34a 100644
    task automatic run_trace();
      bit [7:0] status;
      bit [31:0] data;
-@@ -2254,6 +2839,8 @@ module lancelet_tb;
+@@ -2254,6 +2881,8 @@ module lancelet_tb;
      expect_reg(A_TRACE_STATUS, 32'h0, 32'h1);
      write_reg(A_LOOP_CONTROL, 32'h0);
      expect_reg(A_CHIRP_COUNT, 2);
