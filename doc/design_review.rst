@@ -156,7 +156,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - A ``BIASi`` write on the first edge of a loop update (d = 100, kp = 0, ki = 4): W took 0x4000 at the write edge and 0x0064 one edge later, while the same write in a quiet cycle kept 0x4000.
      - minor
      - A ``BIASi`` write on either edge of an update cancels that loop's update (interface, Writes that meet an event). A register per loop remembers a write for one cycle and turns the word step into a hold. Release 1.1, as an ECO
-     - bench ``bias``: writes swept from one cycle before the first edge to one after the second, each edge hit, pins and read-back checked; fails on the 1.0 RTL on the first edge (pin 0x3500 where 0x3100 should hold) and passes on 1.1 (runs/eco1.rst)
+     - bench ``bias``: BIAS0 writes swept from one cycle before the first edge to one after the second, each edge hit, pins and read-back checked, then a BIAS1 and a BIAS2 write on the first edge with their loops on; fails on the 1.0 RTL on the first edge (pin 0x3500 where 0x3100 should hold) and passes on 1.1 (runs/eco1.rst)
    * - R4-2
      - Armed and start on chirp set, a ``TRACE_CONTROL`` write of 0x5 in the ``clk_mon`` cycle of a chirp start took the write branch of ``start``, and no capture started.
      - minor

@@ -121,6 +121,15 @@ The bench cases of the patch were seen to fail on the 1.0 RTL and pass on the pa
                 TRACE_STATUS 0x00000000, expected 0x2
    1.0, every run: BENCH FAIL register 0x0000 reads 0x0004014c, expected 0x0004024c
 
+A first sign-off run of the ECO, from a clean clone of commit 4c8a5e0, passed every check, but one new mutant survived: ``u_bias.bias_written[2]`` stuck at 0, because the bias run wrote only BIAS0 on an update. The run now also writes BIAS1 and BIAS2 on the first edge of the shared update with their loops on, and refuses that mutant:
+
+::
+
+   bias: R4-1 BIAS2 write 0x4200 on the first edge of loop 2's update (write edge 53160): bias_word2 shows 0x4200
+         until the next window, which gives 0xffff
+   mutant: BENCH FAIL bias: BIAS2 write 0x4200 on the first edge 53160 of loop 2's update: bias_word2 0xffff in
+         cycle 53162, expected 0x4200 held to cycle 53289
+
 The writes one cycle before and after each event pass on both RTLs, because 1.0 already behaves as the interface says there. R4-1's sweep hit every offset from -3 to +4 cycles of the update's first edge, and R4-2's from -1 to +1 of the chirp start. ``make eco1-bench-interval-case`` lets the monitor pop a queued request in every cycle, and the ``split`` run fails on the spacing assertion of the monitor's request FIFO:
 
 ::

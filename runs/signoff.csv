@@ -16,3 +16,20 @@ lancelet,setup_slack_ns,0.014278
 lancelet,synth_cells,83381
 lancelet,timed_endpoints,66314
 lancelet,wire_length_um,632402
+lancelet-eco1,bench_chirps_end_ns,87685.8
+lancelet-eco1,bench_chirps_start_ns,81866.1
+lancelet-eco1,bench_samples_per_cycle,4
+lancelet-eco1,cell_area_um2,14136.9
+lancelet-eco1,core_area_um2,34579.2
+lancelet-eco1,die_area_um2,36302
+lancelet-eco1,excepted_endpoints,826
+lancelet-eco1,exceptions,7
+lancelet-eco1,hold_slack_ns,0.001913
+lancelet-eco1,max_delays_ns,8.17797
+lancelet-eco1,period_ns,0.677966
+lancelet-eco1,power_mw,119.178
+lancelet-eco1,sample_rate_gsps,5.9
+lancelet-eco1,setup_slack_ns,0.014278
+lancelet-eco1,synth_cells,82839
+lancelet-eco1,timed_endpoints,66326
+lancelet-eco1,wire_length_um,633759
