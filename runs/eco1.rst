@@ -167,4 +167,36 @@ Two earlier versions of the stage were rejected. The first clocked each new regi
 Sign-off
 --------
 
-The sign-off configuration ``signoff/lancelet-eco1.toml`` includes the same locked limits, names the patched design and synthesis, adds the pointer bounds to the ``func`` mode, and freezes ports, pins, pin order, outline, clock tree and placement against the release's ``14_eco.def``. The clock tree's exception is the three new registers, which are new sinks of the clk_mon tree. Its goals bound the frozen figures: no cell moved, removed or resized, at most 27 cells added and 58 nets rerouted, the figures of this ECO. The views rebuilt from the ECO's layout have the release's abstract LEF byte for byte; the Liberty models differ in their tables, so the ECO's are committed in ``views/`` and the release's kept in ``views/1.0``.
+The sign-off configuration ``signoff/lancelet-eco1.toml`` includes the same locked limits, names the patched design and synthesis, adds the pointer bounds to the ``func`` mode, and freezes ports, pins, pin order, outline, clock tree and placement against the release's ``14_eco.def``. The clock tree's exception is the three new registers, which are new sinks of the clk_mon tree. Its goals bound the frozen figures: no cell moved, removed or resized, at most 27 cells added and 58 nets rerouted, the figures of this ECO. ``make signoff`` from a clean clone of commit ba6cdaf gave SIGNOFF PASS under that configuration, 30 checks (sign-off record of release 1.1). The frozen check and the goals said:
+
+::
+
+   frozen ports | 0 changes            goals cells_moved     | 0 (at most 0)
+   frozen pins | 0 changes             goals cells_removed   | 0 (at most 0)
+   frozen pin_order | 0 changes        goals cells_resized   | 0 (at most 0)
+   frozen outline | 0 changes          goals cells_added     | 27 (at most 27)
+   frozen clock_tree | 0 changes       goals nets_rerouted   | 58 (at most 58)
+   frozen placement | 0 changes        note: clock_tree: frozen.except allows 3 changes
+   frozen listed | 0 frozen.except names that match no change
+
+.. list-table:: Sign-off slack before and after
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Release 1.0 (trial-30)
+     - Release 1.1 (eco1)
+   * - setup/func/SS
+     - +14.3 ps
+     - +14.3 ps
+   * - hold/func/SS
+     - +15.1 ps
+     - +15.1 ps
+   * - hold/func/FF
+     - +1.8 ps
+     - +1.9 ps
+   * - setup/shift/SS
+     - +2,558 ps
+     - +2,558 ps
+
+The views rebuilt from the ECO's layout have the release's abstract LEF byte for byte; the Liberty models differ in their tables, so the ECO's are committed in ``views/`` and the release's kept in ``views/1.0``.
