@@ -61,7 +61,7 @@ The command's release bars (`signoff run signoff/lancelet.toml --release`, then 
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on every landing. At full size it runs the reference model; the lane and core unit benches at 4, 8 and 10 lanes; the sign-off command's lock, design, bench, coverage and mutant checks on release 1.0's sources and on release 1.1's patched ones; the testbench in the simulator and its bad link case; the four-state reset check on the RTL, the patched RTL and the synthesized netlist; synthesis and its equivalence proof; placement with the placed-timing and floorplan rule checks and the sign-off command's early checks on the placed DEF; the clock trees, routing, the routed repair, fill and the GDS of release 1.0; the routed-layout, clock, schedule, cell-share, scan shift and four-state reset checks; the equivalence proof of the routed netlist; the hand-off views with their check; and the first ECO: the patched synthesis, the ECO stage with the release's fill and final steps and its routed-layout check, the proof of its netlist against the patched synthesis with its bad case, and the pointer-spacing case of the patched bench. Each project check is also seen to refuse a bad input (the `-case` targets). CI fails on negative slack by the flow's extraction, a router violation, an unrouted net or a global-route overflow unless `signoff/pending` lists it. On a clean clone of this machine with no build folder, run with an empty HOME and only PATH in the environment, it took 16 and 19 minutes in two rehearsals while a sign-off run shared the cores, and rebuilt the DEF of trial-30 byte for byte (sha256 15cbe115) and that of the ECO (sha256 cdaa8fb9) as in the sign-off run.
+The test command is `make ci`, which `.ci/run` calls on every landing. At full size it runs the reference model; the lane and core unit benches at 4, 8 and 10 lanes; the sign-off command's lock, design, bench, coverage and mutant checks on release 1.0's sources and on release 1.1's patched ones; the testbench in the simulator and its bad link case; the four-state reset check on the RTL, the patched RTL and the synthesized netlist; synthesis and its equivalence proof; placement with the placed-timing and floorplan rule checks and the sign-off command's early checks on the placed DEF; the clock trees, routing, the routed repair, fill and the GDS of release 1.0; the routed-layout, clock, schedule, cell-share, scan shift and four-state reset checks; the equivalence proof of the routed netlist; the hand-off views with their check; and the first ECO: the patched synthesis, the ECO stage with the release's fill and final steps and its routed-layout check, the proof of its netlist against the patched synthesis with its bad case, and the pointer-spacing case of the patched bench. Each project check is also seen to refuse a bad input (the `-case` targets). CI fails on negative slack by the flow's extraction, a router violation, an unrouted net or a global-route overflow unless `signoff/pending` lists it. On a clean clone of this machine with no build folder, run with an empty HOME and only PATH in the environment, it took 19 minutes alone on commit d60e161 (16 and 19 minutes in two earlier rehearsals while a sign-off run shared the cores), and rebuilt the DEF of trial-30 byte for byte (sha256 15cbe115) and that of the ECO (sha256 cdaa8fb9) as in the sign-off run.
 
 The routed equivalence proof's bad case of release 1.0 (`make equiv-final-case`, a netlist copy with one flop's D inverted) is a target of its own and not part of CI; it was run once on trial-26 and refused the copy as expected. The ECO's bad case (`make eco1-equiv-case`) takes seconds and runs in CI.
 
