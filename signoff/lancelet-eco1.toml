@@ -144,3 +144,16 @@ built = "build/eco1/views/lancelet_func_tt.lib"
 [[rebuilt]]
 committed = "views/lancelet_func_ff.lib"
 built = "build/eco1/views/lancelet_func_ff.lib"
+
+# Faults planted in the patched sources, each of which the bench must refuse
+[[fault]]
+patch = "tests/faults/eco1/shared_cancel.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/chirp_keeps_done.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/start_reads_written_bit.patch"
+fails = "bench"
