@@ -21,7 +21,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - P += 8F + 28s adds the live F register of the other loop, so the phase loop had three operands.
      - serious
      - Feed-forward H register from the previous F
-     - placed timing at SS, run trial-3: the phase loop's endpoints at -18.4 ps, set by the load select's fanout, not the adder; routed timing by the sign-off command, run trial-11: setup met with +11.1 ps at SS (``runs/signoff.rst``)
+     - placed timing at SS, run trial-3: the phase loop's endpoints at -18.4 ps, set by the load select's fanout, not the adder; routed timing by the sign-off command, run trial-11: setup met with +11.1 ps at SS (``runs/signoff_trial11.rst``)
    * - DR-03
      - Band D needed 133.8 um of macro width in a 148 um core, and a 24 um middle band could not hold the profile flops and start-value adders.
      - serious
@@ -66,12 +66,12 @@ The plan was reviewed against the requirements by working concrete cases through
      - Adding the specification's 1.8 mW estimate to the Liberty clock energy counted each macro twice.
      - serious
      - The drop analysis carries the Liberty figure; straps over the macro rows sized for about 11 W/mm2
-     - flow estimate at placement, run trial-3: 1.81% VDD, 1.89% VSS; the sign-off command's drop analysis on trial-11: 1.78% VDD, 1.81% VSS (``runs/signoff.rst``)
+     - flow estimate at placement, run trial-3: 1.81% VDD, 1.89% VSS; the sign-off command's drop analysis on trial-11: 1.78% VDD, 1.81% VSS (``runs/signoff_trial11.rst``)
    * - DR-12
      - With scan_en held at 1 the timer passes no edge through the clock gates, so the flow repaired no shift hold behind them.
      - serious
      - The flow's SDC leaves scan_en free; only the sign-off shift mode holds it
-     - the sign-off command's shift-mode hold on trial-11, met at SS, TT and FF (``runs/signoff.rst``); scan shift simulation through all 16 chains of the routed netlist (``make check-scan-shift``)
+     - the sign-off command's shift-mode hold on trial-11, met at SS, TT and FF (``runs/signoff_trial11.rst``); scan shift simulation through all 16 chains of the routed netlist (``make check-scan-shift``)
    * - DR-13
      - A 40 ps SRAM clock offset at SS is about 22 ps at FF, outside a 15 ps tolerance checked against one value.
      - serious
@@ -170,5 +170,5 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R4-4
      - The crossing bounds were one period of the receiving clock, 5 ns from clk_core to clk_ring, for pointers launched at 0.678 ns, with a reason that did not hold.
      - minor
-     - The plan's crossing section gives the fewest cycles between steps of each of the eight pointers. Three fail the receiving-period bound (core request read 4.07 ns, core response write 2.03 ns, monitor request read 5.0 ns against 5 ns), so the four pointers that the far ends launch are bounded by their launching period in release 1.1's constraints
+     - The plan's crossing section gives the fewest cycles between steps of each of the eight pointers. Of the four that the far ends launch, two step faster than a ring period (core request read 4.07 ns, core response write 2.03 ns), one steps exactly once a ring period (monitor request read, 5 ns) and one would pass (monitor response write, 7.5 ns), so all four are bounded by their launching period in release 1.1's constraints
      - spacing assertions in the link FIFOs, in every bench run of release 1.1; ``make eco1-bench-interval-case`` (a monitor end that pops every cycle) fails the ``split`` run on the assertion; sign-off slack of release 1.1 with the tighter bounds

@@ -456,7 +456,7 @@ Monitor domain
 Writes that meet an event
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A monitor register write takes effect at one ``clk_mon`` edge, the write edge. Three internal events change a register that a write also changes, and can fall on the same edge: the two edges of a bias loop's update, a chirp start and the end of a capture. Each outcome below keeps the host's request and never hides a finished capture. A write one cycle before or after the event is an ordinary write and meets nothing.
+A monitor register write takes effect at one ``clk_mon`` edge, the write edge. Three internal events change a register that a write also changes, and can fall on the same edge: the two edges of a bias loop's update, a chirp start and the end of a capture. No outcome below hides a finished capture. A write one cycle before or after the event is an ordinary write and meets nothing.
 
 A loop update takes two edges. At the first, S_i takes its integral step, and at the second, W_i takes S_i >> 8 plus the proportional step (see the plan, Bias controller).
 
@@ -475,7 +475,7 @@ A loop update takes two edges. At the first, S_i takes its integral step, and at
    * - ``TRACE_CONTROL`` write with armed clear, chirp start
      - No capture starts, and a running capture stops.
    * - ``TRACE_CONTROL`` write, the capture's last buffer write
-     - The capture ends and done is set, whatever the write holds. A write that clears armed then leaves the complete capture in the buffers. Release 1.0 cleared done here, so a host that polled ``TRACE_STATUS`` could wait forever.
+     - The capture ends and done is set, whatever the write holds. A write that clears armed then leaves the complete capture in the buffers. A write of start now (0x3) is ignored, because the capture still runs on that edge, so no new capture starts. Release 1.0 cleared done here, so a host that polled ``TRACE_STATUS`` could wait forever.
 
 The other settings are taken at fixed points of a window rather than at the update's two edges. Let e be the window's last edge. The invert bits of ``LOOP_CONTROL`` are applied to the sum at e, and the gains of ``LOOP_GAIN`` give both steps at e + 1, so a write from e (invert) or e + 1 (gains) on is first used by the next window. The enable bits of ``LOOP_CONTROL`` and the dither amplitude d_i are read at each edge of the update, so a write on the first edge gives the integral step under the old value and the word step under the new one (a loop disabled on the first edge keeps its stepped S_i and its old W_i). A ``DITHER_PERIOD`` write changes the window at once, and the window in progress ends at the next count that closes the new window. A trace read is answered from the buffers only while no capture runs, but a capture may start in the cycle in which a read takes its macro. That buffer then skips the capture's first loop word, so it holds windows n + 1 to n + 256 where the other loop buffers hold n to n + 255, and the capture ends one window later. A host that reads the trace buffers while start on chirp is armed should clear armed first.
 

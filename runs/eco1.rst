@@ -12,7 +12,7 @@ The interface now gives the outcome of each collision (Lancelet-DDS interface, W
 * A ``TRACE_CONTROL`` write that keeps armed set lets a chirp start on its edge through, under the settings from before the write.
 * The end of a capture sets done even under a ``TRACE_CONTROL`` write on the same edge.
 * The ``ID`` register reads version 0x02 (0x0004024C).
-* The link FIFOs assert the fewest cycles between steps of each Gray pointer (plan, Crossings), which is assertion-only RTL. The four pointers that the far ends launch into the ring are bounded by their launching period in release 1.1's functional constraints (``constraints/eco1/link_pointers.sdc``), because three of them step faster than the ring period when requests have queued.
+* The link FIFOs assert the fewest cycles between steps of each Gray pointer (plan, Crossings), which is assertion-only RTL. The four pointers that the far ends launch into the ring are bounded by their launching period in release 1.1's functional constraints (``constraints/eco1/link_pointers.sdc``), because two of them step faster than a ring period when requests have queued, one steps exactly once a ring period, and only the fourth would pass with the ring period as its bound.
 
 The reference model computes the loops and the chirps but not register writes, so it needed no change. ``make`` applies the patch to a copy of the sources in ``build/eco1/src`` and synthesizes the copy with the release's script and settings as the reference. Synthesis of the patched RTL gives 82,859 cells (15,867 flops) against the release's 83,401 (15,864 flops). It maps the whole netlist afresh for three changed modules, which is why the layout takes only the change and not the new netlist.
 

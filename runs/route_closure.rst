@@ -90,7 +90,7 @@ The SRAM clock of the quarter-sine Q macro of lane 6 is 14.9 ps late at FF again
 Trial-10 and trial-11
 ---------------------
 
-The sign-off command's electrical check on trial-9 found 39 ports that met logic with no buffer between (``runs/signoff.rst``). Repair now starts by buffering every switching port, 280 buffers in all (trial-10). That took routed setup at SS from +13.8 ps to +2.8 ps, on the scale products of lane 4, inside the 2 ps by which the flow's extraction may differ from sign-off's. The routed ECO then repaired setup to a 5 ps margin on the extracted wires (trial-11).
+The sign-off command's electrical check on trial-9 found 39 ports that met logic with no buffer between (``runs/signoff_trial11.rst``). Repair now starts by buffering every switching port, 280 buffers in all (trial-10). That took routed setup at SS from +13.8 ps to +2.8 ps, on the scale products of lane 4, inside the 2 ps by which the flow's extraction may differ from sign-off's. The routed ECO then repaired setup to a 5 ps margin on the extracted wires (trial-11).
 
 .. list-table::
    :header-rows: 1
@@ -116,4 +116,4 @@ The sign-off command's electrical check on trial-9 found 39 ports that met logic
      - 8.7%
      - -0.7 to +14.7 / -1.1 to +12.1
 
-The sign-off command's own timing on trial-11 is +11.1 ps of setup at SS and +1.9 ps of hold at FF, and its whole run ends in SIGNOFF PASS (``runs/signoff.rst``). The picture ``runs/images/trial11_routed.png`` was drawn from the routed DEF of trial-11 at 0.5 um per pixel.
+The sign-off command's own timing on trial-11 is +11.1 ps of setup at SS and +1.9 ps of hold at FF, and its whole run ends in SIGNOFF PASS (``runs/signoff_trial11.rst``). The picture ``runs/images/trial11_routed.png`` was drawn from the routed DEF of trial-11 at 0.5 um per pixel.

@@ -1,9 +1,10 @@
 # Link pointers launched by the far ends, from release 1.1 on
 
-# Four Gray pointers into the ring step faster than once a ring period when requests have queued behind a
-# stopped far clock (the core pops every 6 cycles and pushes every 3, the monitor pops every 2). Each is
-# bounded by the period of the clock that launches it, so that it never steps twice within its bound. The
-# bound on the cells takes precedence over the clock-to-clock bound of constraints/crossings.sdc.
+# Of the four Gray pointers that the far ends launch into the ring, two step faster than a ring period when
+# requests have queued behind a stopped far clock (the core pops every 6 cycles and pushes every 3), one
+# steps exactly once a ring period (the monitor pops every 2) and one would pass (the monitor pushes every
+# 3). All four are bounded by the period of the clock that launches them, so that none steps twice within
+# its bound. The bound on the cells takes precedence over the clock-to-clock bound of constraints/crossings.sdc.
 set launch_period [dict create clk_core $core_period clk_mon $monitor_period]
 foreach {pointer launch} {
     u_link_core.u_req_fifo.rd_gray_q clk_core

@@ -47,7 +47,7 @@ What changed, as seen from outside (Lancelet-DDS interface, Writes that meet an 
 * The `ID` register's version field reads 0x02 (0x0004024C).
 * Nothing at the pins: outline, pins, supplies, clock trees and the place of every 1.0 cell are unchanged, and the abstract LEF is byte for byte that of 1.0. The timing models were rebuilt, with the functional ports' arcs within 0.14 ps of 1.0.
 
-The plan's crossing section now states the fewest cycles between steps of each Gray link pointer (R4-4). Three of the four pointers that the far ends launch step faster than the ring period when requests queue, so release 1.1 is signed off with those four bounded by their launching period (`constraints/eco1/link_pointers.sdc`), and every bench run asserts the spacing.
+The plan's crossing section now states the fewest cycles between steps of each Gray link pointer (R4-4). Of the four pointers that the far ends launch, two step faster than a ring period when requests queue, one steps exactly once a ring period and one would pass, so release 1.1 is signed off with all four bounded by their launching period (`constraints/eco1/link_pointers.sdc`), and every bench run asserts the spacing.
 
 The ECO is a stage of its own on the release's routed database before fill (`eco/eco1/eco.tcl`, `make eco1-route`). The patch (`eco/eco1/design.patch`) is applied to a copy of `rtl/`, `tb/` and `design.json`, and the copy's synthesis is the reference for equivalence. The release's synthesis and the patched one differ in 55 next-state functions and 3 new registers (`make eco1-compare`), and `eco/find_nets.py` finds the release nets that the change rewires by simulating the release netlist. The stage adds 27 cells and reroutes 58 nets, moves no release cell, and runs the release's fill and final steps after it. `make eco1-equiv` proves the ECO's netlist equal to the patched synthesis.
 
