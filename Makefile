@@ -125,8 +125,8 @@ signoff-bench: ## lock, design description and testbench runs on the RTL
 signoff-function: ## as signoff-bench, with coverage and the mutants
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(THREADS)
 
-eco1-signoff-function: $$(ECO1_DIR)/design.json ## lock, design, bench, coverage and mutants on the first ECO's patched sources
-	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_eco1_function -j $(THREADS)
+eco1-signoff-function: $$(ECO1_DIR)/design.json ## lock, design, bench, coverage, mutants and planted faults on the first ECO's patched sources
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff_eco1_function -j $(THREADS)
 
 early-synth: $(SYNTH_NETLIST) ## check the constraints on the synthesized netlist
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(EARLY_DIR) -j $(THREADS)

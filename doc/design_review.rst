@@ -172,3 +172,28 @@ The plan was reviewed against the requirements by working concrete cases through
      - minor
      - The plan's crossing section gives the fewest cycles between steps of each of the eight pointers. Of the four that the far ends launch, two step faster than a ring period (core request read 4.07 ns, core response write 2.03 ns), one steps exactly once a ring period (monitor request read, 5 ns) and one would pass (monitor response write, 7.5 ns), so all four are bounded by their launching period in release 1.1's constraints
      - spacing assertions in the link FIFOs, in every bench run of release 1.1; ``make eco1-bench-interval-case`` (a monitor end that pops every cycle) fails the ``split`` run on the assertion; sign-off slack of release 1.1 with the tighter bounds
+   * - R5-1
+     - The R4-1 cases checked only the written loop's word, so a cancel bit shared by the three loops would have held loop 0's word step under a BIAS1 write and passed.
+     - minor
+     - Bench only. The BIAS1 and BIAS2 trials on an update's first edge also require every other enabled loop to take its ordinary word step in that window and the next
+     - bench ``bias``, at two clock phases; fault ``shared_cancel`` (sign-off faults check)
+   * - R5-2
+     - Every R4-2 trial armed with 0x5 before and stopped with 0x0 after, so done was always clear when the write met the chirp start, and a chirp term that kept ``~done`` would have passed.
+     - minor
+     - Bench only. Trials after a capture that ends by itself, with the rearm write of 0x5 one cycle before, on and after the chirp start
+     - bench ``trace``, at two clock phases; fault ``chirp_keeps_done``
+   * - R5-3
+     - Stored and written values were both 0x5 in every R4-2 trial, so a start taken from the written start-on-chirp bit would have passed.
+     - minor
+     - Bench only. 0x5 written over 0x1 on the chirp-start edge gives no capture, and 0x1 over 0x5 gives one
+     - bench ``trace``, at two clock phases; fault ``start_reads_written_bit``
+   * - R5-4
+     - The interface's summary of the collision table said that each outcome keeps the host's request, which is false for a start-now write on a capture's last buffer write.
+     - minor
+     - The summary keeps only that no finished capture is hidden, and the row says that start now on the end edge is ignored
+     - document change (interface, Writes that meet an event)
+   * - R5-5
+     - The count of fast link pointers differed between the plan, the pointer constraints' comment and the ECO record.
+     - minor
+     - One wording, the plan's: two step faster than a ring period, one exactly once a ring period, one would pass
+     - document change (pointer constraints' comment, ECO record, this table, README)

@@ -157,3 +157,19 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/eco1/start_reads_written_bit.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/end_on_buffer0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/ring_push_interval.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/core_push_interval.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/busy_hides_invalid.patch"
+fails = "bench"
