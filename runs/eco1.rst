@@ -200,3 +200,44 @@ The sign-off configuration ``signoff/lancelet-eco1.toml`` includes the same lock
      - +2,558 ps
 
 The views rebuilt from the ECO's layout have the release's abstract LEF byte for byte; the Liberty models differ in their tables, so the ECO's are committed in ``views/`` and the release's kept in ``views/1.0``.
+
+The bench strengthened
+----------------------
+
+A second reading of release 1.1 against the interface found bench cases that a plausible wrong implementation would pass (R5-1 to R5-3 in the design review). The design did not change: the RTL hunks of ``eco/eco1/design.patch`` are byte for byte those of commit ba6cdaf, and only its bench part grew. The new cases are:
+
+* The BIAS1 and BIAS2 trials on an update's first edge also require every other enabled loop to take its ordinary word step in that window and in the next (R5-1).
+* A capture that ends by itself sets done, and then a rearm write of 0x5 is swept across the chirp start: one cycle before and on the chirp-start edge give a capture, one cycle after gives none (R5-2).
+* 0x5 written over a stored 0x1 on the chirp-start edge gives no capture, and 0x1 over a stored 0x5 gives one (R5-3).
+* With the dither window at 8 cycles, loop buffers 1 to 3 end about 1,000 cycles after buffer 0, and stop and 0x5 writes land on their last write. The earlier R4-3 case had only buffer 0 ending last.
+* After the first pass, the run moves clk_mon by 1.6 ns and clk_ring by 2.99 ns against clk_core while the design is idle, checks that both moved, and repeats every collision case at that second phase. clk_core is stopped during the bias trials, so there the second phase changes clk_ring against clk_mon only.
+* The ``split`` run sends eight posted writes to each domain in frames one idle cycle apart and requires them to be acted on exactly 9 ring cycles apart, so both request FIFOs take pushes at their fewest spacing. The ``table`` run queues a register read behind a granted table write, a refused one and a read with clk_core stopped, and finds from the pins that the answers follow 3, 4 and 6 core cycles apart, the fewest spacings of the core's response pointer.
+* The bench's model of the core set only the busy flag for a trigger that was both busy and for an invalid profile, where the interface sets both. The model now sets both, and the ``retrigger`` run checks that case (the RTL already set both, and the old model fails on it).
+
+Each case is seen to fail on a planted fault. The faults are ``[[fault]]`` entries of ``signoff/lancelet-eco1.toml`` (patches in ``tests/faults/eco1``), so every sign-off run and CI's function check plant them. All seven passed the bench of commit ba6cdaf. The first line of each failure in the sign-off command's faults check:
+
+::
+
+   shared_cancel            bias:  BENCH FAIL bias: R5-1 BIAS1 write 0x4100 on the first edge 52904 of the update: loop 0,
+                                   which is on, shows bias_word0 0xb5c8 in cycle 52906, expected its word step 8 from 0xb5c8 to 0xb5d0
+   chirp_keeps_done         trace: BENCH FAIL trace: R5-2 TRACE_CONTROL 0x5 write over 0x5 with done set at clk_mon edge 27080,
+                                   0 from the chirp start at edge 27080 (foreseen from the trigger's time): TRACE_STATUS 0x00000000,
+                                   expected 0x1, a capture
+   start_reads_written_bit  trace: BENCH FAIL trace: R5-3 TRACE_CONTROL 0x5 write over 0x1 at clk_mon edge 30066, 0 from the chirp
+                                   start at edge 30066 (seen in the capture): TRACE_STATUS 0x00000001, expected 0x0, no capture
+   end_on_buffer0           trace: BENCH FAIL trace: R4-3 TRACE_CONTROL 0x0 write 0 from (on the edge of) the last write of
+                                   buffers 1 to 3, which end after buffer 0, left TRACE_STATUS 0x00000000, expected 0x2
+   ring_push_interval       split: Assertion failed in lancelet_tb.dut.u_link_core.u_req_fifo.gen_wr_spacing[9].wr_spacing
+   core_push_interval       table: Assertion failed in lancelet_tb.dut.u_link_core.u_rsp_fifo.gen_wr_spacing[3].wr_spacing
+   busy_hides_invalid       table: BENCH FAIL bench: a read behind a refused table write missed a trigger at core edge 4 after
+                                   the restart (retrigger: register 0x1105 reads 0x00000002, expected 0x00000006)
+
+The two interval faults state one cycle more than the plan's fewest spacing, so they fire only when traffic reaches the limit. In the simulator the first four faults also fail at the second clock phase; the sign-off command's simulator stops at the first error, so there only the first pass shows. The whole bench passes in the simulator and in the sign-off command's bench and gate-level checks. The trace run's simulated time grew from 64.5 to 160.1 us and the table run's from 101.8 to 113.7 us; the command's bench check took 67 s and its gate-level check 26 minutes on both netlists.
+
+What the new cases leave out:
+
+* The R5-2 trial one cycle after the chirp start and the R5-3 trial of 0x5 over 0x1 expect no capture, so they place the chirp start from the trigger's delay, learned earlier in the run, and count a trial only when no clk_mon edge lies within 20 ps of that window. They cannot confirm their own edge from a capture.
+* Loop buffers 1 to 3 end together, about 1,000 cycles after buffer 0, so a near tie between buffer 0 and the loop buffers is not tried. The interface's skipped first loop word, when a trace read takes a buffer's macro in a capture's first cycle, was not used to make one buffer end last, and was not tested to need a loop word in that cycle.
+* The second pass reuses the spans from the last buffer write to the first sample that the first pass measured, rather than searching again. The stop writes one cycle before and on the edge would fail if either span had moved.
+* The ring pushes are measured at the input pins, where the bench also drives them, and their ok status is what shows that each was queued. The core's answer spacings are found from the pins with a search of about 49 trials, which assumes that a lone read and a lone table write reach the ring by the same path. In a copy that read the FIFO's pointer inside the design the pushes were 3, 4 and 6 cycles apart, as the bench found.
+* The spacing assertions exist only in RTL runs, not in the gate-level ones.
