@@ -195,7 +195,7 @@ The sign-off configuration ``signoff/lancelet-eco1.toml`` includes the same lock
    * - hold/func/FF
      - +1.8 ps
      - +1.9 ps
-   * - setup/shift/SS
+   * - output_setup/shift/SS
      - +2,558 ps
      - +2,558 ps
 
@@ -241,3 +241,26 @@ What the new cases leave out:
 * The second pass reuses the spans from the last buffer write to the first sample that the first pass measured, rather than searching again. The stop writes one cycle before and on the edge would fail if either span had moved.
 * The ring pushes are measured at the input pins, where the bench also drives them, and their ok status is what shows that each was queued. The core's answer spacings are found from the pins with a search of about 49 trials, which assumes that a lone read and a lone table write reach the ring by the same path. In a copy that read the FIFO's pointer inside the design the pushes were 3, 4 and 6 cycles apart, as the bench found.
 * The spacing assertions exist only in RTL runs, not in the gate-level ones.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check leaves three survivors on the patched RTL, the same three as in release 1.0, and its own proof of each was undecided within its minute. ``make mutant-proofs`` (``tools/mutants.mk``) now proves two of them equal to the design and shows that the third differs:
+
+::
+
+   FAIL  survivor 18 (lancelet_sync.sv:20): differs from the release, outputs part at step 59 of 74: ring_rsp_valid=0
+         against 1, trace build/mutants/18/search/engine_0/trace.vcd, sby and simulator, 130 s
+   PASS  survivor 24 (lancelet_phase_gen.sv:478): equal to the release from reset, eqcheck, 7 s
+   PASS  survivor 102 (lancelet_core_regs.sv:496): equal to the release from reset, eqcheck, 52 s
+
+Survivor 24 compares ``g_kind`` with STEP_NEXT where the design compares with STEP_NEXT_MIX. At four lanes no lane ever takes STEP_NEXT_MIX, and at STEP_NEXT the rows that read ``g_difference`` are zero. The proof takes ``lancelet_phase_gen`` alone at LANES = 4 and LANE = 3 with every input free. Survivor 102 loads the table write data in every cycle except the one where the design loads it. Its proof joins the core registers and the sequencer as the top does, with every other input free, and compares every output of both, since the sequencer alone reads that register and only under a grant. Both proofs run in eqcheck's reset mode with registers free, one reset cycle, in both directions (the design's reference against the mutant's synthesis, and the mutant's reference against the same netlist), and the Lean checker accepted every certificate. They leave out lane counts other than four. ``make mutant-proofs-case`` gives each job a mutant that does change the outputs (``tests/mutants/case_*.sed``), and both are refused (NOT-EQUIVALENT, exit 1).
+
+Survivor 18 drops the reset of the first stage of the monitor response FIFO's write-pointer synchronizer. It spans the ring and monitor clocks, where eqcheck gave no answer (exit 2, no relation between the registers found) and a two-copy miter in sby did not finish in 20 minutes. The job therefore checks the design for the property that would make the mutant harmless: the first stage equals a copy of it without reset at every ring edge outside reset. The model is the monitor link with the monitor registers as its far end, both clocks free within a ratio of two with drift (at most three monitor edges in a ring period), both resets held at power-up and free afterwards, one-cycle pulses included, and a ring end that pushes only while the link is ready and takes every response at once. A bounded search to depth 100 found a trace in 130 s, and the simulator replayed it on both versions:
+
+* After power-up, ``rst_mon`` is asserted for one monitor edge, twice, a few monitor cycles apart (trace steps 27 and 35).
+* Each time the monitor half finishes its link reset on the acknowledge of the previous handshake, which is still in its synchronizer, so it is ready before the ring half has seen the new request.
+* The ring pushes a trace read while its half is still ready. The ring half then sees the monitor's request, holds its FIFO ends and acknowledges, and the monitor answers the trace read before the hold ends.
+* On the last ring edge of the hold the mutant's first stage takes the response's write pointer, which the design clears, so the mutant shows the response valid at the ring half one ring cycle before the design does (trace steps 59 and 61).
+
+The same property holds when the monitor clock has at most two edges in each ring period (``make mutant-18-exact``, pdr, 13 minutes), so the trace needs clk_mon slightly faster than twice clk_ring. Survivor 18 is therefore not equivalent, and no bench case kills it yet. The trace also shows the design itself delivering, after a completed link reset, the answer to a request pushed before it, which the interface does not allow for (Resets: an outstanding split access on the monitor link returns aborted). That finding is R5-6 in the design review. It is open: the design of release 1.1 was not changed, the answer was not followed through the ring to the pins, and no bench run drives two short monitor resets with a monitor clock faster than twice the ring's.
