@@ -198,7 +198,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - One wording, the plan's: two step faster than a ring period, one exactly once a ring period, one would pass
      - document change (pointer constraints' comment, ECO record, this table, README)
    * - R5-6
-     - Found by the proof job of mutant survivor 18. Two ``rst_mon`` pulses of one monitor edge, a few monitor cycles apart, with clk_mon slightly faster than twice clk_ring: the monitor half finishes each link reset on the acknowledge of the previous handshake, still in its synchronizer, and answers a trace read that the ring pushed before it saw the reset. The answer reaches the ring half after its hold ends, where the interface says the access returns aborted.
+     - Found by the proof job of mutant survivor 18. Two ``rst_mon`` pulses of one monitor edge, a few monitor cycles apart, with clk_mon slightly faster than twice clk_ring: the monitor half finishes each link reset on the acknowledge of the previous handshake, still in its synchronizer, and answers a trace read that the ring pushed before it saw the reset. The answer reaches the ring half after its hold ends. Whether the ring's tag and in-flight checks discard it, as the interface's aborted access needs, was not traced.
      - open
      - Not fixed: release 1.1's design is unchanged. The answer was not followed through the ring to the pins
      - ``make mutant-proofs`` (survivor 18: a trace at step 59, replayed in the simulator on the design and the mutant); no bench case yet
