@@ -1,10 +1,103 @@
-Sign-off of release 1.1, the first ECO
-======================================
+Sign-off of release 1.1
+=======================
 
-``make signoff`` was run from a clean clone of commit ba6cdaf beside the locked files, with an empty build folder linked under ``/var/cache``. It synthesized the release RTL and rebuilt the layout of trial-30 byte for byte (``final.def`` sha256 15cbe115), applied the patch to a copy of the sources and synthesized it, found the ECO's nets, ran the ECO stage and the release's fill and final steps (``final.def`` sha256 cdaa8fb9, the same as in the development run and both CI rehearsals), built the ECO's views, ran the sign-off command in full with ``--record`` on four slots under ``signoff/lancelet-eco1.toml``, and then ran the project's checks and the equivalence proof of the same layout. It took 56 minutes and 30 seconds, while a CI rehearsal shared the machine for its first 19 minutes. The command covered both modes at SS, TT and FF with extracted parasitics, and compared the lock.
+The bench of release 1.1 was strengthened after its first sign-off (``runs/eco1.rst``, The bench strengthened), with the design unchanged. ``make signoff`` was then run again from a clean clone of commit e1895ac beside the locked files, with an empty build folder linked under ``/var/cache``, followed by ``make signoff-release`` in the same clone. Both gave SIGNOFF PASS. ``make signoff`` synthesized the release RTL and rebuilt the layout of trial-30 byte for byte (``final.def`` sha256 15cbe115), patched and synthesized the copy, ran the ECO stage and the release's fill and final steps (``final.def`` sha256 cdaa8fb9, as before), built the views, ran the sign-off command in full with ``--record`` under ``signoff/lancelet-eco1.toml``, and then the project's checks and the equivalence proof. It took 62 minutes and 49 seconds, while the mutant proofs and other jobs shared the machine. The command wrote the same 17 figures to ``runs/signoff.csv`` as the first run, so the file did not change.
 
 Results
 -------
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  placement    4 of 4 items passed, 66 s
+   PASS  structure    6 of 6 items passed, 68 s
+   PASS  design       14 of 14 items passed, 177 s
+   PASS  frozen       7 of 7 items passed, 211 s
+   PASS  equiv        6 of 6 items passed, 259 s
+   PASS  grid         7 of 7 items passed, 280 s
+   PASS  lvs          7 of 7 items passed, 300 s
+   PASS  crossings    7 of 7 items passed, 300 s
+   PASS  parasitics   3 of 3 items passed, 628 s
+   PASS  electrical   13 of 13 items passed, 628 s
+   PASS  slack        36 of 36 items passed, 631 s
+   PASS  corners      11 of 11 items passed, 631 s
+   PASS  exceptions   3 of 3 items passed, 897 s
+   PASS  constrained  19 of 19 items passed, 897 s
+   PASS  clocks       22 of 22 items passed, 897 s
+   PASS  sdc          22 of 22 items passed, 898 s
+   PASS  macros       11 of 11 items passed, 958 s
+   PASS  rtl          7 of 7 items passed, 963 s
+   PASS  bench        17 of 17 items passed, 1116 s
+   PASS  routing      5 of 5 items passed, 1154 s
+   PASS  coverage     7 of 7 items passed, 1260 s
+   PASS  power        5 of 5 items passed, 1563 s
+   PASS  ir           2 of 2 items passed, 1734 s
+   PASS  drc          3 of 3 items passed, 2386 s
+   PASS  gatesim      24 of 24 items passed, 2966 s
+   PASS  mutants      2 of 2 items passed, 3106 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 268 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lancelet-eco1: 31 passed; not applicable: antenna, levels, record
+
+The layouts are those of the first run, so every layout figure is as in the table below. What moved is the bench: the faults check now plants seven faults, and the bench refuses each.
+
+::
+
+   faults  shared_cancel           | caught by bench:run/test=bias: BENCH FAIL bias: R5-1 BIAS1 write 0x4100 on the first edge 52904 of the update: loop 0, which is on, shows bias_word0 0xb5c8 ...
+   faults  chirp_keeps_done        | caught by bench:run/test=trace: BENCH FAIL trace: R5-2 TRACE_CONTROL 0x5 write over 0x5 with done set at clk_mon edge 27080 ...
+   faults  start_reads_written_bit | caught by bench:run/test=trace: BENCH FAIL trace: R5-3 TRACE_CONTROL 0x5 write over 0x1 at clk_mon edge 30066 ...
+   faults  end_on_buffer0          | caught by bench:run/test=trace: BENCH FAIL trace: R4-3 TRACE_CONTROL 0x0 write 0 from (on the edge of) the last write of buffers 1 to 3 ...
+   faults  ring_push_interval      | caught by bench:run/test=split: %Error: lancelet_async_fifo.sv:131: Assertion failed in lancelet_tb.dut.u_link_core.u_req_fifo.gen_wr_spacing[9].wr_spacing
+   faults  core_push_interval      | caught by bench:run/test=table: %Error: lancelet_async_fifo.sv:131: Assertion failed in lancelet_tb.dut.u_link_core.u_rsp_fifo.gen_wr_spacing[3].wr_spacing
+   faults  busy_hides_invalid      | caught by bench:run/test=table: BENCH FAIL bench: a read behind a refused table write missed a trigger at core edge 4 after the restart
+   coverage lines                  | 100 % (at least 90), 1390 of 1390 covered
+   coverage branches               | 99.811 % (at least 90), 529 of 530 covered; not lancelet_phase_gen.sv:478 (cond_then)
+   mutants all                     | 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 2 set aside)
+   mutants control                 | 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The mutants drawn are those of the first run, and the same three survive: 18, 24 and 102. The project's own proofs (``make mutant-proofs``, ``runs/eco1.rst``, Surviving mutants) show 24 and 102 equal to the design from reset and 18 different, through a trace that needs two short monitor resets and a monitor clock slightly faster than twice the ring clock. No bench run drives that, so survivor 18 stays alive, and the trace is an open finding against the design (R5-6). The gate-level check took 2,966 s from the start of the run, against 2,588 s in the first run, for the longer trace run.
+
+The project's checks after the command passed as before: the flow's setup at SS +9.3 ps, hold at SS +15.7 ps and at FF +3.2 ps, no router violation or unrouted net, no global-route overflow, the clock tree and schedule rules, 15,867 scan flops on the chains and the scan shift through all 16, the four-state reset checks, and both equivalence proofs (EQUIVALENT, exit 0, mode strict register by register and mode replace).
+
+Release bars
+------------
+
+``make signoff-release`` ran next in the same clone, on the same build, and took 56 minutes and 58 seconds while a CI rehearsal shared the machine for its first 20 minutes. It runs every check at the release bars, where nothing may be open and the figures are compared with ``runs/signoff.csv``:
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 201 s
+   PASS  slack        36 of 36 items passed, 769 s
+   PASS  coverage     7 of 7 items passed, 1678 s
+   PASS  bench        17 of 17 items passed, 1678 s
+   PASS  gatesim      24 of 24 items passed, 2892 s
+   PASS  drc          3 of 3 items passed, 2932 s
+   PASS  mutants      2 of 2 items passed, 3085 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 272 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lancelet-eco1: 32 passed; not applicable: antenna, levels
+
+   lock files       | 0 of 1 locked files are missing or changed
+   mutants all      | 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 2 set aside)
+   mutants control  | 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   coverage lines   | 100 % (at least 90), 1390 of 1390 covered
+
+The lines above are an excerpt. The other 20 checks passed as in ``make signoff``, and every figure of the record lay within its bound.
+
+First sign-off of release 1.1 (commit ba6cdaf)
+----------------------------------------------
+``make signoff`` was run from a clean clone of commit ba6cdaf beside the locked files, with an empty build folder linked under ``/var/cache``. It synthesized the release RTL and rebuilt the layout of trial-30 byte for byte (``final.def`` sha256 15cbe115), applied the patch to a copy of the sources and synthesized it, found the ECO's nets, ran the ECO stage and the release's fill and final steps (``final.def`` sha256 cdaa8fb9, the same as in the development run and both CI rehearsals), built the ECO's views, ran the sign-off command in full with ``--record`` on four slots under ``signoff/lancelet-eco1.toml``, and then ran the project's checks and the equivalence proof of the same layout. It took 56 minutes and 30 seconds, while a CI rehearsal shared the machine for its first 19 minutes. The command covered both modes at SS, TT and FF with extracted parasitics, and compared the lock.
+
+Results of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -60,7 +153,7 @@ Results
    * - hold/func/FF
      - +1.9 ps, ``gen_lane[3].u_lane.table_wdata[28]`` to the write data of lane 3's quarter-sine Q macro
      - +1.8 ps, ``scan_in[1]`` to a scan input
-   * - setup/shift/SS
+   * - output_setup/shift/SS
      - +2,558 ps, ``u_bias.bias_word2_q[11]`` to the port
      - +2,558 ps
    * - Frozen figures
