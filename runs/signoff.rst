@@ -60,14 +60,14 @@ The layouts are those of the first run, so every layout figure is as in the tabl
    mutants all                     | 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 2 set aside)
    mutants control                 | 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
 
-The mutants drawn are those of the first run, and the same three survive: 18, 24 and 102. The project's own proofs (``make mutant-proofs``, ``runs/eco1.rst``, Surviving mutants) show 24 and 102 equal to the design from reset and 18 different, through a trace that needs two short monitor resets and a monitor clock slightly faster than twice the ring clock. No bench run drives that, so survivor 18 stays alive, and the trace is an open finding against the design (R5-6). The gate-level check took 2,966 s from the start of the run, against 2,588 s in the first run, for the longer trace run.
+The mutants drawn are those of the first run, and the same three survive: 18, 24 and 102. The project's own proofs (``make mutant-proofs``, ``runs/eco1.rst``, Surviving mutants) show 24 and 102 equal to the design from reset and 18 different at the monitor link's outputs, through a trace that needs two short monitor resets and a monitor clock slightly faster than twice the ring clock. No bench run drives that, so survivor 18 stays alive, and the trace is an open finding against the design (R5-6). The gate-level check took 2,966 s from the start of the run, against 2,588 s in the first run, for the longer trace run.
 
 The project's checks after the command passed as before: the flow's setup at SS +9.3 ps, hold at SS +15.7 ps and at FF +3.2 ps, no router violation or unrouted net, no global-route overflow, the clock tree and schedule rules, 15,867 scan flops on the chains and the scan shift through all 16, the four-state reset checks, and both equivalence proofs (EQUIVALENT, exit 0, mode strict register by register and mode replace).
 
 Release bars
 ------------
 
-``make signoff-release`` ran next in the same clone, on the same build, and took 56 minutes and 58 seconds while a CI rehearsal shared the machine for its first 20 minutes. It runs every check at the release bars, where nothing may be open and the figures are compared with ``runs/signoff.csv``:
+``make signoff-release`` ran next in the same clone, on the same build, and took 56 minutes and 58 seconds, while a CI rehearsal shared the machine for 22 of them. It runs every check at the release bars, where nothing may be open and the figures are compared with ``runs/signoff.csv``:
 
 ::
 

@@ -33,7 +33,7 @@ The RTL of commit 3b432c4 (release 1.0) stays frozen in `rtl/` and `tb/`. Releas
 | Coverage of 90% of lines and branches | 100% of lines, 99.8% of branches of the patched RTL, three written exclusions; mutants 28 of 30 and 19 of 20; seven planted faults, each refused by the bench | sign-off coverage, mutant and fault checks, eco1 |
 | About 82,000 instances | 83,401 cells synthesized for trial-30 (82,859 for the patched reference), 96,089 instances routed (fill and taps aside) | eco1 |
 
-No item is open in `signoff/pending`. Hold at FF has 1.9 ps of slack beyond the 8 ps hold uncertainty, on the write data into the lane 3 macros. Three mutants survive (28 of 30 and 19 of 20 caught, above the bars), the same three as in release 1.0. `make mutant-proofs` proves two of them, 24 and 102, equal to the design from reset. It shows that 18 differs: a trace with two short monitor resets and a monitor clock slightly faster than twice the ring clock, which no bench run drives. That trace also shows the monitor link delivering to the ring, after a link reset, the answer to a request pushed before it. Whether the ring discards it was not traced. This is an open finding against release 1.1 (R5-6 in the design review), which this release does not fix.
+No item is open in `signoff/pending`. Hold at FF has 1.9 ps of slack beyond the 8 ps hold uncertainty, on the write data into the lane 3 macros. Three mutants survive (28 of 30 and 19 of 20 caught, above the bars), the same three as in release 1.0. `make mutant-proofs` proves two of them, 24 and 102, equal to the design from reset. It shows that 18 differs at the monitor link's outputs (not traced to the block's pins): a trace with two short monitor resets and a monitor clock slightly faster than twice the ring clock, which no bench run drives. That trace also shows the monitor link delivering to the ring, after a link reset, the answer to a request pushed before it. Whether the ring discards it was not traced. This is an open finding against release 1.1 (R5-6 in the design review), which this release does not fix.
 
 ## Release 1.1
 
