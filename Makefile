@@ -176,6 +176,7 @@ include tools/scan.mk
 include eco/eco1.mk
 include tools/eco1.mk
 include tools/mutants.mk
+include tools/link_reset.mk
 
 # The whole sign-off of what ships, release 1.1: the ECO's layout, recorded in runs/signoff.csv, then the
 # project's own checks of the same layout. The views go first, since sign-off proves the committed ones
@@ -254,9 +255,10 @@ CI_LAYOUT = place-report check-place-timing check-floorplan early-place route ch
 # The routed equivalence proof's bad case took about ten minutes at eight lanes, so it stays a target of
 # its own (make equiv-final-case), run and recorded once, and is not repeated on every landing.
 # The first ECO: the patched sources' bench, coverage and mutants, its reset and interval cases, the ECO stage
-# on the release's routed database and the proof of its netlist against the patched synthesis.
+# on the release's routed database and the proof of its netlist against the patched synthesis, and the bad
+# link that the monitor-reset bounce bench must refuse.
 CI_ECO1 = eco1-signoff-function eco1-bench-interval-case eco1-check-reset-rtl eco1-route eco1-check-route \
-	eco1-equiv eco1-equiv-case mutant-proofs-case
+	eco1-equiv eco1-equiv-case mutant-proofs-case link-bounce-case
 ci: check-tools rtl-read model units units-case signoff-function bench-sim bench-case check-reset-rtl \
 	synth check-reset-netlist equiv-synth $(CI_LAYOUT) $(CI_CASES) $(CI_ECO1) ## what CI runs on every landing
 

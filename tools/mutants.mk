@@ -221,3 +221,68 @@ mutant-proofs-case: ## each survivor's proof refuses a mutant that changes the o
 		echo "FAIL  the proof of survivor 18 did not reach a verdict, log in $(MUTANT_DIR)/mutant-18-case.log"; failed=1; \
 	fi; \
 	exit $$failed
+
+# Survivor 18 against the bounce bench of finding R5-6 (tools/link_reset.mk): both drifting sweeps on the release
+# and on the survivor, with the sum of what left the ring pins printed after every trial. A trial whose sums
+# differ kills the survivor at the pins; equal sums in every trial leave it alive, which this target reports
+# as a failure, since the survivor is then neither proved equal nor killed.
+MUTANT_18_BOUNCE_DIR := $(MUTANT_18_DIR)/bounce
+
+.PHONY: mutant-18-bounce
+mutant-18-bounce: $(ECO1_SRC)/design.json
+	$(call require_tool,$(SIM_TOOL))
+	$(call mutant_sources,$(MUTANT_18_BOUNCE_DIR),tests/mutants/survivor_18.sed,)
+	@for version in golden rtl; do \
+		for run in quiet_drift power_up_drift; do \
+			case $$run in \
+				quiet_drift) args="$(link_bounce_args_quiet_drift) +debug";; \
+				power_up_drift) args="$(link_bounce_args_power_up_drift) +debug";; \
+			esac; \
+			$(call LINK_BOUNCE_SIM,$(addprefix $(MUTANT_18_BOUNCE_DIR)/$$version/,$(notdir $(ECO1_RTL_FILES))),$(MUTANT_18_BOUNCE_DIR)/$$version-$$run.log,$$args) & \
+		done; \
+	done; \
+	wait; \
+	trials=0; \
+	for run in quiet_drift power_up_drift; do \
+		for version in golden rtl; do \
+			grep -q '^bounce: offset' $(MUTANT_18_BOUNCE_DIR)/$$version-$$run.log \
+				|| { echo "FAIL  survivor 18: the $$version run $$run did not end, log $(MUTANT_18_BOUNCE_DIR)/$$version-$$run.log"; exit 1; }; \
+		done; \
+		grep ': pins ' $(MUTANT_18_BOUNCE_DIR)/golden-$$run.log > $(MUTANT_18_BOUNCE_DIR)/golden-$$run.pins; \
+		grep ': pins ' $(MUTANT_18_BOUNCE_DIR)/rtl-$$run.log > $(MUTANT_18_BOUNCE_DIR)/rtl-$$run.pins; \
+		first=$$(diff $(MUTANT_18_BOUNCE_DIR)/golden-$$run.pins $(MUTANT_18_BOUNCE_DIR)/rtl-$$run.pins | grep -m 1 '^>'); \
+		if [ -n "$$first" ]; then \
+			echo "PASS  survivor 18 ($(MUTANT_18_LINE)): killed at the ring pins by the bounce bench, $$run, $${first#> }"; exit 0; \
+		fi; \
+		trials=$$(( trials + $$(wc -l < $(MUTANT_18_BOUNCE_DIR)/golden-$$run.pins) )); \
+	done; \
+	echo "FAIL  survivor 18 ($(MUTANT_18_LINE)): not killed, the ring pins agree in all $$trials trials of the two drifting bounce sweeps"; \
+	exit 1
+
+# Survivor 18 where the monitor link's halves keep in step: sby checks the release for the weaker property that
+# the first stage without reset agrees with the one with reset at every ring edge that takes no reset, until
+# the first edge at which one half cleared its FIFO ends while the other half was ready (finding R5-6). The
+# search runs 100 steps and the proof (pdr) 90 minutes at most, side by side. A pass of the proof would show
+# that the survivor differs from the release only after the link has lost its order, which the release itself
+# does not survive; a search without counterexample is bounded and not a proof.
+MUTANT_18_STEP_DIR := $(MUTANT_18_DIR)/in_step
+
+.PHONY: mutant-18-in-step
+mutant-18-in-step: $(ECO1_SRC)/design.json
+	@command -v sby > /dev/null || { echo "sby is not installed" >&2; exit 1; }
+	@mkdir -p $(MUTANT_18_STEP_DIR); start=$$(date +%s); \
+	for task in search prove; do \
+		rm -rf $(MUTANT_18_STEP_DIR)/$$task; \
+		sby -f -d $(MUTANT_18_STEP_DIR)/$$task tests/mutants/survivor_18_in_step.sby $$task \
+			> $(MUTANT_18_STEP_DIR)/$$task.log 2>&1 & \
+	done; \
+	wait; seconds=$$(( $$(date +%s) - start )); where="survivor 18 ($(MUTANT_18_LINE)) while the link keeps in step"; \
+	if grep -q 'DONE (FAIL' $(MUTANT_18_STEP_DIR)/search.log $(MUTANT_18_STEP_DIR)/prove.log; then \
+		echo "FAIL  $$where: differs before the halves part, trace in $(MUTANT_18_STEP_DIR), $$seconds s"; exit 1; \
+	elif grep -q 'DONE (PASS' $(MUTANT_18_STEP_DIR)/prove.log; then \
+		echo "PASS  $$where: proved, sby pdr, $$seconds s"; exit 0; \
+	elif grep -q 'DONE (PASS' $(MUTANT_18_STEP_DIR)/search.log; then \
+		echo "FAIL  $$where: undecided, no counterexample within 100 steps (bounded), proof $$(grep -m 1 -o 'DONE.*' $(MUTANT_18_STEP_DIR)/prove.log || echo 'did not end'), $$seconds s"; exit 1; \
+	else \
+		echo "FAIL  $$where: no verdict, logs in $(MUTANT_18_STEP_DIR)"; exit 1; \
+	fi

@@ -1,7 +1,12 @@
 // The monitor link between the ring's rules and the monitor registers, under the power-up reset and the
 // clock ratio, with the response synchronizer's first stage checked
+// FIRST_STAGE 1 checks the first stage at every ring edge that takes no reset, 2 only until the link's halves
+// first part (one clears its FIFO ends while the other is ready, finding R5-6), and 0 not at all, for checks
+// that use this module as their setting. STRICT keeps exactly two monitor edges in every ring period.
 module lancelet_link_mon_check #(
-  parameter int FAR_EDGES = 3
+  parameter int FAR_EDGES   = 3,
+  parameter bit STRICT      = 1'b0,
+  parameter int FIRST_STAGE = 1
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst,
@@ -67,16 +72,45 @@ module lancelet_link_mon_check #(
     .far_rst  (far_rst)
   );
 
-  lancelet_clock_ratio #(.FAR_EDGES(FAR_EDGES)) u_clocks (
-    .ring_clk (ring_clk),
-    .far_clk  (far_clk)
-  );
+  if (STRICT) begin : g_strict
+    lancelet_two_to_one u_clocks (
+      .ring_clk (ring_clk),
+      .far_clk  (far_clk)
+    );
+  end else begin : g_ratio
+    lancelet_clock_ratio #(.FAR_EDGES(FAR_EDGES)) u_clocks (
+      .ring_clk (ring_clk),
+      .far_clk  (far_clk)
+    );
+  end
 
-  lancelet_first_stage_check #(.WIDTH(3)) u_check (
-    .clk   (ring_clk),
-    .rst   (u_dut.u_link_mon.u_rsp_fifo.u_wr_ptr_sync.rst),
-    .d     (u_dut.u_link_mon.u_rsp_fifo.u_wr_ptr_sync.d),
-    .first (u_dut.u_link_mon.u_rsp_fifo.u_wr_ptr_sync.stage_q[0])
-  );
+  // halves parted, sticky, taken at the edges of both clocks
+  logic parted_now;
+  logic ring_saw_parted = 1'b0;
+  logic far_saw_parted = 1'b0;
+  logic parted;
+
+  assign parted_now = (u_dut.u_link_mon.ring_clear & u_dut.u_link_mon.far_ready)
+                    | (u_dut.u_link_mon.far_clear & u_dut.u_link_mon.ring_ready);
+
+  always_ff @(posedge ring_clk) begin
+    ring_saw_parted <= ring_saw_parted | parted_now;
+  end
+
+  always_ff @(posedge far_clk) begin
+    far_saw_parted <= far_saw_parted | parted_now;
+  end
+
+  assign parted = ring_saw_parted | far_saw_parted | parted_now;
+
+  if (FIRST_STAGE != 0) begin : g_first_stage
+    lancelet_first_stage_check #(.WIDTH(3)) u_check (
+      .clk     (ring_clk),
+      .rst     (u_dut.u_link_mon.u_rsp_fifo.u_wr_ptr_sync.rst),
+      .d       (u_dut.u_link_mon.u_rsp_fifo.u_wr_ptr_sync.d),
+      .first   (u_dut.u_link_mon.u_rsp_fifo.u_wr_ptr_sync.stage_q[0]),
+      .excused ((FIRST_STAGE == 2) && parted)
+    );
+  end
 
 endmodule

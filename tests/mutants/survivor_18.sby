@@ -17,8 +17,8 @@ prove: abc pdr
 exact: abc pdr
 
 [script]
-~exact: read_slang --top lancelet_link_mon_check ICGx1_ASAP7_75t_R.sv lancelet_sync.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_clock_gate.sv lancelet_mon_regs.sv lancelet_link_mon.sv lancelet_power_up_reset.sv lancelet_first_stage_check.sv lancelet_clock_ratio.sv lancelet_link_mon_check.sv
-exact: read_slang --top lancelet_link_mon_check -G FAR_EDGES=2 ICGx1_ASAP7_75t_R.sv lancelet_sync.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_clock_gate.sv lancelet_mon_regs.sv lancelet_link_mon.sv lancelet_power_up_reset.sv lancelet_first_stage_check.sv lancelet_clock_ratio.sv lancelet_link_mon_check.sv
+~exact: read_slang --top lancelet_link_mon_check ICGx1_ASAP7_75t_R.sv lancelet_sync.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_clock_gate.sv lancelet_mon_regs.sv lancelet_link_mon.sv lancelet_power_up_reset.sv lancelet_first_stage_check.sv lancelet_clock_ratio.sv lancelet_two_to_one.sv lancelet_link_mon_check.sv
+exact: read_slang --top lancelet_link_mon_check -G FAR_EDGES=2 ICGx1_ASAP7_75t_R.sv lancelet_sync.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_clock_gate.sv lancelet_mon_regs.sv lancelet_link_mon.sv lancelet_power_up_reset.sv lancelet_first_stage_check.sv lancelet_clock_ratio.sv lancelet_two_to_one.sv lancelet_link_mon_check.sv
 # The FIFOs' pointer spacing assertions stay with the bench, because the ring's pushes here keep no frame spacing.
 chformal -remove c:*_spacing*
 prep -flatten
@@ -34,4 +34,5 @@ tests/mutants/lancelet_link_mon.sv
 tests/mutants/lancelet_power_up_reset.sv
 tests/mutants/lancelet_first_stage_check.sv
 tests/mutants/lancelet_clock_ratio.sv
+tests/mutants/lancelet_two_to_one.sv
 tests/mutants/lancelet_link_mon_check.sv
