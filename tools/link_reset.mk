@@ -12,10 +12,10 @@ LINK_ORDER_DIR := build/link_reset
 LINK_ORDER_SEARCHES := strict_two strict_one strict_wide drift_two drift_wide ring_only
 LINK_ORDER_TASKS := $(LINK_ORDER_SEARCHES) none
 
-link_order_what_strict_two := 2:1 clocks at a fixed phase, two monitor resets of one edge each
-link_order_what_strict_one := 2:1 clocks at a fixed phase, one monitor reset of one edge
+link_order_what_strict_two := 2:1 clocks at a fixed phase, two monitor resets of one edge or more
+link_order_what_strict_one := 2:1 clocks at a fixed phase, one monitor reset of one edge or more
 link_order_what_strict_wide := 2:1 clocks at a fixed phase, two monitor resets of four edges or more
-link_order_what_drift_two := monitor clock drifting about twice the ring clock, two monitor resets of one edge
+link_order_what_drift_two := monitor clock drifting about twice the ring clock, two monitor resets of one edge or more
 link_order_what_drift_wide := monitor clock drifting about twice the ring clock, two monitor resets of four edges or more
 link_order_what_ring_only := monitor clock drifting about twice the ring clock, ring resets only
 link_order_what_none := 2:1 clocks at a fixed phase, no reset after power-up
