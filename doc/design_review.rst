@@ -198,7 +198,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - One wording, the plan's: two step faster than a ring period, one exactly once a ring period, one would pass
      - document change (pointer constraints' comment, ECO record, this table, README)
    * - R5-6
-     - Found by the proof job of mutant survivor 18. Two ``rst_mon`` pulses of one monitor edge, a few monitor cycles apart, with clk_mon slightly faster than twice clk_ring: the monitor half finishes each link reset on the acknowledge of the previous handshake, still in its synchronizer, and answers a trace read that the ring pushed before it saw the reset. The answer reaches the ring half after its hold ends. Whether the ring's tag and in-flight checks discard it, as the interface's aborted access needs, was not traced.
-     - open
-     - Not fixed: release 1.1's design is unchanged. The answer was not followed through the ring to the pins
-     - ``make mutant-proofs`` (survivor 18: a trace at step 59, replayed in the simulator on the design and the mutant); no bench case yet
+     - Found by the proof job of mutant survivor 18. The monitor half can finish a link reset on an acknowledge that the ring half raised for an earlier request: it leaves ARM on reading the acknowledge low while a high one for the earlier request is still in its synchronizer. With two ``rst_mon`` pulses shorter than four monitor edges, a few monitor cycles apart, while a link handshake is still finishing, the ring half sees the new request only after the monitor half is running again, clears its FIFO ends then, and the request FIFO's ends disagree: the monitor end takes a word the ring never pushed (all zero, a write to an unused address) and runs ahead of the ring's write pointer for up to 15 words, so a request pushed meanwhile may be taken late or, by reading the FIFO, twice. The ring's link-reset flag still aborts the outstanding split access, by reading its RTL.
+     - minor, open
+     - Not fixed: release 1.1's design is unchanged. A fix is a design decision for a further ECO, for example an acknowledge that answers only a request seen after the restart that began it
+     - ``make link-order``: the link with the ring's frame rules takes a word never pushed at step 59 with clk_mon at exactly twice clk_ring and with it drifting; no run of 80 steps with one monitor reset, with resets of four monitor edges or more, or with ring resets alone (bounded, not proved). ``make link-bounce``: 28,380 trials at the block's pins pass the interface's checks; the word never sent is taken in 9 of them, all with clk_mon edges on clk_ring edges. ``make link-bounce-case`` (bad link refused). Record in ``runs/link_reset.rst``

@@ -15,7 +15,7 @@ Release 1.1 changes the behaviour of three monitor registers and the ``ID`` regi
 
 Lancelet-DDS interface, section Writes that meet an event, gives every outcome. Inside the block, three registers were added (``u_bias.bias_written[0..2]``, 27 cells in all). They sit inside scan chain 13, which has 772 flops, so the block has 15,867 scan flops, and both ends of every chain are as in 1.0. The timing models were rebuilt from the ECO's layout. Their arcs on the functional ports moved by at most 0.14 ps, the check on ``scan_in[13]`` by up to 9.7 ps, and the internal minimum period of clk_ring grew from 1.52 to 1.61 ns at SS. A top that times the block from its netlist must add the bounds on four link pointers given under Constraints for the top. Release 1.0's views are kept in ``views/1.0`` for a top that still uses that layout.
 
-An open finding applies to both releases (R5-6 in the design review). With two ``rst_mon`` pulses of one monitor edge a few monitor cycles apart, and clk_mon slightly faster than twice clk_ring, a formal trace of the monitor link shows the monitor half finishing its link reset early and answering a request that the ring pushed before it saw the reset, after the link is ready again. Whether the ring's tag and in-flight checks discard that answer was not traced. It was found by a proof job on the link alone, not followed through the ring to the pins, and not reproduced by a bench run. No workaround was proved. A top that holds ``rst_mon_n`` low for many monitor cycles and never pulses it twice within a link reset stays away from the trace, but that was not shown to be enough.
+An open finding applies to both releases (R5-6 in the design review). Two ``rst_mon_n`` pulses shorter than four monitor cycles, a few monitor cycles apart, while the monitor link's reset handshake is still finishing, can let the monitor half finish its link reset before the ring half has seen it. The ring half then clears its end of the link while the monitor half runs, and the monitor registers take a word that the ring never sent (a write to an unused address) and go on taking words from the request FIFO, up to 15 in all, until its two ends agree again; a write pushed in that time may, by reading the FIFO, take effect late or twice. A formal search of the link finds this with clk_mon at exactly twice clk_ring and with it drifting. The block-level bounce bench reached it in 9 of 28,380 trials, only with clk_mon edges falling on clk_ring edges, and every check of the interface at the pins passed in all of them (``runs/link_reset.rst``). No run of the formal search (80 steps, bounded, not a proof) breaks the link's order with ``rst_mon_n`` pulses of four monitor edges or more, with one pulse alone, or with ring resets alone. A top that asserts ``rst_mon_n`` for at least four clk_mon cycles and does not let it bounce stays away from every trace found, but that was not proved to be enough.
 
 Outline and pins
 ----------------

@@ -263,4 +263,10 @@ Survivor 18 drops the reset of the first stage of the monitor response FIFO's wr
 * The ring pushes a trace read while its half is still ready. The ring half then sees the monitor's request, holds its FIFO ends and acknowledges, and the monitor answers the trace read before the hold ends.
 * On the last ring edge of the hold the mutant's first stage takes the response's write pointer, which the design clears, so the mutant shows the response valid at the ring half one ring cycle before the design does (trace steps 59 and 61).
 
-The same property holds when the monitor clock has at most two edges in each ring period (``make mutant-18-exact``, pdr, 13 minutes), so the trace needs clk_mon slightly faster than twice clk_ring. Survivor 18 is therefore not equivalent at the monitor link's outputs. Whether the difference reaches the block's pins through the ring was not traced, and no bench case kills it yet. The trace also shows the design itself delivering to the ring half, after a completed link reset, the answer to a request pushed before it. The interface says that such an access returns aborted (Resets), and the ring drops an answer whose tag or in-flight count does not match, but whether it drops this one was not traced. That finding is R5-6 in the design review. It is open: the design of release 1.1 was not changed, the answer was not followed through the ring to the pins, and no bench run drives two short monitor resets with a monitor clock faster than twice the ring's.
+The same property holds when the monitor clock has at most two edges in each ring period (``make mutant-18-exact``, pdr, 13 minutes), so the trace needs clk_mon to gain an edge on twice clk_ring. Survivor 18 is therefore not equivalent at the monitor link's outputs. Three further runs followed it (``runs/link_reset.rst``):
+
+* The trace is finding R5-6 of the design review: the monitor half finishes a link reset before the ring half has seen it, and the request FIFO's two ends part. The ring half does see the request before the answer arrives, so by reading the ring's RTL its link-reset flag aborts the outstanding access and the answer is dropped in both versions, one ring cycle apart.
+* ``make mutant-18-in-step`` checks the release for the weaker property that the two first stages agree at every ring edge until the link's halves first part (one clears its FIFO ends while the other is ready). A search of 100 steps found no counterexample; the proof (pdr) ended undecided after its 90 minutes.
+* ``make mutant-18-bounce`` runs the two drifting sweeps of the bounce bench, which pulse ``rst_mon_n`` while the ring writes in every frame, on the release and on the survivor, and the sums of what left the ring pins agree in all 9,460 trials.
+
+Survivor 18 is neither proved equal to the release nor killed. Every difference found so far comes after the link's halves have parted, a state in which release 1.1 itself takes a word the ring never pushed (bounded: 100 steps, not proved), and no bench case was found that passes on release 1.1 and fails on the survivor. It stays open with R5-6, which a further ECO has to decide.

@@ -1,10 +1,98 @@
 Sign-off of release 1.1
 =======================
 
+The last sign-off of release 1.1 ran from a clean clone of commit 89438b9 beside the locked files, with an empty build folder linked under ``/var/cache``: ``make signoff``, then ``make signoff-release`` in the same clone. Commit 89438b9 adds, after the runs of commit e1895ac recorded below, the survivors' proof jobs, CI's proof case, the link-reset search and bounce bench of finding R5-6 and their make targets; none of them is read by the sign-off command, and the design, the bench, the constraints and the layouts are those of commit e1895ac. A run of commit ab963af earlier the same night gave the same result (SIGNOFF PASS, 31 checks, 66 minutes) and is not recorded further.
+
+``make signoff`` synthesized the release RTL and rebuilt the layout of trial-30 byte for byte (``final.def`` sha256 15cbe115), patched and synthesized the copy, ran the ECO stage and the release's fill and final steps (``final.def`` sha256 cdaa8fb9), built the views, ran the sign-off command in full with ``--record`` and then the project's checks and the equivalence proofs. It took 61 minutes, while the link-reset runs shared the machine. The command wrote the same 17 figures to ``runs/signoff.csv``, so the file did not change.
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  placement    4 of 4 items passed, 56 s
+   PASS  structure    6 of 6 items passed, 63 s
+   PASS  design       14 of 14 items passed, 174 s
+   PASS  frozen       7 of 7 items passed, 198 s
+   PASS  equiv        6 of 6 items passed, 249 s
+   PASS  lvs          7 of 7 items passed, 289 s
+   PASS  grid         7 of 7 items passed, 338 s
+   PASS  parasitics   3 of 3 items passed, 557 s
+   PASS  electrical   13 of 13 items passed, 557 s
+   PASS  slack        36 of 36 items passed, 560 s
+   PASS  corners      11 of 11 items passed, 560 s
+   PASS  crossings    7 of 7 items passed, 599 s
+   PASS  macros       11 of 11 items passed, 804 s
+   PASS  coverage     7 of 7 items passed, 854 s
+   PASS  bench        17 of 17 items passed, 892 s
+   PASS  exceptions   3 of 3 items passed, 985 s
+   PASS  constrained  19 of 19 items passed, 985 s
+   PASS  clocks       22 of 22 items passed, 985 s
+   PASS  sdc          22 of 22 items passed, 985 s
+   PASS  rtl          7 of 7 items passed, 1036 s
+   PASS  power        5 of 5 items passed, 1388 s
+   PASS  routing      5 of 5 items passed, 1485 s
+   PASS  ir           2 of 2 items passed, 1610 s
+   PASS  drc          3 of 3 items passed, 2376 s
+   PASS  gatesim      24 of 24 items passed, 2871 s
+   PASS  mutants      2 of 2 items passed, 3009 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 257 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lancelet-eco1: 31 passed; not applicable: antenna, levels, record
+
+The faults check caught all seven planted faults with the same first lines as the run of commit e1895ac below, coverage is 100% of lines and 99.811% of branches (529 of 530), and the mutant check caught 28 of 30 (19 of 20 control), with the same three survivors, 18, 24 and 102. Survivor 18 stays alive: it is neither proved equal nor killed (``runs/link_reset.rst``). The project's checks after the command passed: setup at SS +9.3 ps, hold at SS +15.7 ps and at FF +3.2 ps by the flow's extraction, no router violation or unrouted net, no global-route overflow, the clock tree and schedule rules, 15,867 scan flops on the 16 chains and the scan shift through all of them, the four-state reset check, and both equivalence proofs (EQUIVALENT, exit 0, mode strict register by register and mode replace).
+
+``make signoff-release`` ran next in the same clone, on the same build, and took 56 minutes, with nothing else on the machine but the end of the link-reset proof and a CI rehearsal for their first 25 minutes. It runs every check at the release bars, where nothing may be open and the figures are compared with ``runs/signoff.csv``:
+
+::
+
+   PASS  lancelet: 203 ports on their edges in the LEF and GDS, with arcs in 6 models, 2 SDCs read on the netlist with SPEF, 350123 fill cells left out of the copies
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 55 s
+   PASS  placement    4 of 4 items passed, 61 s
+   PASS  structure    6 of 6 items passed, 72 s
+   PASS  grid         7 of 7 items passed, 102 s
+   PASS  design       14 of 14 items passed, 176 s
+   PASS  frozen       7 of 7 items passed, 203 s
+   PASS  equiv        6 of 6 items passed, 276 s
+   PASS  crossings    7 of 7 items passed, 333 s
+   PASS  lvs          7 of 7 items passed, 349 s
+   PASS  parasitics   3 of 3 items passed, 549 s
+   PASS  electrical   13 of 13 items passed, 549 s
+   PASS  slack        36 of 36 items passed, 553 s
+   PASS  corners      11 of 11 items passed, 553 s
+   PASS  macros       11 of 11 items passed, 702 s
+   PASS  bench        17 of 17 items passed, 967 s
+   PASS  coverage     7 of 7 items passed, 978 s
+   PASS  exceptions   3 of 3 items passed, 1010 s
+   PASS  constrained  19 of 19 items passed, 1010 s
+   PASS  clocks       22 of 22 items passed, 1010 s
+   PASS  sdc          22 of 22 items passed, 1010 s
+   PASS  routing      5 of 5 items passed, 1028 s
+   PASS  rtl          7 of 7 items passed, 1096 s
+   PASS  power        5 of 5 items passed, 1741 s
+   PASS  ir           2 of 2 items passed, 2021 s
+   PASS  drc          3 of 3 items passed, 2559 s
+   PASS  gatesim      24 of 24 items passed, 2856 s
+   PASS  mutants      2 of 2 items passed, 3011 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 305 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lancelet-eco1: 32 passed; not applicable: antenna, levels
+
+Runs of commit e1895ac
+----------------------
+
 The bench of release 1.1 was strengthened after its first sign-off (``runs/eco1.rst``, The bench strengthened), with the design unchanged. ``make signoff`` was then run again from a clean clone of commit e1895ac beside the locked files, with an empty build folder linked under ``/var/cache``, followed by ``make signoff-release`` in the same clone. Both gave SIGNOFF PASS. ``make signoff`` synthesized the release RTL and rebuilt the layout of trial-30 byte for byte (``final.def`` sha256 15cbe115), patched and synthesized the copy, ran the ECO stage and the release's fill and final steps (``final.def`` sha256 cdaa8fb9, as before), built the views, ran the sign-off command in full with ``--record`` under ``signoff/lancelet-eco1.toml``, and then the project's checks and the equivalence proof. It took 62 minutes and 49 seconds, while the mutant proofs and other jobs shared the machine. The command wrote the same 17 figures to ``runs/signoff.csv`` as the first run, so the file did not change.
 
-Results
--------
+Results of commit e1895ac
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -64,8 +152,8 @@ The mutants drawn are those of the first run, and the same three survive: 18, 24
 
 The project's checks after the command passed as before: the flow's setup at SS +9.3 ps, hold at SS +15.7 ps and at FF +3.2 ps, no router violation or unrouted net, no global-route overflow, the clock tree and schedule rules, 15,867 scan flops on the chains and the scan shift through all 16, the four-state reset checks, and both equivalence proofs (EQUIVALENT, exit 0, mode strict register by register and mode replace).
 
-Release bars
-------------
+Release bars of commit e1895ac
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff-release`` ran next in the same clone, on the same build, and took 56 minutes and 58 seconds, while a CI rehearsal shared the machine for 22 of them. It runs every check at the release bars, where nothing may be open and the figures are compared with ``runs/signoff.csv``:
 

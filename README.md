@@ -8,7 +8,7 @@ The picture shows the routed block of release 1.1, run eco1 (135.8 x 267.3 um, 0
 
 ## Status
 
-The shipped block is release 1.1: the routed layout of release 1.0 (run trial-30) with a functional ECO of 27 cells that fixes three collisions of a register write with an internal event in the monitor domain and sets the ID's version to 0x02 (`runs/eco1.rst`). `make signoff` from a clean clone of commit e1895ac rebuilt the 1.0 layout byte for byte, applied the ECO and gave **SIGNOFF PASS** (31 checks, seven planted faults among them) on the ECO's layout in both modes at SS, TT and FF under its own configuration, `signoff/lancelet-eco1.toml`, with the locked limits, a frozen table on the release's routed database and its goals, and `make signoff-release` in the same clone then gave **SIGNOFF PASS** at the release bars (32 checks, the lock and the record's 19 figures among them) (sign-off record of release 1.1, `runs/signoff.rst`, figures in `runs/signoff.csv`). The project's checks of the same layout pass, and the equivalence checker proves its netlist equal to the synthesis of the patched RTL. `signoff/pending` holds no open item.
+The shipped block is release 1.1: the routed layout of release 1.0 (run trial-30) with a functional ECO of 27 cells that fixes three collisions of a register write with an internal event in the monitor domain and sets the ID's version to 0x02 (`runs/eco1.rst`). `make signoff` from a clean clone of commit 89438b9 rebuilt the 1.0 layout byte for byte, applied the ECO and gave **SIGNOFF PASS** (31 checks, seven planted faults among them) on the ECO's layout in both modes at SS, TT and FF under its own configuration, `signoff/lancelet-eco1.toml`, with the locked limits, a frozen table on the release's routed database and its goals, and `make signoff-release` in the same clone then gave **SIGNOFF PASS** at the release bars (32 checks, the lock and the record's 19 figures among them) (sign-off record of release 1.1, `runs/signoff.rst`, figures in `runs/signoff.csv`). The project's checks of the same layout pass, and the equivalence checker proves its netlist equal to the synthesis of the patched RTL. `signoff/pending` holds no open item.
 
 The RTL of commit 3b432c4 (release 1.0) stays frozen in `rtl/` and `tb/`. Release 1.1's RTL and bench are that source with the patch `eco/eco1/design.patch`, which make applies to a copy.
 
@@ -33,7 +33,7 @@ The RTL of commit 3b432c4 (release 1.0) stays frozen in `rtl/` and `tb/`. Releas
 | Coverage of 90% of lines and branches | 100% of lines, 99.8% of branches of the patched RTL, three written exclusions; mutants 28 of 30 and 19 of 20; seven planted faults, each refused by the bench | sign-off coverage, mutant and fault checks, eco1 |
 | About 82,000 instances | 83,401 cells synthesized for trial-30 (82,859 for the patched reference), 96,089 instances routed (fill and taps aside) | eco1 |
 
-No item is open in `signoff/pending`. Hold at FF has 1.9 ps of slack beyond the 8 ps hold uncertainty, on the write data into the lane 3 macros. Three mutants survive (28 of 30 and 19 of 20 caught, above the bars), the same three as in release 1.0. `make mutant-proofs` proves two of them, 24 and 102, equal to the design from reset. It shows that 18 differs at the monitor link's outputs (not traced to the block's pins): a trace with two short monitor resets and a monitor clock slightly faster than twice the ring clock, which no bench run drives. That trace also shows the monitor link delivering to the ring, after a link reset, the answer to a request pushed before it. Whether the ring discards it was not traced. This is an open finding against release 1.1 (R5-6 in the design review), which this release does not fix.
+No item is open in `signoff/pending`. Hold at FF has 1.9 ps of slack beyond the 8 ps hold uncertainty, on the write data into the lane 3 macros. Three mutants survive (28 of 30 and 19 of 20 caught, above the bars), the same three as in release 1.0. `make mutant-proofs` proves two of them, 24 and 102, equal to the design from reset. Survivor 18 is neither proved equal nor killed: it differs at the monitor link's outputs only after two short monitor resets with a monitor clock that gains an edge on twice the ring clock, and a bounce bench of 9,460 such trials at the block's pins sees no difference (`make mutant-18-bounce`). A search of 100 steps finds no difference before the monitor link's two halves part (below), but its proof ended undecided (`make mutant-18-in-step`). Its trace showed a flaw of release 1.1 itself, open as R5-6 in the design review: two `rst_mon_n` pulses shorter than four monitor cycles, a few monitor cycles apart, can let the monitor link's two ends part, so that the monitor registers take a word the ring never sent and run ahead of the ring's write pointer for up to 15 words. A formal search of the link finds it (`make link-order`, which fails for that reason and is not part of CI); at the pins the bounce bench reached it in 9 of 28,380 trials, all with clk_mon edges on clk_ring edges, and every check of the interface passed (`make link-bounce`, `runs/link_reset.rst`). Release 1.1 does not fix it; the integration notes say what a top can do.
 
 ## Release 1.1
 
@@ -51,7 +51,7 @@ The plan's crossing section now states the fewest cycles between steps of each G
 
 The ECO is a stage of its own on the release's routed database before fill (`eco/eco1/eco.tcl`, `make eco1-route`). The patch (`eco/eco1/design.patch`) is applied to a copy of `rtl/`, `tb/` and `design.json`, and the copy's synthesis is the reference for equivalence. The release's synthesis and the patched one differ in 55 next-state functions and 3 new registers (`make eco1-compare`), and `eco/find_nets.py` finds the release nets that the change rewires by simulating the release netlist. The stage adds 27 cells and reroutes 58 nets, moves no release cell, and runs the release's fill and final steps after it. `make eco1-equiv` proves the ECO's netlist equal to the patched synthesis.
 
-The bench was strengthened afterwards with the design unchanged, so the RTL hunks of the patch, the layouts (`final.def` sha256 15cbe115 and cdaa8fb9), the views and the constraints' commands are those of commit ba6cdaf. It gained trials that check the other loops' word steps under a BIASi write, the rearm after a finished capture, the stored against the written start-on-chirp bit, a capture whose loop buffers end after buffer 0, every collision again at a second phase of clk_mon and clk_ring, ring pushes at their fewest spacing of 9 ring cycles and core answers at 3, 4 and 6 core cycles, and both ignored flags of a trigger that is busy and for an invalid profile (`runs/eco1.rst`, The bench strengthened). Seven planted faults in `tests/faults/eco1`, each a `[[fault]]` of the sign-off configuration, passed the earlier bench and are refused by this one. `make signoff` and then `make signoff-release` ran on a clean clone of commit e1895ac (sign-off record of release 1.1); the commits after it add the mutant proofs and the records, which neither run reads.
+The bench was strengthened afterwards with the design unchanged, so the RTL hunks of the patch, the layouts (`final.def` sha256 15cbe115 and cdaa8fb9), the views and the constraints' commands are those of commit ba6cdaf. It gained trials that check the other loops' word steps under a BIASi write, the rearm after a finished capture, the stored against the written start-on-chirp bit, a capture whose loop buffers end after buffer 0, every collision again at a second phase of clk_mon and clk_ring, ring pushes at their fewest spacing of 9 ring cycles and core answers at 3, 4 and 6 core cycles, and both ignored flags of a trigger that is busy and for an invalid profile (`runs/eco1.rst`, The bench strengthened). Seven planted faults in `tests/faults/eco1`, each a `[[fault]]` of the sign-off configuration, passed the earlier bench and are refused by this one. `make signoff` and then `make signoff-release` ran on a clean clone of commit 89438b9 (sign-off record of release 1.1), as they had on commit e1895ac before the survivors' proof jobs and the link-reset checks were added; the commits after 89438b9 change labels and records, which neither run reads. The bench's last addition, the bounce sweeps of finding R5-6 (`make link-bounce`), is a target of its own and not a run of the sign-off bench: it passes on release 1.1, but its six sweeps take several minutes of simulation each.
 
 Release 1.0 stays buildable: `make gds` rebuilds its layout byte for byte (`final.def` sha256 15cbe115), `make signoff-1.0` and `make signoff-1.0-release` run its sign-off with `signoff/lancelet.toml`, and its views are kept in `views/1.0`.
 
@@ -63,11 +63,11 @@ The command's release bars (`signoff run signoff/lancelet.toml --release`, then 
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on every landing. At full size it runs the reference model; the lane and core unit benches at 4, 8 and 10 lanes; the sign-off command's lock, design, bench, coverage and mutant checks on release 1.0's sources and on release 1.1's patched ones, with the seven planted faults of release 1.1; the testbench in the simulator and its bad link case; the four-state reset check on the RTL, the patched RTL and the synthesized netlist; synthesis and its equivalence proof; placement with the placed-timing and floorplan rule checks and the sign-off command's early checks on the placed DEF; the clock trees, routing, the routed repair, fill and the GDS of release 1.0; the routed-layout, clock, schedule, cell-share, scan shift and four-state reset checks; the equivalence proof of the routed netlist; the hand-off views with their check; and the first ECO: the patched synthesis, the ECO stage with the release's fill and final steps and its routed-layout check, the proof of its netlist against the patched synthesis with its bad case, the pointer-spacing case of the patched bench, and the mutant survivors' proof jobs on their bad mutants (`make mutant-proofs-case`). Each project check is also seen to refuse a bad input (the `-case` targets). CI fails on negative slack by the flow's extraction, a router violation, an unrouted net or a global-route overflow unless `signoff/pending` lists it. On a clean clone of this machine with no build folder, run with an empty HOME and only PATH in the environment, it took 22 minutes on commit e84b16e while a sign-off run shared the cores (19 minutes alone on commit d60e161 before the bench grew), and rebuilt the DEF of trial-30 byte for byte (sha256 15cbe115) and that of the ECO (sha256 cdaa8fb9) as in the sign-off run.
+The test command is `make ci`, which `.ci/run` calls on every landing. At full size it runs the reference model; the lane and core unit benches at 4, 8 and 10 lanes; the sign-off command's lock, design, bench, coverage and mutant checks on release 1.0's sources and on release 1.1's patched ones, with the seven planted faults of release 1.1; the testbench in the simulator and its bad link case; the four-state reset check on the RTL, the patched RTL and the synthesized netlist; synthesis and its equivalence proof; placement with the placed-timing and floorplan rule checks and the sign-off command's early checks on the placed DEF; the clock trees, routing, the routed repair, fill and the GDS of release 1.0; the routed-layout, clock, schedule, cell-share, scan shift and four-state reset checks; the equivalence proof of the routed netlist; the hand-off views with their check; and the first ECO: the patched synthesis, the ECO stage with the release's fill and final steps and its routed-layout check, the proof of its netlist against the patched synthesis with its bad case, the pointer-spacing case of the patched bench, the mutant survivors' proof jobs on their bad mutants (`make mutant-proofs-case`), and the monitor-reset bounce bench on its bad link (`make link-bounce-case`). Each project check is also seen to refuse a bad input (the `-case` targets). CI fails on negative slack by the flow's extraction, a router violation, an unrouted net or a global-route overflow unless `signoff/pending` lists it. On a clean clone of this machine with no build folder, run with an empty HOME and only PATH in the environment, it took 24 minutes on commit 32ee4dc while a sign-off run shared the cores (19 minutes alone on commit d60e161 before the bench grew), and rebuilt the DEF of trial-30 byte for byte (sha256 15cbe115) and that of the ECO (sha256 cdaa8fb9) as in the sign-off run.
 
 The routed equivalence proof's bad case of release 1.0 (`make equiv-final-case`, a netlist copy with one flop's D inverted) is a target of its own and not part of CI; it was run once on trial-26 and refused the copy as expected. The ECO's bad case (`make eco1-equiv-case`) takes seconds and runs in CI.
 
-`make signoff` is not part of CI: it builds release 1.0's layout, the ECO, and the ECO's views, runs the sign-off command on the ECO's layout in both modes and all corners, records `runs/signoff.csv`, and then runs the project's checks and the equivalence proof of the same layout. It took 63 minutes on a clean clone of commit e1895ac, with the 1.0 layout rebuilt first. `make signoff-release` runs the command again at the release bars against the record that `make signoff` wrote. Other targets are listed by `make help`: `make model`, `make units`, `make synth`, `make place`, `make route`, `make gds`, `make views`, `make eco1-synth`, `make eco1-route`, `make eco1`, `make eco1-views`, `make eco1-checks`, `make eco1-equiv`, `make eco1-compare`, `make eco1-picture`, `make bench-sim`, `make eco1-bench-sim`, `make mutant-proofs`, `make check-reset`, `make check-scan-shift`.
+`make signoff` is not part of CI: it builds release 1.0's layout, the ECO, and the ECO's views, runs the sign-off command on the ECO's layout in both modes and all corners, records `runs/signoff.csv`, and then runs the project's checks and the equivalence proof of the same layout. It took 61 minutes on a clean clone of commit 89438b9, with the 1.0 layout rebuilt first. `make signoff-release` runs the command again at the release bars against the record that `make signoff` wrote. Other targets are listed by `make help`: `make model`, `make units`, `make synth`, `make place`, `make route`, `make gds`, `make views`, `make eco1-synth`, `make eco1-route`, `make eco1`, `make eco1-views`, `make eco1-checks`, `make eco1-equiv`, `make eco1-compare`, `make eco1-picture`, `make bench-sim`, `make eco1-bench-sim`, `make mutant-proofs`, `make mutant-18-in-step`, `make mutant-18-bounce`, `make link-order`, `make link-bounce`, `make check-reset`, `make check-scan-shift`.
 
 The project needs the installed `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), Verilator, OpenROAD, Yosys and KLayout, and the synthesis, layout, simulation and equivalence tools described in `tools/README.rst`. build/ may be a link to a folder elsewhere; everything under it is rebuilt from the committed files.
 
@@ -79,7 +79,7 @@ The project needs the installed `signoff` command, which is its sign-off (only S
 | `rtl/` | SystemVerilog of release 1.0, one module per file, top `lancelet` |
 | `tb/` | The self-checking top-level testbench of release 1.0, twelve runs |
 | `eco/` | The first ECO: the patch of the RTL and bench for release 1.1, the layout script on the release's routed database, and the net finder with its targets |
-| `tests/` | Unit benches of the lane, core, ring and monitor units, and the bad inputs of the project's checks |
+| `tests/` | Unit benches of the lane, core, ring and monitor units, the bad inputs of the project's checks, the survivors' proof jobs (`tests/mutants`), and the link-reset search and bounce bench of finding R5-6 (`tests/link_reset`) |
 | `model/` | The bit-true reference model, table generators, bias loop and spur test (`make model`) |
 | `constraints/` | SDC by clock and interface, for the `func` and `shift` modes and the flow, and release 1.1's link pointer bounds in `constraints/eco1/` |
 | `flow/` | One layout script per stage, driven by `flow/stages.mk`, and the written clock schedule |
