@@ -66,11 +66,12 @@ FLOW_SDC := constraints/flow.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
 # Content stamp of a stage: rewritten only when the files or the settings change, so a stage that depends
-# on it is redone for new content and never for a new date alone.
+# on it is redone for new content and never for a new date alone. Each make writes its own temporary file
+# and renames it, so two makes that stamp the same stage at once cannot mix their lines.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && printf '%s\n' $(2); } > $@.new || { rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { { sha256sum $(1) && printf '%s\n' $(2); } > $$new || { rm -f $$new; exit 1; }; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE
@@ -118,7 +119,7 @@ rtl-read: ## check that Yosys reads the RTL with read_slang
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 EARLY_DIR := build/signoff_early_synth
 
-.PHONY: signoff-bench signoff-function early-synth
+.PHONY: signoff-bench signoff-function eco1-signoff-function eco2-signoff-function early-synth
 signoff-bench: ## lock, design description and testbench runs on the RTL
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench -j $(THREADS)
 
@@ -127,6 +128,9 @@ signoff-function: ## as signoff-bench, with coverage and the mutants
 
 eco1-signoff-function: $$(ECO1_DIR)/design.json ## lock, design, bench, coverage, mutants and planted faults on the first ECO's patched sources
 	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff_eco1_function -j $(THREADS)
+
+eco2-signoff-function: $$(ECO2_DIR)/design.json ## lock, design, bench, coverage, mutants and planted faults on the second ECO's patched sources
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff_eco2_function -j $(THREADS)
 
 early-synth: $(SYNTH_NETLIST) ## check the constraints on the synthesized netlist
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(EARLY_DIR) -j $(THREADS)
@@ -175,20 +179,44 @@ include flow/views.mk
 include tools/scan.mk
 include eco/eco1.mk
 include tools/eco1.mk
+include eco/eco2.mk
+include tools/eco2.mk
 include tools/mutants.mk
 include tools/link_reset.mk
+include tests/link_reset/link_order.mk
 
-# The whole sign-off of what ships, release 1.1: the ECO's layout, recorded in runs/signoff.csv, then the
-# project's own checks of the same layout. The views go first, since sign-off proves the committed ones
-# equal to them. The release 1.0 layout keeps its own targets.
+# The whole sign-off of what ships, release 1.2: the layouts of releases 1.0 and 1.1 rebuilt and held to
+# their released DEFs, the second ECO's layout, recorded in runs/signoff.csv, then the project's own checks
+# of the same layout. The views go first, since sign-off proves the committed ones equal to them. Releases
+# 1.1 and 1.0 keep targets of their own.
 ECO1_SIGNOFF_CONFIG := signoff/lancelet-eco1.toml
-.PHONY: signoff signoff-release
+ECO2_SIGNOFF_CONFIG := signoff/lancelet-eco2.toml
+.PHONY: signoff signoff-release check-releases
+ECO2_SIGNOFF_INPUTS = $(ECO2_RESULTS)/final.gds $(ECO2_DIR)/design.json $(ECO2_SYNTH_NETLIST) eco2-views
+# The link proofs run beside the sign-off command, on their own cores, and are read after it.
+signoff: check-releases $$(ECO2_SIGNOFF_INPUTS) $(LINK_ORDER_SOURCES) ## every sign-off check on the shipped layout (release 1.2), and the project's checks
+	@mkdir -p $(LINK_ORDER_DIR)
+	@{ $(MAKE) --no-print-directory link-order > $(LINK_ORDER_DIR)/signoff.log 2>&1; echo $$? > $(LINK_ORDER_DIR)/signoff.status; } & \
+	signoff run $(ECO2_SIGNOFF_CONFIG) --out build/signoff_eco2 -j 4 --record; status=$$?; \
+	wait; cat $(LINK_ORDER_DIR)/signoff.log; \
+	test $$status -eq 0 && test "$$(cat $(LINK_ORDER_DIR)/signoff.status)" = 0
+	$(MAKE) --no-print-directory eco2-checks eco2-equiv link-order-bench
+
+signoff-release: $$(ECO2_SIGNOFF_INPUTS) ## the release bars on the shipped layout, against runs/signoff.csv
+	signoff run $(ECO2_SIGNOFF_CONFIG) --release --out build/signoff_eco2_release -j 4
+
+# The DEFs of the earlier releases, as released, by their sha256
+RELEASE_SUMS := signoff/releases.sha256
+check-releases: $(PNR_REPORTS)/final_summary.rpt $(ECO1_REPORTS)/final_summary.rpt ## the rebuilt layouts of releases 1.0 and 1.1 against their released DEFs
+	sha256sum --check $(RELEASE_SUMS)
+
+.PHONY: signoff-1.1 signoff-1.1-release
 ECO1_SIGNOFF_INPUTS = $(ECO1_RESULTS)/final.gds $(ECO1_DIR)/design.json $(ECO1_SYNTH_NETLIST) eco1-views
-signoff: $$(ECO1_SIGNOFF_INPUTS) ## every sign-off check on the shipped layout (release 1.1), and the project's checks
+signoff-1.1: check-releases $$(ECO1_SIGNOFF_INPUTS) ## every sign-off check on the release 1.1 layout, and the project's checks
 	signoff run $(ECO1_SIGNOFF_CONFIG) --out build/signoff_eco1 -j 4 --record
 	$(MAKE) --no-print-directory eco1-checks eco1-equiv
 
-signoff-release: $$(ECO1_SIGNOFF_INPUTS) ## the release bars on the shipped layout, against runs/signoff.csv
+signoff-1.1-release: $$(ECO1_SIGNOFF_INPUTS) ## the release bars on the release 1.1 layout
 	signoff run $(ECO1_SIGNOFF_CONFIG) --release --out build/signoff_eco1_release -j 4
 
 SIGNOFF_SCRIPTS = check-route check-floorplan check-clock-tree check-clock-schedule check-cells check-scan-shift \
@@ -254,13 +282,22 @@ CI_LAYOUT = place-report check-place-timing check-floorplan early-place route ch
 	views equiv-final
 # The routed equivalence proof's bad case took about ten minutes at eight lanes, so it stays a target of
 # its own (make equiv-final-case), run and recorded once, and is not repeated on every landing.
-# The first ECO: the patched sources' bench, coverage and mutants, its reset and interval cases, the ECO stage
-# on the release's routed database and the proof of its netlist against the patched synthesis, and the bad
-# link that the monitor-reset bounce bench must refuse.
-CI_ECO1 = eco1-signoff-function eco1-bench-interval-case eco1-check-reset-rtl eco1-route eco1-check-route \
-	eco1-equiv eco1-equiv-case mutant-proofs-case link-bounce-case
+# The first ECO: its reset and interval cases, the ECO stage on release 1.0's routed database, which the
+# second ECO starts from, both layouts held to their released DEFs, and the bad link that the monitor-reset
+# bounce bench must refuse. To keep CI within 30 minutes, the first ECO's function check on its patched
+# sources (make eco1-signoff-function) and its proofs (make eco1-equiv eco1-equiv-case) are targets of their
+# own; the released DEF stands for the netlist that its proof covered.
+CI_ECO1 = eco1-bench-interval-case eco1-check-reset-rtl eco1-route eco1-check-route check-releases \
+	mutant-proofs-case link-bounce-case
+# The second ECO: the bench, coverage, mutants and planted faults on its patched sources, the reset check
+# of its RTL, its goals against the comparison, the ECO stage on release 1.1's routed database, the proof of
+# its netlist with its bad case, the link-order search on the release 1.1 link, which must fail, and the
+# word order of both links in every bench run with its bad case. The link proofs themselves run in
+# make signoff.
+CI_ECO2 = eco2-signoff-function eco2-check-reset-rtl eco2-goals eco2-route eco2-check-route eco2-equiv eco2-equiv-case \
+	link-order-case link-order-bench link-order-bench-case
 ci: check-tools rtl-read model units units-case signoff-function bench-sim bench-case check-reset-rtl \
-	synth check-reset-netlist equiv-synth $(CI_LAYOUT) $(CI_CASES) $(CI_ECO1) ## what CI runs on every landing
+	synth check-reset-netlist equiv-synth $(CI_LAYOUT) $(CI_CASES) $(CI_ECO1) $(CI_ECO2) ## what CI runs on every landing
 
 .PHONY: help
 help: ## list the targets

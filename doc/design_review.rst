@@ -198,7 +198,57 @@ The plan was reviewed against the requirements by working concrete cases through
      - One wording, the plan's: two step faster than a ring period, one exactly once a ring period, one would pass
      - document change (pointer constraints' comment, ECO record, this table, README)
    * - R5-6
-     - Found by the proof job of mutant survivor 18. The monitor half can finish a link reset on an acknowledge that the ring half raised for an earlier request: it leaves ARM on reading the acknowledge low while a high one for the earlier request is still in its synchronizer. With two ``rst_mon`` pulses shorter than four monitor edges, a few monitor cycles apart, while a link handshake is still finishing, the ring half sees the new request only after the monitor half is running again, clears its FIFO ends then, and the request FIFO's ends disagree: the monitor end takes a word the ring never pushed (all zero, a write to an unused address) and runs ahead of the ring's write pointer for up to 15 words, so a request pushed meanwhile may be taken late or, by reading the FIFO, twice. The ring's link-reset flag still aborts the outstanding split access, by reading its RTL.
-     - minor, open
-     - Not fixed: release 1.1's design is unchanged. A fix is a design decision for a further ECO, for example an acknowledge that answers only a request seen after the restart that began it
-     - ``make link-order``: the link with the ring's frame rules takes a word never pushed at step 59 with clk_mon at exactly twice clk_ring and with it drifting; no run of 80 steps with one monitor reset, with resets of four monitor edges or more, or with ring resets alone (bounded, not proved). ``make link-bounce``: 28,380 trials at the block's pins pass the interface's checks; the word never sent is taken in 9 of them, all with clk_mon edges on clk_ring edges. ``make link-bounce-case`` (bad link refused). Record in ``runs/link_reset.rst``
+     - Found by the proof job of mutant survivor 18. The monitor half can finish a link reset on an acknowledge that the ring half raised for an earlier request: it leaves ARM on reading the acknowledge low while a high one for the earlier request is still in its synchronizer. With two ``rst_mon`` pulses shorter than four monitor edges, a few monitor cycles apart, while a link handshake is still finishing, the ring half sees the new request only after the monitor half is running again, clears its FIFO ends then, and the request FIFO's ends disagree: the monitor end takes a word the ring never pushed (all zero, a write to an unused address) and runs ahead of the ring's write pointer for up to 15 words, so a request pushed meanwhile may be taken late or, by reading the FIFO, twice.
+     - serious (R6-1), closed in release 1.2
+     - A handshake in which a half changes its request only after it has read the echo of the last change, the acknowledge follows the request with no reset, and a domain reset changes no level (plan, Crossings). Shipped as the second functional ECO on the 1.1 layout
+     - ``make link-order``: neither half clears while the other runs, proved for both links; the 1.1 link refused at step LINK11_STEP. Bench ``reset_mon`` and ``reset_core``: the trace's two pulses replayed at the pins at three clock phases, with a write in flight and accesses from the first cycle after each pulse; fault ``release_1_1_link`` refused. ``make link-order-bench``: word order on both links in every bench run. ``make link-bounce``: BOUNCE_TRIALS trials with no half out of step, no word never sent and none taken twice. Record in ``runs/link_reset.rst``
+   * - R6-1
+     - The same flaw rated against the interface: the link can deliver a word that was never pushed, which breaks the stated order of posted writes, and the interface excludes no short reset. The same module serves the core link.
+     - serious, closed in release 1.2
+     - As R5-6, for both links
+     - As R5-6; the proofs run at the core link's three-stage synchronizers as well as the monitor link's two, and the bounce bench sweeps ``rst_core_n``
+   * - R6-2
+     - ``make link-order`` failed on the shipped design and was kept out of CI, while the README said that ``signoff/pending`` held no open item.
+     - minor, closed in release 1.2
+     - ``make link-order`` is the proof on the 1.2 link and runs in ``make signoff``; the 1.1 link is its bad case, ``make link-order-case``, in CI
+     - ``make link-order``, ``make link-order-case``
+   * - R6-3
+     - The bounce bench's counts of halves out of step, words never sent and words taken twice were printed and never failed a run, and its pin checks cannot see a word never sent.
+     - minor, closed in release 1.2
+     - The counts, and any order error of four checkers at the link FIFOs, are checks that must be zero; four sweeps of ``rst_core_n`` added
+     - ``make link-bounce`` (ten sweeps); ``make link-bounce-case``: the 1.1 link refused
+   * - R6-4
+     - The link-order search held the clocks near 2:1, let the synchronizers resolve ideally and passed only bounded verdicts of 80 steps.
+     - minor, closed in release 1.2
+     - Both clocks free in their edge order, each synchronizer's first stage free to take the old value on the first edge after its input changes (a Gray pointer's until the next edge of the clock that launched it), resets of one edge or more on either side at any time, both links' depths, and PDR in place of a bounded search
+     - ``make link-order`` (tests/link_reset)
+   * - R7-1
+     - Review of the 1.2 handshake. The plan's joint rule read as "seen the other reset on four consecutive edges" would fire on a string of short far resets that never overlap a ring reset, since a string of pulses looks like one level through the view's synchronizer, and a half would then raise a request before the echo of its last fall (one-edge monitor resets at 6, 31, 46 and 61 ns around a ring reset from 20 to 30 ns, and a similar case on the core link).
+     - serious, plan wording
+     - The RTL counts an edge only when the half's own reset is high on it too, so five consecutive edges with both high need a real overlap; the plan now says so, and gives the view's lateness as S + 1 edges (four in the core)
+     - ``make link-order``: the proofs allow resets of one edge or more on both sides, and the joint rule's overlap assumption; ``joint_short`` shows the overlap rule is needed
+   * - R7-2
+     - The ready time after a ring reset left out the far half reading the ring's restart low (S + 1 far edges).
+     - minor
+     - 5 ring and 2S + 3 far edges (42.5 ns monitor, 31.1 ns core after the synchronized reset)
+     - plan table; bench ``reset_ring`` accesses at R + 16
+   * - R7-3
+     - One-edge resets were missing from the timing table, and their margin on the 16-ring-cycle figure is smaller than stated.
+     - minor
+     - Rows added for one-edge far and ring resets and for a reset released in ``DRAIN``; the decision point of an access corrected to the edge that captures byte 7, which gives a worst case of byte 0 at 14.5 ring cycles
+     - plan table; bench replays with accesses at 16 ring cycles after the last rise; ``make link-bounce`` from 16 ring cycles after the last rise
+   * - R7-4
+     - The precedence of a reset over reading the acknowledge low in ``DRAIN`` was not stated; with the other order a one-edge reset in ``DRAIN`` would be lost.
+     - minor
+     - A reset takes precedence over every entry of the state table, as in the RTL
+     - ``make link-order``
+   * - R7-5
+     - Nothing in the plan made a far end drop a request it had already taken when its link is reset, so after a ring reset an old split result could carry the new access's tag.
+     - minor
+     - The far ends already drop an active access and an unsent answer when their half stops running (core registers kill it, monitor registers clear the response); the plan now says so
+     - bench ``reset_ring`` and ``split``; ``make link-order-bench``
+   * - R7-6
+     - Wording: "its acknowledge" named both the level a half reads and the one it drives, and "stops popping" left out pushing.
+     - note
+     - Reworded
+     - document change (plan, Crossings)

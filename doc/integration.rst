@@ -1,7 +1,17 @@
 Lancelet-DDS integration notes
 ==============================
 
-Lancelet-DDS is delivered as one flat hard block, ``lancelet``, built with LANES = 4 and RING_ID = 1. It sits beside the transmit DAC, which it feeds with 5.9 GS/s on each arm, and also connects to the monitor ADC, the bias DAC and the register ring. The block contains 20 SRAM macros. The shipped block is release 1.1, the first ECO on the routed layout of run trial-30 (release 1.0), and the committed views are written from it. Layout figures are from trial-30 where the ECO left them as they were, which the next section lists.
+Lancelet-DDS is delivered as one flat hard block, ``lancelet``, built with LANES = 4 and RING_ID = 1. It sits beside the transmit DAC, which it feeds with 5.9 GS/s on each arm, and also connects to the monitor ADC, the bias DAC and the register ring. The block contains 20 SRAM macros. The shipped block is release 1.2, the second ECO, on the routed layout of release 1.1, which is the first ECO on the routed layout of run trial-30 (release 1.0), and the committed views are written from it. Layout figures are from trial-30 where the ECOs left them as they were, which the next sections list.
+
+Release 1.2
+-----------
+
+Release 1.2 replaces the link-reset handshake of both links (finding R5-6 of the design review, which release 1.1 shipped open). Nothing else changes at the pins, and the outline, pins, pin order, supply straps, clock trees and the place of every cell of release 1.1 are unchanged, which the sign-off command's frozen check proved against the 1.1 database before fill.
+
+* Resets: a reset of one domain alone may be as short as one edge of its clock, and resets may follow one another at any spacing. Resets of the ring domain and of the core or monitor domain that are held at the same time must stay held together for at least 24 ring cycles, and at power-up all three resets must be held together that long (see Resets below). Ring accesses to a domain are accepted from 16 ring cycles after its reset is released, as before, now for every pattern of resets.
+* ``ID``: the version field reads 0x03 (0x0004034C at four lanes).
+
+Inside the block, 21 registers were added, the joint-reset windows of both halves of both links and one more bit in each far side's level synchronizer, which carries the ring's reset. They sit in scan chains of their own clocks: chain 6 (clk_core) grows to 1,104 flops, chain 12 (clk_mon) to 774 and chain 14 (clk_ring) to 591, so the block has 15,888 scan flops, and both ends of every chain are as in release 1.1. The timing models were rebuilt from the ECO's layout. The abstract LEF is byte for byte that of release 1.1, and the routed SRAM clock schedule was written again from the ECO's layout. A top that times the block from its netlist applies the same bounds as for release 1.1 (Constraints for the top). Release 1.1's views are kept in ``views/1.1`` and release 1.0's in ``views/1.0``.
 
 Release 1.1
 -----------
@@ -15,7 +25,7 @@ Release 1.1 changes the behaviour of three monitor registers and the ``ID`` regi
 
 Lancelet-DDS interface, section Writes that meet an event, gives every outcome. Inside the block, three registers were added (``u_bias.bias_written[0..2]``, 27 cells in all). They sit inside scan chain 13, which has 772 flops, so the block has 15,867 scan flops, and both ends of every chain are as in 1.0. The timing models were rebuilt from the ECO's layout. Their arcs on the functional ports moved by at most 0.14 ps, the check on ``scan_in[13]`` by up to 9.7 ps, and the internal minimum period of clk_ring grew from 1.52 to 1.61 ns at SS. A top that times the block from its netlist must add the bounds on four link pointers given under Constraints for the top. Release 1.0's views are kept in ``views/1.0`` for a top that still uses that layout.
 
-An open finding applies to both releases (R5-6 in the design review). Two ``rst_mon_n`` pulses shorter than four monitor cycles, a few monitor cycles apart, while the monitor link's reset handshake is still finishing, can let the monitor half finish its link reset before the ring half has seen it. The ring half then clears its end of the link while the monitor half runs, and the monitor registers take a word that the ring never sent (a write to an unused address) and go on taking words from the request FIFO, up to 15 in all, until its two ends agree again; a write pushed in that time may, by reading the FIFO, take effect late or twice. A formal search of the link finds this with clk_mon at exactly twice clk_ring and with it drifting. The block-level bounce bench reached it in 9 of 28,380 trials, only with clk_mon edges falling on clk_ring edges, and every check of the interface at the pins passed in all of them (``runs/link_reset.rst``). No run of the formal search (80 steps, bounded, not a proof) breaks the link's order with ``rst_mon_n`` pulses of four monitor edges or more, with one pulse alone, or with ring resets alone. A top that asserts ``rst_mon_n`` for at least four clk_mon cycles and does not let it bounce stays away from every trace found, but that was not proved to be enough.
+Finding R5-6 of the design review applies to releases 1.0 and 1.1: two ``rst_mon_n`` pulses shorter than four monitor cycles, a few monitor cycles apart, while the monitor link's reset handshake is still finishing, can let the monitor half finish its link reset before the ring half has seen it, so that the monitor registers take a word that the ring never sent and can take a write late or twice. A top that keeps release 1.1 should hold ``rst_mon_n`` for at least four clk_mon cycles and not let it bounce, which stays away from every trace found but was not proved to be enough. Release 1.2 fixes it.
 
 Outline and pins
 ----------------
@@ -262,7 +272,7 @@ Resets
 
 ``rst_core_n``, ``rst_mon_n`` and ``rst_ring_n`` are asynchronous and active low. Each pin reaches only the first stage of its own synchronizer, three stages on ``clk_core`` and two on the other clocks, and the synchronized reset is synchronous everywhere behind it. A reset acts on its own domain only, and the SRAM contents survive every reset.
 
-The resets need no particular order. At power-up we hold all three low for at least four cycles of the slowest running clock and then release them. Each domain can also be reset alone while the others run. A core reset stops a chirp, drives 0 on the DAC bus and clears the profiles. A monitor reset holds the bias words at 0x8000 and stops a trace capture. A ring reset resets both links, while core and monitor registers keep their values. Ring accesses to a domain are accepted from 16 ring cycles after its reset is released, and earlier ones may return busy. The first accepted transfer after each reset, and what happens to a split access on a link that is reset, are given in Lancelet-DDS interface, section Resets. The link handshake that lets the domains reset independently is described in Lancelet-DDS plan, section Crossings.
+The resets need no particular order. At power-up we hold all three low together for at least 24 ring cycles with every clock running and then release them. Each domain can also be reset alone while the others run, with pulses as short as one edge of its clock and at any spacing. Resets of the ring and of the core or monitor domain that are held at the same time must stay held together for at least 24 ring cycles, because only such a joint reset lets the link handshake start from nothing (Lancelet-DDS plan, section Crossings). A core reset stops a chirp, drives 0 on the DAC bus and clears the profiles. A monitor reset holds the bias words at 0x8000 and stops a trace capture. A ring reset resets both links, while core and monitor registers keep their values. Ring accesses to a domain are accepted from 16 ring cycles after its reset is released, and earlier ones may return busy. The first accepted transfer after each reset, and what happens to a split access on a link that is reset, are given in Lancelet-DDS interface, section Resets. The link handshake that lets the domains reset independently is described in Lancelet-DDS plan, section Crossings.
 
 After reset the tables are loaded over the ring (768 table writes), then the gains, offsets, skew and profiles are written and the first trigger can follow. The bias loops start when ``LOOP_CONTROL`` enables them. The lock-in reference delay depends on the chip, because it must equal L + 1, where L is the number of ``clk_mon`` cycles from the edge that launches a bias word to the edge at which the block captures the first ADC sample that shows it.
 
@@ -287,9 +297,9 @@ The block has 16 scan chains, and each stays in one clock domain.
      - clk_ring
      - 583 and 584
 
-That makes 15,864 scan flops in trial-30 and 15,867 in release 1.1, whose chain 13 has 772, and the longest chain of 1,097 flops takes about 5.5 us to load at the shift rate. Shift runs at 200 MHz with all three clock roots at 5.0 ns and ``scan_en`` high. ``scan_en`` must be low in functional use and must change only between shift cycles. The SRAM wrappers hold their enables low while ``scan_en`` is high, so shift never writes a table. Capture cycles run with ``scan_en`` low, when a table write can happen, so the tables must be reloaded after a scan test.
+That makes 15,864 scan flops in trial-30 and 15,867 in release 1.1, whose chain 13 has 772, and 15,888 in release 1.2, whose chains 6, 12 and 14 have 1,104, 774 and 591, and the longest chain of 1,104 flops takes about 5.5 us to load at the shift rate. Shift runs at 200 MHz with all three clock roots at 5.0 ns and ``scan_en`` high. ``scan_en`` must be low in functional use and must change only between shift cycles. The SRAM wrappers hold their enables low while ``scan_en`` is high, so shift never writes a table. Capture cycles run with ``scan_en`` low, when a table write can happen, so the tables must be reloaded after a scan test.
 
-Leaving shift needs a reset of every domain before functional use, because shift leaves the link handshakes and FIFO pointers in arbitrary states. Note that only the routed netlist contains the chains. The RTL drives ``scan_out`` low, so a chip simulation on the RTL sees no scan path.
+Leaving shift needs a reset of every domain, held together for at least 24 ring cycles, before functional use, because shift leaves the link handshakes and FIFO pointers in arbitrary states. Note that only the routed netlist contains the chains. The RTL drives ``scan_out`` low, so a chip simulation on the RTL sees no scan path.
 
 Only ``func`` and ``shift`` are signed off. Both drop hold between the three clocks, so hold on paths between domains in a capture cycle is not checked.
 

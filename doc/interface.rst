@@ -501,4 +501,6 @@ Each reset port is asynchronous and acts on its own domain only. R is the first 
    * - ``rst_ring_n``
      - Ring registers return to their reset values, both links are reset, outstanding split accesses are forgotten and ``ring_out_frame`` is low. Nothing is acted on or forwarded until ``ring_in_frame`` has been captured low at edge R + 2 or later, so the first frame acted on and forwarded has its byte 0 captured at edge R + 3 or later. Accesses to the core and monitor domains whose byte 0 is captured at edge R + 16 or later are accepted, and earlier ones may return busy. Core and monitor registers keep their values.
 
-Leaving scan shift needs a reset of every domain before functional use.
+A reset of one domain alone may be as short as one edge of its clock, and resets may follow one another at any spacing. The link reset then completes after the last of them, and words queued on a link before its reset are dropped, never taken late or twice. Resets of the ring domain and of the core or monitor domain that are held at the same time must stay held together for at least 24 ring cycles, as they are at power-up. Lancelet-DDS plan, section Crossings, gives the link handshake and the derivation of these figures (release 1.2; in releases 1.0 and 1.1 two monitor resets shorter than four clk_mon cycles could leave the monitor link out of step, finding R5-6).
+
+Leaving scan shift needs a reset of every domain, held together for at least 24 ring cycles, before functional use.

@@ -289,31 +289,100 @@ With the receiving period as the bound, three pointers are not safe. The read po
 
 A clear is not a step. The link-reset handshake holds the other half's pointer synchronizer in reset for the whole clear, so a pointer that returns to zero is never sampled in flight. Each FIFO asserts the fewest cycles of the table for both of its pointers (``WR_INTERVAL`` and ``RD_INTERVAL``, which the link sets for each of its ends), so any testbench run in which an end steps a pointer sooner fails.
 
-A link is reset by request and acknowledge, because the two halves of an asynchronous FIFO cannot clear at the same instant. The handshake is four-phase, and each half drives three levels to the other: a request, a restart and an acknowledge.
+A link is reset by request and acknowledge, because the two halves of an asynchronous FIFO cannot clear at the same instant. Each half drives three levels to the other: its request, its restart and its acknowledge of the other half's request. The handshake below is that of release 1.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 14 12 74
 
    * - State of a half
-     - Levels it drives
+     - Request
      - Leaves when
-   * - ``ARM``
-     - request and restart high
-     - its domain is out of reset and it reads the acknowledge low
+   * - ``IDLE``
+     - low
+     - its domain is in reset: to ``REQUEST``, or to ``OWED`` while it still reads the acknowledge high
+   * - ``OWED``
+     - low
+     - it reads the acknowledge low, to ``REQUEST``
    * - ``REQUEST``
-     - request high
-     - it reads the acknowledge high, and then clears its FIFO ends
-   * - ``RELEASE``
-     - both low
-     - it reads the acknowledge low
-   * - ``READY``
-     - both low
-     - its domain enters reset
+     - high
+     - it reads the acknowledge high with its domain out of reset, to ``DRAIN``, and clears its FIFO ends on that edge
+   * - ``DRAIN``
+     - low
+     - its domain is in reset, as from ``IDLE``, or else it reads the acknowledge low, to ``IDLE``
 
-A reset holds the half in ``ARM`` and freezes its pointers. The other half stops popping and holds its pointer synchronizers while it sees the request or the restart, clears its FIFO ends while it sees the request, and acknowledges only a request without restart. So the reset half always reads the acknowledge low after its reset before it takes a high one as its answer, and a reset that lands mid-handshake, or a second reset a few ns after the first, raises no spurious request and moves no pointer. Note that the request never falls because of a reset, so the other half cannot restart before the reset half has cleared.
+The acknowledge that a half drives is the other half's request, synchronized and registered, with no reset and no condition, and the state table reads the acknowledge that the other half drives. A reset takes precedence over every other entry of the table. The restart is high while the half's domain is in reset or the half is not in ``IDLE``. A half does not run (no push, no pop, no edge detection) and holds its pointer synchronizers while it sees the other half's request or restart, and clears its FIFO ends while it sees the request. It runs only in ``IDLE``, out of reset, with the acknowledge it reads low and neither level of the other half in view. A far end that has taken a request drops it, and any answer not yet pushed, when its half stops running, so a result from before a link reset never reaches the ring.
 
-The request, restart, acknowledge and state flops have synchronous reset values from their own domain's reset, which keeps the four-state netlist simulation free of unknowns. The level synchronizers are not reset. They flush from their sources within three cycles, while a reset stage would show an acknowledge low that is still high on the wire. While a link is in reset the ring refuses accesses to it with busy, and an outstanding split access on it returns aborted. A far request that waited out a ring reset is acknowledged in the first cycle after it and does not set the far domain's reset flag. Each split request carries a one-bit tag, so a result that belongs to a cancelled access is discarded.
+The handshake keeps one rule: a half changes its request only after it has read the echo of the last change. The request falls once the acknowledge has been read high, and rises once the acknowledge of the previous request has been read low, which is what ``OWED`` waits for. The acknowledge follows the request and nothing else, so it too changes only after the request has. A reset does not touch the levels. It only makes the half owe a request, which it raises when the rule allows. Each request and its acknowledge therefore run through whole four-phase cycles, and every acknowledge that a half reads answers its latest request, whatever the widths of the reset pulses, their number and spacing, and the ratio of the clocks. In releases 1.0 and 1.1 a reset raised the restart level and reset the acknowledge at once, before the other half had seen their last change. Two short monitor resets could then let the monitor half finish its link reset on the acknowledge of an earlier request, while the ring half had still to clear (finding R5-6 of the design review).
+
+Nothing has a history at power-up, and a four-state simulation must still find every level known. The acknowledges and the level synchronizers have no reset and flush from the requests. The state, request and restart flops take a value from the joint rule: a half that has been in reset on five consecutive edges of its own clock, and has seen the other domain's reset on each of them, goes to ``REQUEST`` at once (``JOINT_CYCLES`` = 4 edges before the present one). The other domain's reset is taken straight from that domain's reset synchronizer through a level synchronizer of its own, so the view is late by at most S + 1 edges of the seeing clock (three in the ring and the monitor, four in the core). Five consecutive edges on which both the half's own reset and its view of the other reset are high therefore mean that the two resets really overlapped; a string of short pulses on the other side cannot fire the rule, because the half's own reset must be high on every edge counted. The joint rule is the one place where a request can rise without its echo. Resets of the ring and a far domain that are held together must therefore stay held together until each half has seen the other's reset, raised its request by the joint rule and read the echo: three rounds in each of which both clocks tick at least eight times, which the interface gives as 24 ring cycles at the pins. Power-up holds every reset that long. A reset of one domain alone needs no width, and any number of them may follow each other.
+
+The time from the end of a reset to a ready link follows from the synchronizer depths. A level that changes at an edge of one clock is read by the other after at most S + 1 of its edges, S being the depth of its synchronizer (two into the ring and the monitor, three into the core), since the first stage may take the old value once. A registered echo adds one edge. The table counts from the edge at which the domain's synchronized reset falls, for a link that was settled before the reset and a reset long enough for its request to be acknowledged. The far domain's reset synchronizer adds at most three monitor or four core edges from the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Step after the far reset falls (edge E)
+     - Far edges
+     - Ring edges
+     - Monitor link (ns)
+   * - far half reads the acknowledge outside reset, clears and drops its request (``DRAIN``)
+     - 1
+     -
+     - 2.5
+   * - ring reads the request low and drops its acknowledge
+     -
+     - 2 + 1 + 1
+     - 20
+   * - far half reads the acknowledge low, goes to ``IDLE`` and drops its restart, and runs
+     - S + 1 + 1
+     -
+     - 10
+   * - ring reads the restart low and runs
+     -
+     - 2 + 1
+     - 15
+   * - total
+     - S + 3
+     - 7
+     - 47.5
+
+At the nominal clocks the monitor link is ready 47.5 ns (9.5 ring cycles) after E and at most 55 ns after ``rst_mon_n`` rises, and the core link 39.1 ns and 41.8 ns (S = 3, 0.678 ns core cycles). Shorter resets and ring resets take longer, because the request is acknowledged only after the reset ends, or the far half must also read the ring's restart low:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - Reset
+     - Edges after it falls
+     - Monitor link (ns, from the pin)
+     - Core link (ns, from the pin)
+   * - far domain, long enough to be acknowledged
+     - 7 ring, S + 3 far
+     - 47.5 (55)
+     - 39.1 (41.8)
+   * - far domain, one edge
+     - 11 ring, 2S + 4 far
+     - 75 (82.5)
+     - 61.8 (64.5)
+   * - ring, long enough to be acknowledged
+     - 5 ring, 2S + 3 far
+     - 42.5 (57.5)
+     - 31.1 (46.1)
+   * - ring, one edge
+     - 8 ring, 3S + 5 far
+     - 67.5 (82.5)
+     - 49.5 (64.5)
+   * - either, released while its half is in ``DRAIN`` from an earlier reset
+     - 15 ring, 3(S + 2) far
+     - 105 (112.5)
+     - 85.2 (87.9)
+
+The last row is the worst case. A reset that is released while its link is still finishing the link reset of an earlier one can find its half in ``DRAIN``, and the half then owes a request, waits for the acknowledge of the earlier one to fall and runs a whole further cycle, two round trips more. The ring decides a posted or new split access's status, and pushes it, at the edge that captures byte 7, eight ring cycles after byte 0, so an access is accepted once the link is ready by then. The worst case, 22.5 ring cycles from the pin, thus needs byte 0 at 14.5 ring cycles, within the interface's 16, and a single reset of any width leaves a margin of at least 7.5 cycles.
+
+While a link is in reset the ring refuses accesses to it with busy, and an outstanding split access on it returns aborted. The ring flags a far domain's reset in the cycle in which it first reads the far request high, which is the cycle before its acknowledge follows. The acknowledge has no reset, so a far request that stayed high through a ring reset is not flagged again. Each split request carries a one-bit tag, so a result that belongs to a cancelled access is discarded.
+
 
 Bias controller
 ---------------

@@ -14,14 +14,24 @@ ECO1_SYNTH_NETLIST := $(ECO1_DIR)/synth/$(DESIGN).v
 ECO1_SOURCES = design.json $(RTL_FILES) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # Patched sources
+# Two makes can need the same copy at once. The copy is made under a lock, in a folder of its own that is
+# then renamed into place, and a copy that already holds its stamp is left alone.
+# $(1) copy, $(2) its stamp, $(3) patches in order
+define patched_copy
+	@mkdir -p $(dir $(1))
+	@( flock 9 || exit 1; \
+	cmp -s $(2) $(1)/sources.sha256 && exit 0; \
+	rm -rf $(1).new $(1).old && mkdir -p $(1).new && cp --parents $(ECO1_SOURCES) $(1).new/ \
+	$(foreach patch,$(3),&& patch --quiet -d $(1).new -p1 --no-backup-if-mismatch < $(patch)) \
+	&& cp $(2) $(1).new/sources.sha256 && { test ! -e $(1) || mv $(1) $(1).old; } && mv $(1).new $(1) \
+	&& rm -rf $(1).old ) 9> $(1).lock
+endef
+
 $(ECO1_DIR)/src.sha256: FORCE
 	$(call content_stamp,$(ECO1_SOURCES) $(ECO1_PATCH),)
 
 $(ECO1_SRC)/design.json: $(ECO1_DIR)/src.sha256
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp --parents $(ECO1_SOURCES) $(ECO1_SRC)/
-	patch --quiet -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $(ECO1_PATCH)
+	$(call patched_copy,$(ECO1_SRC),$<,$(ECO1_PATCH))
 
 # The sign-off command reads a design description's paths from the project's root, so the ECO's names the copy.
 $(ECO1_DIR)/design.json: $(ECO1_SRC)/design.json
@@ -88,8 +98,8 @@ ECO1_VIEWS := $(ECO1_DIR)/views
 eco1-views: $(ECO1_RESULTS)/final.gds ## hand-off views of the first ECO's layout
 	@$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO1_RESULTS) VIEWS_DIR=$(ECO1_VIEWS)
 
-eco1-views-commit: $(ECO1_RESULTS)/final.gds ## copy the first ECO's committed views and routed schedule into views/
-	@$(MAKE) --no-print-directory views-commit VIEWS_FROM=$(ECO1_RESULTS) VIEWS_DIR=$(ECO1_VIEWS) VIEWS_COMMIT_DIR=views \
+eco1-views-commit: $(ECO1_RESULTS)/final.gds ## copy the first ECO's committed views and routed schedule into views/1.1
+	@$(MAKE) --no-print-directory views-commit VIEWS_FROM=$(ECO1_RESULTS) VIEWS_DIR=$(ECO1_VIEWS) VIEWS_COMMIT_DIR=views/1.1 \
 		$(ECO1_CHECK_VARS)
 
 eco1-check-views: ## check the first ECO's views without building them

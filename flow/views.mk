@@ -148,8 +148,8 @@ check-views-case: ## the views check fails on tests/cases/bad_views
 
 # Committed copies
 # The abstract and the functional models at SS, TT and FF are committed, and sign-off holds each to the
-# one just rebuilt from the layout. The release 1.0 layout's copies stand in views/1.0, and the shipped
-# layout's in views/ (make eco1-views-commit).
+# one just rebuilt from the layout. The release 1.0 layout's copies stand in views/1.0, release 1.1's in
+# views/1.1 (make eco1-views-commit) and the shipped layout's in views/ (make eco2-views-commit).
 COMMITTED_VIEWS := $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_func_$(corner).lib)
 VIEWS_COMMIT_DIR ?= views/1.0
 views-commit: views $(SCHEDULE_TABLE) ## copy the abstract, the functional timing models and the routed schedule into views/1.0

@@ -194,11 +194,23 @@ foreach port [get_ports *] {{
 puts "end"
 """
 
+# A driver whose net has no load has nothing to annotate. An ECO that keeps every cell leaves such gates
+# where it rewires their loads, so each unannotated driver is printed with the loads of its net.
 SPEF_STEP = """\
 puts "spef-begin"
 flush stdout
 read_spef {spef}
-report_parasitic_annotation
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+foreach line [split $annotation "\\n"] {{
+  if {{[regexp {{^ +(\\S+)$}} $line -> name]}} {{
+    set net [get_nets -of_objects [get_pins $name]]
+    puts "unannotated\\t$name\\t[llength [get_pins -of_objects $net -filter {{direction == input}}]]"
+  }} elseif {{$line ne ""}} {{
+    puts $line
+  }}
+}}
 flush stdout
 puts "spef-end"
 """
@@ -374,7 +386,7 @@ def check_sdc(args, views, ports, clock_ports, fail):
                                     spef=spef, sdc=path.resolve())
         lines = run_session(f"sdc_{mode}", script, args.work, TIMER)
 
-        section, clocks, session_ports = None, {}, set()
+        section, clocks, session_ports, unloaded = None, {}, set(), 0
         for line in lines:
             if line in ("sdc-begin", "spef-begin"):
                 section = line[:-6]
@@ -387,9 +399,12 @@ def check_sdc(args, views, ports, clock_ports, fail):
             if section == "spef":
                 if "[WARNING" in line or "[ERROR" in line:
                     fail(f"spef: {line.strip()}")
-                match = re.search(r"Found (\d+) (partially )?unannotated drivers", line)
-                if match and int(match.group(1)):
-                    fail(f"spef: {line.strip()}")
+                if line.startswith("unannotated\t"):
+                    _, pin, loads = fields(line, 3)
+                    if int(loads):
+                        fail(f"spef: driver {pin} of a net with {loads} loads has no parasitics")
+                    else:
+                        unloaded += 1
             kind = line.split("\t", 1)[0]
             if kind == "clock":
                 _, name, sources = fields(line, 3)
@@ -398,6 +413,8 @@ def check_sdc(args, views, ports, clock_ports, fail):
                 session_ports.add(fields(line, 3)[1])
         if index == 0 and not any(re.search(r"Found \d+ unannotated drivers", line) for line in lines):
             fail("spef: the annotation report was not found")
+        if unloaded:
+            print(f"note  spef: {unloaded} drivers of nets without loads have no parasitics")
 
         missing = [port for port in ports if port not in session_ports]
         if missing:

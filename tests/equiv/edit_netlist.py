@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy a flat gate-level netlist with outputs dropped, clock gate copies folded or one flip-flop's D inverted."""
+"""Copy a flat gate-level netlist with outputs dropped, clock gate copies folded, flip-flops renamed or one
+flip-flop's D inverted."""
 
 import argparse
 import pathlib
@@ -80,6 +81,32 @@ def fold_gate_copies(lines, output):
     return lines
 
 
+def flop_names(lines):
+    """Every flip-flop instance, by its name up to the first $, with its whole name and first line."""
+    flops = {}
+    for start, line in enumerate(lines):
+        match = INSTANCE.match(line)
+        if not match or "$" not in match.group(2):
+            continue
+        _, text = read_instance(lines, start)
+        if ".CLK(" in text:
+            name = match.group(2).lstrip("\\")
+            flops[name.split("$")[0]] = (name, start)
+    return flops
+
+
+def rename_flops(lines, golden):
+    """Give each flip-flop the name that the golden's flip-flop of the same RTL register has."""
+    wanted = flop_names(golden)
+    renamed = 0
+    for base, (name, start) in flop_names(lines).items():
+        if base in wanted and wanted[base][0] != name:
+            lines[start] = lines[start].replace(f"\\{name} ", f"\\{wanted[base][0]} ", 1)
+            renamed += 1
+    print(f"edit_netlist: {renamed} flip-flops renamed as in the golden")
+    return lines
+
+
 def invert_d(lines, flop, inverter):
     """Put an inverter in front of the D pin of the first flip-flop whose name starts with flop."""
     for start, line in enumerate(lines):
@@ -108,6 +135,7 @@ def main():
     parser.add_argument("copy")
     parser.add_argument("--drop-output", action="append", default=[], metavar="PORT")
     parser.add_argument("--fold-copies", metavar="PIN", help="output pin of the gates whose copies are folded")
+    parser.add_argument("--names-from", metavar="GOLDEN", help="netlist whose flip-flop names are taken")
     parser.add_argument("--invert-d", metavar="NAME", help="start of the flip-flop's instance name")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
     args = parser.parse_args()
@@ -119,6 +147,8 @@ def main():
             lines = drop_outputs(lines, args.drop_output)
         if args.fold_copies:
             lines = fold_gate_copies(lines, args.fold_copies)
+        if args.names_from:
+            lines = rename_flops(lines, pathlib.Path(args.names_from).read_text().splitlines(keepends=True))
         if args.invert_d:
             lines = invert_d(lines, args.invert_d, args.inverter)
     except ValueError as error:

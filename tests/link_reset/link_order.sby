@@ -1,47 +1,55 @@
-# Request order across link resets on the monitor link (finding R5-6 of the design review)
-# Each task searches for a run in which the monitor end takes a word that the ring never pushed, or takes one
-# twice or out of turn; none has no reset after power-up, as a run that a sound link must pass.
+# The link's order across link resets: proofs on the release 1.2 link, and searches that must fail
 [tasks]
-strict_two
-strict_one
-strict_wide
-drift_two
-drift_wide
-ring_only
-none
+monitor_halves
+core_halves
+monitor_order
+core_order
+release_1_1
+joint_short
+monitor_reach
 
 [options]
-mode bmc
-depth 80
+monitor_halves: mode prove
+core_halves: mode prove
+monitor_order: mode prove
+core_order: mode prove
+release_1_1: mode bmc
+release_1_1: depth 100
+joint_short: mode bmc
+joint_short: depth 100
+monitor_reach: mode bmc
+monitor_reach: depth 130
 multiclock on
-timeout 3600
+timeout 5400
 
 [engines]
-abc bmc3
+monitor_halves: abc pdr
+core_halves: abc pdr
+monitor_order: abc pdr
+core_order: abc pdr
+release_1_1: abc bmc3
+joint_short: abc bmc3
+monitor_reach: abc bmc3
 
 [script]
-strict_two: read_slang --top lancelet_link_order_check -G STRICT=1 -G RING_RESETS=0 -G MAX_FAR_RESETS=2 ICGx1_ASAP7_75t_R.sv lancelet_sync.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_clock_gate.sv lancelet_mon_regs.sv lancelet_link_mon.sv lancelet_power_up_reset.sv lancelet_clock_ratio.sv lancelet_two_to_one.sv lancelet_first_stage_check.sv lancelet_link_mon_check.sv lancelet_link_order_check.sv
-strict_one: read_slang --top lancelet_link_order_check -G STRICT=1 -G RING_RESETS=0 -G MAX_FAR_RESETS=1 ICGx1_ASAP7_75t_R.sv lancelet_sync.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_clock_gate.sv lancelet_mon_regs.sv lancelet_link_mon.sv lancelet_power_up_reset.sv lancelet_clock_ratio.sv lancelet_two_to_one.sv lancelet_first_stage_check.sv lancelet_link_mon_check.sv lancelet_link_order_check.sv
-strict_wide: read_slang --top lancelet_link_order_check -G STRICT=1 -G RING_RESETS=0 -G MAX_FAR_RESETS=2 -G MIN_FAR_RESET=4 ICGx1_ASAP7_75t_R.sv lancelet_sync.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_clock_gate.sv lancelet_mon_regs.sv lancelet_link_mon.sv lancelet_power_up_reset.sv lancelet_clock_ratio.sv lancelet_two_to_one.sv lancelet_first_stage_check.sv lancelet_link_mon_check.sv lancelet_link_order_check.sv
-drift_two: read_slang --top lancelet_link_order_check -G FAR_EDGES=3 -G RING_RESETS=0 -G MAX_FAR_RESETS=2 ICGx1_ASAP7_75t_R.sv lancelet_sync.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_clock_gate.sv lancelet_mon_regs.sv lancelet_link_mon.sv lancelet_power_up_reset.sv lancelet_clock_ratio.sv lancelet_two_to_one.sv lancelet_first_stage_check.sv lancelet_link_mon_check.sv lancelet_link_order_check.sv
-drift_wide: read_slang --top lancelet_link_order_check -G FAR_EDGES=3 -G RING_RESETS=0 -G MAX_FAR_RESETS=2 -G MIN_FAR_RESET=4 ICGx1_ASAP7_75t_R.sv lancelet_sync.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_clock_gate.sv lancelet_mon_regs.sv lancelet_link_mon.sv lancelet_power_up_reset.sv lancelet_clock_ratio.sv lancelet_two_to_one.sv lancelet_first_stage_check.sv lancelet_link_mon_check.sv lancelet_link_order_check.sv
-ring_only: read_slang --top lancelet_link_order_check -G FAR_EDGES=3 -G RING_RESETS=1 -G MAX_FAR_RESETS=0 ICGx1_ASAP7_75t_R.sv lancelet_sync.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_clock_gate.sv lancelet_mon_regs.sv lancelet_link_mon.sv lancelet_power_up_reset.sv lancelet_clock_ratio.sv lancelet_two_to_one.sv lancelet_first_stage_check.sv lancelet_link_mon_check.sv lancelet_link_order_check.sv
-none: read_slang --top lancelet_link_order_check -G STRICT=1 -G RING_RESETS=0 -G MAX_FAR_RESETS=0 ICGx1_ASAP7_75t_R.sv lancelet_sync.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_clock_gate.sv lancelet_mon_regs.sv lancelet_link_mon.sv lancelet_power_up_reset.sv lancelet_clock_ratio.sv lancelet_two_to_one.sv lancelet_first_stage_check.sv lancelet_link_mon_check.sv lancelet_link_order_check.sv
-# The FIFOs' pointer spacing assertions stay with the bench; the ring's spacing is assumed in the check.
+read_verilog -formal formal_step.v
+monitor_halves: read_slang --top lancelet_link_proof -G FAR_STAGES=2 -G TRACKED=1 -G HALVES_ONLY=1 lancelet_sync_free.sv lancelet_pointer_sync_free.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_link_proof.sv
+core_halves: read_slang --top lancelet_link_proof -G FAR_STAGES=3 -G TRACKED=1 -G HALVES_ONLY=1 lancelet_sync_free.sv lancelet_pointer_sync_free.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_link_proof.sv
+monitor_order: read_slang --top lancelet_link_proof -G FAR_STAGES=2 -G TRACKED=1 -G HALVES_PROVED=1 lancelet_sync_free.sv lancelet_pointer_sync_free.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_link_proof.sv
+core_order: read_slang --top lancelet_link_proof -G FAR_STAGES=3 -G TRACKED=1 -G HALVES_PROVED=1 lancelet_sync_free.sv lancelet_pointer_sync_free.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_link_proof.sv
+release_1_1: read_slang --top lancelet_link_proof -G FAR_STAGES=2 lancelet_sync_free.sv lancelet_pointer_sync_free.sv lancelet_async_fifo.sv release_1_1_link.sv lancelet_link_proof.sv
+joint_short: read_slang --top lancelet_link_proof -G FAR_STAGES=2 -G JOINT_RULE=0 lancelet_sync_free.sv lancelet_pointer_sync_free.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_link_proof.sv
+monitor_reach: read_slang --top lancelet_link_proof -G FAR_STAGES=2 -G REACH=1 lancelet_sync_free.sv lancelet_pointer_sync_free.sv lancelet_async_fifo.sv lancelet_link.sv lancelet_link_proof.sv
+# The FIFOs' pointer spacing assertions belong to the bench; the ring's spacing is assumed here.
 chformal -remove c:*_spacing*
-prep -flatten
+prep -top lancelet_link_proof
+flatten
 
 [files]
-tests/lane/ICGx1_ASAP7_75t_R.sv
-build/eco1/src/rtl/lancelet_sync.sv
-build/eco1/src/rtl/lancelet_async_fifo.sv
-build/eco1/src/rtl/lancelet_link.sv
-build/eco1/src/rtl/lancelet_clock_gate.sv
-build/eco1/src/rtl/lancelet_mon_regs.sv
-tests/mutants/lancelet_link_mon.sv
-tests/mutants/lancelet_power_up_reset.sv
-tests/mutants/lancelet_clock_ratio.sv
-tests/mutants/lancelet_two_to_one.sv
-tests/mutants/lancelet_first_stage_check.sv
-tests/mutants/lancelet_link_mon_check.sv
-tests/link_reset/lancelet_link_order_check.sv
+tests/link_reset/formal_step.v
+tests/link_reset/lancelet_sync_free.sv
+tests/link_reset/lancelet_pointer_sync_free.sv
+tests/link_reset/lancelet_link_proof.sv
+build/link_order/src/lancelet_async_fifo.sv
+build/link_order/src/lancelet_link.sv
+build/link_order/src/release_1_1_link.sv

@@ -2,42 +2,60 @@
 
 Lancelet-DDS is the transmit waveform generator of a lidar transceiver: a multi-lane serrodyne chirp synthesizer with modulator bias control. Its lane count is its sizing parameter, and it is built with four lanes, each producing one I and one Q sample per 1.475 GHz core clock, so each arm of the optical IQ modulator gets 5.9 GS/s. A lane runs a quadratic-phase recursion, looks up cosine and sine in quarter-wave tables, scales and offsets the result and predistorts it through an arcsine table for the 10-bit DAC. A bias controller on the 400 MHz monitor clock holds the modulator at its operating point with three pilot dithers, and a byte-wide register ring at 200 MHz configures the block, loads its 16 table macros and reads back its 4 trace buffers. The block is one flat level on ASAP7.
 
-![Routed layout of release 1.1, run eco1](runs/images/eco1_routed.png)
+![Routed layout of release 1.2, run eco2](runs/images/eco2_routed.png)
 
-The picture shows the routed block of release 1.1, run eco1 (135.8 x 267.3 um, 0.5 um a pixel), with cell density as a heat map and the power mesh and signal wires left out: the four lane bands with one row of four table macros each (A and C at the north edge of their band, B and D at the south edge), the four trace macros in the middle band, the PLL keep-out on the east edge with the empty strip west of it, the clock nets, and the clock pins. It is the layout of release 1.0 (run trial-30) with the 27 cells of the first ECO added.
+The picture shows the routed block of release 1.2, run eco2 (135.8 x 267.3 um, 0.5 um a pixel), with cell density as a heat map and the power mesh and signal wires left out: the four lane bands with one row of four table macros each (A and C at the north edge of their band, B and D at the south edge), the four trace macros in the middle band, the PLL keep-out on the east edge with the empty strip west of it, the clock nets, and the clock pins. It is the layout of release 1.0 (run trial-30) with the 27 cells of the first ECO and the 107 cells of the second added.
 
 ## Status
 
-The shipped block is release 1.1: the routed layout of release 1.0 (run trial-30) with a functional ECO of 27 cells that fixes three collisions of a register write with an internal event in the monitor domain and sets the ID's version to 0x02 (`runs/eco1.rst`). `make signoff` from a clean clone of commit 89438b9 rebuilt the 1.0 layout byte for byte, applied the ECO and gave **SIGNOFF PASS** (31 checks, seven planted faults among them) on the ECO's layout in both modes at SS, TT and FF under its own configuration, `signoff/lancelet-eco1.toml`, with the locked limits, a frozen table on the release's routed database and its goals, and `make signoff-release` in the same clone then gave **SIGNOFF PASS** at the release bars (32 checks, the lock and the record's 19 figures among them) (sign-off record of release 1.1, `runs/signoff.rst`, figures in `runs/signoff.csv`). The project's checks of the same layout pass, and the equivalence checker proves its netlist equal to the synthesis of the patched RTL. `signoff/pending` holds no open item.
+The block to ship is release 1.2: the routed layout of release 1.1 with a second functional ECO of 107 cells that replaces the link-reset handshake of both links (finding R5-6 of the design review) and sets the ID's version to 0x03 (`runs/eco2.rst`). Its sign-off configuration is `signoff/lancelet-eco2.toml`, with the locked limits, a frozen table on release 1.1's routed database before fill and its goals. Its sign-off is `make signoff` and then `make signoff-release` from a clean clone of the release commit beside the locked files, recorded in `runs/signoff.rst` and `runs/signoff.csv`.
 
-The RTL of commit 3b432c4 (release 1.0) stays frozen in `rtl/` and `tb/`. Release 1.1's RTL and bench are that source with the patch `eco/eco1/design.patch`, which make applies to a copy.
+The RTL of commit 3b432c4 (release 1.0) stays frozen in `rtl/` and `tb/`. Release 1.1's RTL and bench are that source with the patch `eco/eco1/design.patch`, and release 1.2's are release 1.1's with `eco/eco2/design.patch`; make applies each to a copy.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Per-arm sample rate, lanes times the core clock (5.9 GS/s at four lanes) | 4 samples per cycle, 5.9 GS/s at 677.966 ps | sign-off goals check, eco1 |
+| Per-arm sample rate, lanes times the core clock (5.9 GS/s at four lanes) | 4 samples per cycle, 5.9 GS/s at 677.966 ps | sign-off goals check, eco2 |
 | Trigger to first DAC sample at most 20 cycles, marker on the same cycle | 20 cycles pin to pin, every profile and after each reset | bench `latency` |
-| Setup and hold in both modes at SS, TT and FF, 5% OCV, the specification's uncertainties | met everywhere: setup +14.3 ps at SS, hold +15.1 ps at SS and +1.9 ps at FF in `func`; `shift` met by over 2.5 ns (setup) with the same hold | sign-off slack check, eco1 |
-| Register writes that meet an internal event have a stated outcome, and none hides a finished capture | BIAS0, BIAS1, BIAS2 and TRACE_CONTROL writes on the event's edge and one cycle either side, as the interface states, at two phases of clk_mon and clk_ring; each case fails on the 1.0 RTL or on a planted fault | bench `bias`, `trace`, eco1 |
-| The ECO moves no release cell and adds only what the patch needs | 0 cells moved, removed or resized; 27 added, 58 nets rerouted; ports, pins, outline and clock tree unchanged | sign-off frozen check and goals, eco1 |
-| ECO netlist equal to the patched RTL's synthesis | proved register by register | `make eco1-equiv`, eco1 |
-| clk_core insertion at most 380 ps at SS | 312.8 ps latest arrival | `make eco1-checks`, eco1 |
-| Skew 60 ps outside the schedule | registers within 26.7 ps at SS, port registers within 4.8 ps of the mean | `make eco1-checks`, eco1 |
-| Scheduled offsets within 100 ps of the tree mean, each routed within 15 ps of its written value | every SRAM clock pin routed within 6.7 ps of its written offset at SS, within 16.0 ps of the mean at SS and FF | `make eco1-checks`, eco1 |
-| Hold buffers under 7% of standard-cell area | 3.18% (5,756 buffers) | `make eco1-checks`, eco1 |
-| SLVT at most 25% of instances | 6.93% of 96,089 | `make eco1-checks`, eco1 |
-| Static IR drop 3% per rail | 1.68% VDD, 1.67% VSS at the workload's 119.2 mW at TT (SRAM power from Liberty, so an estimate) | sign-off ir check, eco1 |
-| Starting utilization 63% | 63.0% at the floorplan, 67.2% after routing | floorplan of trial-30, `make eco1-checks` |
-| Die within 38,000 um2 (63% outline of the four-lane netlist) | 36,302 um2 | sign-off goals check, eco1 |
-| Signals on M1 to M7, no router violation, no global-route overflow | M2 to M7, 0 violations, 0 unrouted nets; no gcell edge over the adjusted capacity in trial-30's global route, and the ECO routed incrementally | `make eco1-check-route`, eco1 |
+| Setup and hold in both modes at SS, TT and FF, 5% OCV, the specification's uncertainties | met everywhere: setup +14.3 ps at SS, hold +15.1 ps at SS and +1.3 ps at FF in `func`; `shift` met by over 2.5 ns (setup) with the same hold | sign-off slack check, eco2 (timing run of the ECO's development) |
+| A reset of one domain of any width, at any spacing, keeps each link's word order; accesses accepted 16 ring cycles after a reset | neither half of either link clears while the other runs, proved with free clocks and resets; 47,300 bounce trials at the pins with no word out of order; word order checked in every bench run; the release 1.1 link refused by each | `make link-order`, `make link-bounce`, `make link-order-bench`, bench `reset_mon`, `reset_core`, `reset_ring` |
+| The ECO moves no release cell and adds only what the patch needs | 0 cells moved, removed or resized; 107 added (bound 107), 182 nets rerouted (bound 277); ports, pins, outline and clock tree unchanged | sign-off frozen check and goals, eco2 |
+| ECO netlist equal to the patched RTL's synthesis | proved register by register | `make eco2-equiv`, eco2 |
+| clk_core insertion at most 380 ps at SS | 312.8 ps latest arrival | `make eco2-checks`, eco2 |
+| Skew 60 ps outside the schedule | registers within 26.7 ps at SS, port registers within 4.8 ps of the mean | `make eco2-checks`, eco2 |
+| Scheduled offsets within 100 ps of the tree mean, each routed within 15 ps of its written value | every SRAM clock pin routed within 6.7 ps of its written offset at SS, within 16.0 ps of the mean at SS and FF | `make eco2-checks`, eco2 |
+| Hold buffers under 7% of standard-cell area | 3.17% (5,756 buffers) | `make eco2-checks`, eco2 |
+| SLVT at most 25% of instances | 6.93% of 96,196 | `make eco2-checks`, eco2 |
+| Static IR drop 3% per rail | measured by the sign-off run of release 1.2 (`runs/signoff.rst`) | sign-off ir check, eco2 |
+| Die within 38,000 um2 (63% outline of the four-lane netlist) | 36,302 um2, outline of 1.0 | sign-off goals check |
+| Signals on M1 to M7, no router violation, no global-route overflow | M2 to M7, 0 violations, 0 unrouted nets; the ECO routed incrementally | `make eco2-check-route`, eco2 |
 | Spurs below -60 dBc in the bit-true model | -60.7 dBc worst at field 0.2 (tones of 2048 samples or longer), -86.1 dBc on a four-lane chirp | `make model` |
-| Coverage of 90% of lines and branches | 100% of lines, 99.8% of branches of the patched RTL, three written exclusions; mutants 28 of 30 and 19 of 20; seven planted faults, each refused by the bench | sign-off coverage, mutant and fault checks, eco1 |
-| About 82,000 instances | 83,401 cells synthesized for trial-30 (82,859 for the patched reference), 96,089 instances routed (fill and taps aside) | eco1 |
+| Coverage of 90% of lines and branches | 100% of lines, 99.8% of branches of the 1.2 sources; mutants 28 of 30 and 18 of 20; eight planted faults, each refused by the bench | sign-off coverage, mutant and fault checks, eco2 |
 
-No item is open in `signoff/pending`. Hold at FF has 1.9 ps of slack beyond the 8 ps hold uncertainty, on the write data into the lane 3 macros. Three mutants survive (28 of 30 and 19 of 20 caught, above the bars), the same three as in release 1.0. `make mutant-proofs` proves two of them, 24 and 102, equal to the design from reset. Survivor 18 is neither proved equal nor killed: it differs at the monitor link's outputs only after two short monitor resets with a monitor clock that gains an edge on twice the ring clock, and a bounce bench of 9,460 such trials at the block's pins sees no difference (`make mutant-18-bounce`). A search of 100 steps finds no difference before the monitor link's two halves part (below), but its proof ended undecided (`make mutant-18-in-step`). Its trace showed a flaw of release 1.1 itself, open as R5-6 in the design review: two `rst_mon_n` pulses shorter than four monitor cycles, a few monitor cycles apart, can let the monitor link's two ends part, so that the monitor registers take a word the ring never sent and run ahead of the ring's write pointer for up to 15 words. A formal search of the link finds it (`make link-order`, which fails for that reason and is not part of CI); at the pins the bounce bench reached it in 9 of 28,380 trials, all with clk_mon edges on clk_ring edges, and every check of the interface passed (`make link-bounce`, `runs/link_reset.rst`). Release 1.1 does not fix it; the integration notes say what a top can do.
+`signoff/pending` lists two open items: the proofs that each link's far end takes only pushed words, each once and in order (`make link-order`, tasks `monitor_order` and `core_order`), gave no verdict after three attempts with PDR; bounded searches found no counterexample within 87 and 92 steps, the property that neither half clears while the other runs is proved, and the bench checks word order in every run. Hold at FF has 1.3 ps of slack beyond the 8 ps hold uncertainty. Of the four surviving mutants, 102 is proved equal, 21 is harmless by reading the RTL but not proved, 18 stays undecided, and 97 is a fault of the core link's joint rule that the link proof refuses but the sign-off bench misses (`runs/eco2.rst`, Surviving mutants).
+
+The sign-off command's bench keeps to the block's pins: its design check refuses a bench that reads inside the design, and its mutant and netlist runs build the bench against flattened designs. So the word order of both links, which the checks read at the link FIFOs' ends, is checked in every run of the same bench by `make link-order-bench`, which runs in CI and in `make signoff`, and not inside the command's own runs.
+
+## Release 1.2
+
+Release 1.2 is the commit from whose clean clone `make signoff` and `make signoff-release` run for the sign-off record of release 1.2 (`runs/signoff.rst`).
+
+What changed, as seen from outside (Lancelet-DDS interface, Resets):
+
+* A reset of one domain alone may be as short as one edge of its clock, and resets may follow one another at any spacing; the link reset completes after the last of them, and words queued on a link when it is reset are dropped, never taken late or twice.
+* Resets of the ring domain and of the core or monitor domain that are held at the same time must stay held together for at least 24 ring cycles; power-up holds all three resets that long.
+* Ring accesses to a domain are accepted from 16 ring cycles after its reset is released, as before, now for every pattern of resets (the worst case needs 14.5).
+* The `ID` register's version field reads 0x03 (0x0004034C).
+* Nothing else at the pins: outline, pins, supplies, clock trees and the place of every 1.1 cell are unchanged, and the abstract LEF is byte for byte that of 1.1. The timing models and the routed SRAM clock schedule were rebuilt.
+
+The handshake (Lancelet-DDS plan, Crossings): a half changes its request only after it has read the echo of its last change, the acknowledge is the other half's request synchronized and registered with no reset, and a domain reset changes no level, so neither a clock ratio nor a pulse width is assumed. Only a reset of both domains held together sets a request outright, which gives every level a value at power-up. A review of the change, working reset sequences through the plan alone, found that the joint rule's text could be read to fire on short pulses that never overlapped, which the RTL avoids; the plan now says so, and its timing table was completed (R7-1 to R7-6 in the design review).
+
+The ECO is a stage of its own on release 1.1's routed database before fill (`eco/eco2/eco.tcl`, `make eco2-route`), with the same machinery as the first: the patched copy's synthesis as the reference, the registers it adds from `make eco2-compare`, the bounds on cells added and nets rerouted derived before the run by `make eco2-goals`, and `make eco2-equiv` with its bad case. The link is proved by `make link-order` and checked at the pins by the bench replays, `make link-order-bench` and `make link-bounce` (`runs/link_reset.rst`). The release 1.1 handshake is a planted fault of the 1.2 configuration, with the seven faults of 1.1 adapted to the patched sources (`tests/faults/eco2`).
+
+Release 1.1 stays buildable: `make eco1` rebuilds its layout, `make check-releases` holds it and 1.0's to their released DEFs, `make signoff-1.1` and `make signoff-1.1-release` run its sign-off with `signoff/lancelet-eco1.toml`, and its views are kept in `views/1.1`.
 
 ## Release 1.1
 
-Release 1.1 is commit ba6cdaf, the commit from whose clean clone `make signoff` gave SIGNOFF PASS on the ECO's layout (run eco1, 56 minutes with the 1.0 layout, the ECO, the views and the project's checks). It is tagged `v1.1` where the repository keeps tags; where a copy carries no tags, the commit name stands. Later commits add the sign-off record and these figures and change no input of the layouts, views or checks.
+Release 1.1 was shipped until release 1.2 and is kept buildable. It is commit ba6cdaf, the commit from whose clean clone `make signoff` gave SIGNOFF PASS on the ECO's layout (run eco1, 56 minutes with the 1.0 layout, the ECO, the views and the project's checks). It is tagged `v1.1` where the repository keeps tags; where a copy carries no tags, the commit name stands. Later commits add the sign-off record and these figures and change no input of the layouts, views or checks.
 
 What changed, as seen from outside (Lancelet-DDS interface, Writes that meet an event):
 
@@ -63,11 +81,11 @@ The command's release bars (`signoff run signoff/lancelet.toml --release`, then 
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on every landing. At full size it runs the reference model; the lane and core unit benches at 4, 8 and 10 lanes; the sign-off command's lock, design, bench, coverage and mutant checks on release 1.0's sources and on release 1.1's patched ones, with the seven planted faults of release 1.1; the testbench in the simulator and its bad link case; the four-state reset check on the RTL, the patched RTL and the synthesized netlist; synthesis and its equivalence proof; placement with the placed-timing and floorplan rule checks and the sign-off command's early checks on the placed DEF; the clock trees, routing, the routed repair, fill and the GDS of release 1.0; the routed-layout, clock, schedule, cell-share, scan shift and four-state reset checks; the equivalence proof of the routed netlist; the hand-off views with their check; and the first ECO: the patched synthesis, the ECO stage with the release's fill and final steps and its routed-layout check, the proof of its netlist against the patched synthesis with its bad case, the pointer-spacing case of the patched bench, the mutant survivors' proof jobs on their bad mutants (`make mutant-proofs-case`), and the monitor-reset bounce bench on its bad link (`make link-bounce-case`). Each project check is also seen to refuse a bad input (the `-case` targets). CI fails on negative slack by the flow's extraction, a router violation, an unrouted net or a global-route overflow unless `signoff/pending` lists it. On a clean clone of this machine with no build folder, run with an empty HOME and only PATH in the environment, it took 24 minutes on commit 32ee4dc while a sign-off run shared the cores (19 minutes alone on commit d60e161 before the bench grew), and rebuilt the DEF of trial-30 byte for byte (sha256 15cbe115) and that of the ECO (sha256 cdaa8fb9) as in the sign-off run.
+The test command is `make ci`, which `.ci/run` calls on every landing. At full size it runs the reference model; the lane and core unit benches at 4, 8 and 10 lanes; the sign-off command's lock, design, bench, coverage and mutant checks on release 1.0's sources and, with the eight planted faults of release 1.2, on release 1.2's patched ones; the testbench in the simulator and its bad link case; the four-state reset check on the RTL, the patched RTL and the synthesized netlist; synthesis and its equivalence proof; placement with the placed-timing and floorplan rule checks and the sign-off command's early checks on the placed DEF; the clock trees, routing, the routed repair, fill and the GDS of release 1.0; the routed-layout, clock, schedule, cell-share, scan shift and four-state reset checks; the equivalence proof of the routed netlist; the hand-off views with their check; the first ECO: the patched synthesis, the ECO stage with the release's fill and final steps and its routed-layout check, the check of both earlier layouts against their released DEFs, the pointer-spacing case of the patched bench, the mutant survivors' proof jobs on their bad mutants (`make mutant-proofs-case`), and the bounce bench on the release 1.1 link (`make link-bounce-case`); and the second ECO: the four-state reset check of its RTL, its goals, its stage on release 1.1's routed database with its routed-layout check, the proof of its netlist with its bad case, the link-order search on the release 1.1 link, which must fail (`make link-order-case`), and the word order of both links in every bench run with its bad case (`make link-order-bench`, `make link-order-bench-case`). The first ECO's function check on its patched sources (`make eco1-signoff-function`) and its equivalence proofs (`make eco1-equiv eco1-equiv-case`) are targets of their own, to keep CI within 30 minutes. Each project check is also seen to refuse a bad input (the `-case` targets). CI fails on negative slack by the flow's extraction, a router violation, an unrouted net or a global-route overflow unless `signoff/pending` lists it. On a clean clone of this machine with no build folder, run with an empty HOME and only PATH in the environment, CI took 24 minutes on a clean clone of commit 32ee4dc (release 1.1's records) while a sign-off run shared the cores. Release 1.2 moves the first ECO's function check and proofs out of CI and adds the second ECO's stage and checks; its CI time is given in `runs/signoff.rst` once measured.
 
 The routed equivalence proof's bad case of release 1.0 (`make equiv-final-case`, a netlist copy with one flop's D inverted) is a target of its own and not part of CI; it was run once on trial-26 and refused the copy as expected. The ECO's bad case (`make eco1-equiv-case`) takes seconds and runs in CI.
 
-`make signoff` is not part of CI: it builds release 1.0's layout, the ECO, and the ECO's views, runs the sign-off command on the ECO's layout in both modes and all corners, records `runs/signoff.csv`, and then runs the project's checks and the equivalence proof of the same layout. It took 61 minutes on a clean clone of commit 89438b9, with the 1.0 layout rebuilt first. `make signoff-release` runs the command again at the release bars against the record that `make signoff` wrote. Other targets are listed by `make help`: `make model`, `make units`, `make synth`, `make place`, `make route`, `make gds`, `make views`, `make eco1-synth`, `make eco1-route`, `make eco1`, `make eco1-views`, `make eco1-checks`, `make eco1-equiv`, `make eco1-compare`, `make eco1-picture`, `make bench-sim`, `make eco1-bench-sim`, `make mutant-proofs`, `make mutant-18-in-step`, `make mutant-18-bounce`, `make link-order`, `make link-bounce`, `make check-reset`, `make check-scan-shift`.
+`make signoff` is not part of CI: it builds release 1.0's layout and both ECOs, holds the 1.0 and 1.1 DEFs to their released sha256 (`signoff/releases.sha256`), builds the second ECO's views, runs the sign-off command on release 1.2's layout in both modes and all corners beside the link proofs (`make link-order`), records `runs/signoff.csv`, and then runs the project's checks, the equivalence proof and the order checks of every bench run on the same layout. Its time on release 1.2 is in `runs/signoff.rst`. `make signoff-release` runs the command again at the release bars against the record that `make signoff` wrote. Other targets are listed by `make help`: `make model`, `make units`, `make synth`, `make place`, `make route`, `make gds`, `make views`, `make eco1-synth`, `make eco1-route`, `make eco1`, `make eco1-views`, `make eco1-checks`, `make eco1-equiv`, `make eco1-compare`, `make eco1-picture`, `make eco2-synth`, `make eco2-route`, `make eco2`, `make eco2-views`, `make eco2-checks`, `make eco2-equiv`, `make eco2-compare`, `make eco2-goals`, `make eco2-picture`, `make check-releases`, `make bench-sim`, `make eco1-bench-sim`, `make eco2-bench-sim`, `make mutant-proofs`, `make mutant-proofs-eco2`, `make link-order`, `make link-order-bench`, `make link-bounce`, `make check-reset`, `make check-scan-shift`. `make link-order` takes about half an hour, since each proof has a budget of 30 minutes, and `make link-bounce` about 11 minutes; neither runs in CI.
 
 The project needs the installed `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), Verilator, OpenROAD, Yosys and KLayout, and the synthesis, layout, simulation and equivalence tools described in `tools/README.rst`. build/ may be a link to a folder elsewhere; everything under it is rebuilt from the committed files.
 
@@ -78,13 +96,13 @@ The project needs the installed `signoff` command, which is its sign-off (only S
 | `doc/` | The plan (specification, floorplan and clocking), the interface, the design review table and integration notes |
 | `rtl/` | SystemVerilog of release 1.0, one module per file, top `lancelet` |
 | `tb/` | The self-checking top-level testbench of release 1.0, twelve runs |
-| `eco/` | The first ECO: the patch of the RTL and bench for release 1.1, the layout script on the release's routed database, and the net finder with its targets |
-| `tests/` | Unit benches of the lane, core, ring and monitor units, the bad inputs of the project's checks, the survivors' proof jobs (`tests/mutants`), and the link-reset search and bounce bench of finding R5-6 (`tests/link_reset`) |
+| `eco/` | The two ECOs: the patches of the RTL and bench for releases 1.1 and 1.2, their layout scripts on the routed databases they start from, the second ECO's goal counts, and the net finder with its targets |
+| `tests/` | Unit benches of the lane, core, ring and monitor units, the bad inputs of the project's checks, the survivors' proof jobs (`tests/mutants`), the planted faults (`tests/faults`), and the link proofs, the order checkers and the bounce bench of finding R5-6 (`tests/link_reset`) |
 | `model/` | The bit-true reference model, table generators, bias loop and spur test (`make model`) |
 | `constraints/` | SDC by clock and interface, for the `func` and `shift` modes and the flow, and release 1.1's link pointer bounds in `constraints/eco1/` |
 | `flow/` | One layout script per stage, driven by `flow/stages.mk`, and the written clock schedule |
-| `views/` | The committed hand-off views of release 1.1: abstract LEF, Liberty at SS, TT and FF, and the routed clock schedule; those of release 1.0 in `views/1.0` |
+| `views/` | The committed hand-off views of release 1.2: abstract LEF, Liberty at SS, TT and FF, and the routed clock schedule; those of release 1.1 in `views/1.1` and of release 1.0 in `views/1.0` |
 | `tools/` | Tool-specific make settings, synthesis script and notes |
 | `scripts/` | The project's own checks: floorplan and scan rules, placed and routed timing, clocks and schedule, cell shares, views |
-| `signoff/` | Sign-off configurations of release 1.0 and 1.1, and the locked limits |
+| `signoff/` | Sign-off configurations of releases 1.0, 1.1 and 1.2, the locked limits, the released DEFs' sha256, and the pending list |
 | `runs/` | The table of runs and a record of each run that decided something |
