@@ -17,9 +17,9 @@ The link alone
    PASS  core_halves (core link, neither half clears while the other runs): proved, 771 s
    PASS  release_1_1 (release 1.1 link, which must be refused): counterexample at step 66, 226 s
 
-The order proofs (``monitor_order``, ``core_order``) gave no verdict. They are the third attempt: PDR on numbered words in both FIFOs ran about 25 minutes on each link, PDR on two tagged words about 20 minutes, and PDR on two tagged words with the halves property assumed, after it was proved, over 75 minutes, all without a verdict. A bounded search (bmc) of the numbered form found no counterexample within 87 steps on the monitor link and 92 on the core link, which reaches a few dozen clock edges beyond the joint power-up reset. Both proofs are listed in ``signoff/pending`` as undecided, and ``make link-order`` reports them as open. The halves property was also proved with numbered words (325 s and 374 s).
+The order proofs (``monitor_order``, ``core_order``) gave no verdict. They are the third attempt: PDR on numbered words in both FIFOs ran about 25 minutes on each link, PDR on two tagged words about 20 minutes, and PDR on two tagged words with the halves property assumed, after it was proved, two hours (its time-out), all without a verdict. A bounded search (bmc) of the numbered form found no counterexample within 87 steps on the monitor link and 92 on the core link, which reaches a few dozen clock edges beyond the joint power-up reset. Both proofs are listed in ``signoff/pending`` as undecided, and ``make link-order`` reports them as open. The halves property was also proved with numbered words (325 s and 374 s).
 
-The halves proofs show that neither half clears its FIFO ends while the other runs. The order proofs take that as a proved fact and show that each end takes only words that were pushed, each once, and the tagged pair in order. Three searches must fail, and do: the release 1.1 link under the same rules, the 1.2 link when joint resets may end on any edge, and a search for traffic on both links after resets of both domains, which shows that the proofs' runs reach traffic.
+The halves proofs show that neither half clears its FIFO ends while the other runs. The order proofs take that as a proved fact and show that each end takes only words that were pushed, each once, and the tagged pair in order. Three searches must fail, and do: the release 1.1 link under the same rules (step 66), the 1.2 link when joint resets may end on any edge (step 69: a joint rule taken on a short overlap raises a request before its echo, and a half clears while the other runs), and a search for traffic on both links after resets of both domains (step 78), which shows that the proofs' runs reach traffic. ``make signoff`` ran the same tasks from a clean clone with the same verdicts (``runs/signoff.rst``).
 
 At the pins
 ~~~~~~~~~~~

@@ -33,3 +33,20 @@ lancelet-eco1,setup_slack_ns,0.014278
 lancelet-eco1,synth_cells,82839
 lancelet-eco1,timed_endpoints,66326
 lancelet-eco1,wire_length_um,633759
+lancelet-eco2,bench_chirps_end_ns,87765.8
+lancelet-eco2,bench_chirps_start_ns,81946.1
+lancelet-eco2,bench_samples_per_cycle,4
+lancelet-eco2,cell_area_um2,14153.2
+lancelet-eco2,core_area_um2,34579.2
+lancelet-eco2,die_area_um2,36302
+lancelet-eco2,excepted_endpoints,834
+lancelet-eco2,exceptions,7
+lancelet-eco2,hold_slack_ns,0.001343
+lancelet-eco2,max_delays_ns,8.17797
+lancelet-eco2,period_ns,0.677966
+lancelet-eco2,power_mw,119.207
+lancelet-eco2,sample_rate_gsps,5.9
+lancelet-eco2,setup_slack_ns,0.014278
+lancelet-eco2,synth_cells,83675
+lancelet-eco2,timed_endpoints,66410
+lancelet-eco2,wire_length_um,636034

@@ -1,5 +1,111 @@
-Sign-off of release 1.1
+Sign-off of release 1.2
 =======================
+
+The sign-off of release 1.2 ran from a clean clone of commit 91ccdfd beside the locked files, with an empty build folder linked under ``/var/cache``: ``make signoff``, then ``make signoff-release`` in the same clone. Commit 91ccdfd holds the ECO, the patched RTL and bench, the link proofs and the records written before the run; the commits after it add this record, the figures of the README and ``runs/signoff.csv``, and change no input of the layouts, views or checks.
+
+``make signoff`` synthesized the release RTL and rebuilt the layouts of releases 1.0 and 1.1, held both to their released DEFs (``make check-releases``: ``build/lancelet/pnr/results/final.def: OK``, ``build/eco1/layout/results/final.def: OK``), patched and synthesized the 1.2 copy, ran the second ECO's stage with the release's fill and final steps (``final.def`` sha256 c34c68cb, as in the ECO's development) and its views, and then ran the sign-off command on release 1.2's layout in both modes at SS, TT and FF, with ``make link-order`` beside it. It took 69 minutes and gave SIGNOFF PASS:
+
+::
+
+   PASS  lancelet: 203 ports on their edges in the LEF and GDS, with arcs in 6 models, 2 SDCs read on the netlist with SPEF, 349569 fill cells left out of the copies
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  placement    4 of 4 items passed, 70 s
+   PASS  structure    6 of 6 items passed, 85 s
+   PASS  grid         7 of 7 items passed, 135 s
+   PASS  design       14 of 14 items passed, 156 s
+   PASS  crossings    8 of 8 items passed, 268 s
+   PASS  frozen       7 of 7 items passed, 286 s
+   PASS  lvs          7 of 7 items passed, 427 s
+   PASS  parasitics   3 of 3 items passed, 713 s
+   PASS  electrical   13 of 13 items passed, 713 s
+   PASS  slack        36 of 36 items passed, 716 s
+   PASS  corners      11 of 11 items passed, 716 s
+   PASS  rtl          7 of 7 items passed, 1078 s
+   PASS  exceptions   3 of 3 items passed, 1178 s
+   PASS  constrained  19 of 19 items passed, 1179 s
+   PASS  clocks       22 of 22 items passed, 1179 s
+   PASS  sdc          22 of 22 items passed, 1179 s
+   PASS  coverage     7 of 7 items passed, 1188 s
+   PASS  power        5 of 5 items passed, 1506 s
+   PASS  macros       11 of 11 items passed, 1593 s
+   PASS  bench        17 of 17 items passed, 1618 s
+   PASS  ir           2 of 2 items passed, 1813 s
+   PASS  routing      5 of 5 items passed, 1858 s
+   PASS  equiv        6 of 6 items passed, 3106 s
+   PASS  gatesim      24 of 24 items passed, 3212 s
+   PASS  drc          3 of 3 items passed, 3223 s
+   PASS  mutants      2 of 2 items passed, 3385 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 264 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lancelet-eco2: 31 passed; not applicable: antenna, levels, record
+
+The faults check caught all eight planted faults; the release 1.1 handshake is caught by the ``reset_mon`` replay, in which a write answered ok is lost (``BENCH FAIL monitor reset replay, lag 6, write at R + 3``). Coverage is 100% of lines and 99.815% of branches, and the mutant check caught 28 of 30 (18 of 20 control), with the survivors 18, 21, 97 and 102 of ``runs/eco2.rst``. ``runs/signoff.csv`` holds the run's 17 figures: setup +14.3 ps at SS, hold +15.1 ps at SS and +1.3 ps at FF in ``func``, 119.2 mW on the workload, IR drop 1.68%, 107 cells added and 182 nets rerouted, 7 exceptions over 834 endpoints.
+
+The link proofs ran beside it, on their own cores, with a budget of 30 minutes each:
+
+::
+
+   PASS  monitor_halves (monitor link, neither half clears while the other runs): proved, 191 s
+   PASS  core_halves (core link, neither half clears while the other runs): proved, 629 s
+   OPEN  monitor_order (monitor link, words taken only if pushed, once and in order): undecided within 1800 s, listed in signoff/pending
+   OPEN  core_order (core link, words taken only if pushed, once and in order): undecided within 1800 s, listed in signoff/pending
+   PASS  release_1_1 (release 1.1 link, which must be refused): counterexample at step 66, trace build/link_order/release_1_1/engine_0/trace.vcd, 197 s
+   PASS  joint_short (release 1.2 link with joint resets of any length, which must be refused): counterexample at step 69, trace build/link_order/joint_short/engine_0/trace.vcd, 219 s
+   PASS  monitor_reach (traffic on both links after resets of both domains, which must be reached): counterexample at step 78, trace build/link_order/monitor_reach/engine_0/trace.vcd, 74 s
+
+Then the project's checks on the same layout passed: no router violation or unrouted net and the flow's slack (+9.3 ps setup at SS, +15.7 and +3.2 ps hold at SS and FF), clk_core insertion 312.8 ps and register spread 26.7 ps at SS, the SRAM schedule within 6.7 ps of its written offsets, SLVT 6.93% of 96,196 instances, hold buffers 3.17%, utilization 67.2%, the scan shift through all 16 chains with 15,888 flops, and the four-state reset check on the patched RTL and the routed netlist. ``make eco2-equiv`` proved the routed netlist equal to the patched synthesis (mode strict, register by register) and its folded copy equal to the netlist (mode replace), and ``make link-order-bench`` passed all twelve bench runs with the word order of both links checked inside.
+
+``make signoff-release`` ran next in the same clone, on the same build, and took 61 minutes, with a CI rehearsal sharing the machine for its first 26 minutes. It runs every check at the release bars, and compares the run's figures with ``runs/signoff.csv`` as ``make signoff`` wrote it, with nothing open:
+
+::
+
+   PASS  lancelet: 203 ports on their edges in the LEF and GDS, with arcs in 6 models, 2 SDCs read on the netlist with SPEF, 349569 fill cells left out of the copies
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  placement    4 of 4 items passed, 60 s
+   PASS  structure    6 of 6 items passed, 74 s
+   PASS  design       14 of 14 items passed, 153 s
+   PASS  frozen       7 of 7 items passed, 211 s
+   PASS  grid         7 of 7 items passed, 335 s
+   PASS  lvs          7 of 7 items passed, 368 s
+   PASS  crossings    8 of 8 items passed, 460 s
+   PASS  parasitics   3 of 3 items passed, 631 s
+   PASS  electrical   13 of 13 items passed, 631 s
+   PASS  slack        36 of 36 items passed, 634 s
+   PASS  corners      11 of 11 items passed, 634 s
+   PASS  exceptions   3 of 3 items passed, 1009 s
+   PASS  constrained  19 of 19 items passed, 1010 s
+   PASS  clocks       22 of 22 items passed, 1010 s
+   PASS  sdc          22 of 22 items passed, 1010 s
+   PASS  macros       11 of 11 items passed, 1050 s
+   PASS  coverage     7 of 7 items passed, 1051 s
+   PASS  bench        17 of 17 items passed, 1193 s
+   PASS  power        5 of 5 items passed, 1530 s
+   PASS  rtl          7 of 7 items passed, 1779 s
+   PASS  routing      5 of 5 items passed, 2192 s
+   PASS  ir           2 of 2 items passed, 2306 s
+   PASS  equiv        6 of 6 items passed, 2876 s
+   PASS  drc          3 of 3 items passed, 2897 s
+   PASS  gatesim      24 of 24 items passed, 3157 s
+   PASS  mutants      2 of 2 items passed, 3337 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 314 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lancelet-eco2: 32 passed; not applicable: antenna, levels
+
+
+A CI rehearsal ran on another clean clone of commit 91ccdfd while the release run shared the cores: ``.ci/run`` with no build folder, an empty HOME and only PATH in the environment passed in 26 minutes.
+
+Sign-off of release 1.1
+-----------------------
 
 The last sign-off of release 1.1 ran from a clean clone of commit 89438b9 beside the locked files, with an empty build folder linked under ``/var/cache``: ``make signoff``, then ``make signoff-release`` in the same clone. Commit 89438b9 adds, after the runs of commit e1895ac recorded below, the survivors' proof jobs, CI's proof case, the link-reset search and bounce bench of finding R5-6 and their make targets; none of them is read by the sign-off command, and the design, the bench, the constraints and the layouts are those of commit e1895ac. A run of commit ab963af earlier the same night gave the same result (SIGNOFF PASS, 31 checks, 66 minutes) and is not recorded further.
 

@@ -8,7 +8,7 @@ The picture shows the routed block of release 1.2, run eco2 (135.8 x 267.3 um, 0
 
 ## Status
 
-The block to ship is release 1.2: the routed layout of release 1.1 with a second functional ECO of 107 cells that replaces the link-reset handshake of both links (finding R5-6 of the design review) and sets the ID's version to 0x03 (`runs/eco2.rst`). Its sign-off configuration is `signoff/lancelet-eco2.toml`, with the locked limits, a frozen table on release 1.1's routed database before fill and its goals. Its sign-off is `make signoff` and then `make signoff-release` from a clean clone of the release commit beside the locked files, recorded in `runs/signoff.rst` and `runs/signoff.csv`.
+The block to ship is release 1.2: the routed layout of release 1.1 with a second functional ECO of 107 cells that replaces the link-reset handshake of both links (finding R5-6 of the design review) and sets the ID's version to 0x03 (`runs/eco2.rst`). Its sign-off configuration is `signoff/lancelet-eco2.toml`, with the locked limits, a frozen table on release 1.1's routed database before fill and its goals. `make signoff` from a clean clone of commit 91ccdfd rebuilt the layouts of releases 1.0 and 1.1 byte for byte, applied the second ECO and gave **SIGNOFF PASS** (31 checks, eight planted faults among them) on its layout in both modes at SS, TT and FF, with the link proofs and the project's checks passing beside it; `make signoff-release` in the same clone then gave **SIGNOFF PASS** at the release bars (32 checks, the lock and the record's 19 figures among them, 61 minutes) (sign-off record of release 1.2, `runs/signoff.rst`, figures in `runs/signoff.csv`).
 
 The RTL of commit 3b432c4 (release 1.0) stays frozen in `rtl/` and `tb/`. Release 1.1's RTL and bench are that source with the patch `eco/eco1/design.patch`, and release 1.2's are release 1.1's with `eco/eco2/design.patch`; make applies each to a copy.
 
@@ -16,7 +16,7 @@ The RTL of commit 3b432c4 (release 1.0) stays frozen in `rtl/` and `tb/`. Releas
 |---|---|---|
 | Per-arm sample rate, lanes times the core clock (5.9 GS/s at four lanes) | 4 samples per cycle, 5.9 GS/s at 677.966 ps | sign-off goals check, eco2 |
 | Trigger to first DAC sample at most 20 cycles, marker on the same cycle | 20 cycles pin to pin, every profile and after each reset | bench `latency` |
-| Setup and hold in both modes at SS, TT and FF, 5% OCV, the specification's uncertainties | met everywhere: setup +14.3 ps at SS, hold +15.1 ps at SS and +1.3 ps at FF in `func`; `shift` met by over 2.5 ns (setup) with the same hold | sign-off slack check, eco2 (timing run of the ECO's development) |
+| Setup and hold in both modes at SS, TT and FF, 5% OCV, the specification's uncertainties | met everywhere: setup +14.3 ps at SS, hold +15.1 ps at SS and +1.3 ps at FF in `func`; `shift` met by over 2.5 ns (setup) with the same hold | sign-off slack check, eco2 |
 | A reset of one domain of any width, at any spacing, keeps each link's word order; accesses accepted 16 ring cycles after a reset | neither half of either link clears while the other runs, proved with free clocks and resets; 47,300 bounce trials at the pins with no word out of order; word order checked in every bench run; the release 1.1 link refused by each | `make link-order`, `make link-bounce`, `make link-order-bench`, bench `reset_mon`, `reset_core`, `reset_ring` |
 | The ECO moves no release cell and adds only what the patch needs | 0 cells moved, removed or resized; 107 added (bound 107), 182 nets rerouted (bound 277); ports, pins, outline and clock tree unchanged | sign-off frozen check and goals, eco2 |
 | ECO netlist equal to the patched RTL's synthesis | proved register by register | `make eco2-equiv`, eco2 |
@@ -25,7 +25,7 @@ The RTL of commit 3b432c4 (release 1.0) stays frozen in `rtl/` and `tb/`. Releas
 | Scheduled offsets within 100 ps of the tree mean, each routed within 15 ps of its written value | every SRAM clock pin routed within 6.7 ps of its written offset at SS, within 16.0 ps of the mean at SS and FF | `make eco2-checks`, eco2 |
 | Hold buffers under 7% of standard-cell area | 3.17% (5,756 buffers) | `make eco2-checks`, eco2 |
 | SLVT at most 25% of instances | 6.93% of 96,196 | `make eco2-checks`, eco2 |
-| Static IR drop 3% per rail | measured by the sign-off run of release 1.2 (`runs/signoff.rst`) | sign-off ir check, eco2 |
+| Static IR drop 3% per rail | 1.68% at the workload's 119.2 mW at TT (SRAM power from Liberty, so an estimate) | sign-off ir check, eco2 |
 | Die within 38,000 um2 (63% outline of the four-lane netlist) | 36,302 um2, outline of 1.0 | sign-off goals check |
 | Signals on M1 to M7, no router violation, no global-route overflow | M2 to M7, 0 violations, 0 unrouted nets; the ECO routed incrementally | `make eco2-check-route`, eco2 |
 | Spurs below -60 dBc in the bit-true model | -60.7 dBc worst at field 0.2 (tones of 2048 samples or longer), -86.1 dBc on a four-lane chirp | `make model` |
@@ -37,7 +37,7 @@ The sign-off command's bench keeps to the block's pins: its design check refuses
 
 ## Release 1.2
 
-Release 1.2 is the commit from whose clean clone `make signoff` and `make signoff-release` run for the sign-off record of release 1.2 (`runs/signoff.rst`).
+Release 1.2 is commit 91ccdfd, the commit from whose clean clone `make signoff` gave SIGNOFF PASS (69 minutes with the 1.0 and 1.1 layouts, the ECO, the views, the link proofs and the project's checks) and `make signoff-release` then ran (sign-off record of release 1.2, `runs/signoff.rst`). It is tagged `v1.2` where the repository keeps tags; where a copy carries no tags, the commit name stands. Later commits add the sign-off record and these figures and change no input of the layouts, views or checks.
 
 What changed, as seen from outside (Lancelet-DDS interface, Resets):
 
@@ -81,11 +81,11 @@ The command's release bars (`signoff run signoff/lancelet.toml --release`, then 
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on every landing. At full size it runs the reference model; the lane and core unit benches at 4, 8 and 10 lanes; the sign-off command's lock, design, bench, coverage and mutant checks on release 1.0's sources and, with the eight planted faults of release 1.2, on release 1.2's patched ones; the testbench in the simulator and its bad link case; the four-state reset check on the RTL, the patched RTL and the synthesized netlist; synthesis and its equivalence proof; placement with the placed-timing and floorplan rule checks and the sign-off command's early checks on the placed DEF; the clock trees, routing, the routed repair, fill and the GDS of release 1.0; the routed-layout, clock, schedule, cell-share, scan shift and four-state reset checks; the equivalence proof of the routed netlist; the hand-off views with their check; the first ECO: the patched synthesis, the ECO stage with the release's fill and final steps and its routed-layout check, the check of both earlier layouts against their released DEFs, the pointer-spacing case of the patched bench, the mutant survivors' proof jobs on their bad mutants (`make mutant-proofs-case`), and the bounce bench on the release 1.1 link (`make link-bounce-case`); and the second ECO: the four-state reset check of its RTL, its goals, its stage on release 1.1's routed database with its routed-layout check, the proof of its netlist with its bad case, the link-order search on the release 1.1 link, which must fail (`make link-order-case`), and the word order of both links in every bench run with its bad case (`make link-order-bench`, `make link-order-bench-case`). The first ECO's function check on its patched sources (`make eco1-signoff-function`) and its equivalence proofs (`make eco1-equiv eco1-equiv-case`) are targets of their own, to keep CI within 30 minutes. Each project check is also seen to refuse a bad input (the `-case` targets). CI fails on negative slack by the flow's extraction, a router violation, an unrouted net or a global-route overflow unless `signoff/pending` lists it. On a clean clone of this machine with no build folder, run with an empty HOME and only PATH in the environment, CI took 24 minutes on a clean clone of commit 32ee4dc (release 1.1's records) while a sign-off run shared the cores. Release 1.2 moves the first ECO's function check and proofs out of CI and adds the second ECO's stage and checks; its CI time is given in `runs/signoff.rst` once measured.
+The test command is `make ci`, which `.ci/run` calls on every landing. At full size it runs the reference model; the lane and core unit benches at 4, 8 and 10 lanes; the sign-off command's lock, design, bench, coverage and mutant checks on release 1.0's sources and, with the eight planted faults of release 1.2, on release 1.2's patched ones; the testbench in the simulator and its bad link case; the four-state reset check on the RTL, the patched RTL and the synthesized netlist; synthesis and its equivalence proof; placement with the placed-timing and floorplan rule checks and the sign-off command's early checks on the placed DEF; the clock trees, routing, the routed repair, fill and the GDS of release 1.0; the routed-layout, clock, schedule, cell-share, scan shift and four-state reset checks; the equivalence proof of the routed netlist; the hand-off views with their check; the first ECO: the patched synthesis, the ECO stage with the release's fill and final steps and its routed-layout check, the check of both earlier layouts against their released DEFs, the pointer-spacing case of the patched bench, the mutant survivors' proof jobs on their bad mutants (`make mutant-proofs-case`), and the bounce bench on the release 1.1 link (`make link-bounce-case`); and the second ECO: the four-state reset check of its RTL, its goals, its stage on release 1.1's routed database with its routed-layout check, the proof of its netlist with its bad case, the link-order search on the release 1.1 link, which must fail (`make link-order-case`), and the word order of both links in every bench run with its bad case (`make link-order-bench`, `make link-order-bench-case`). The first ECO's function check on its patched sources (`make eco1-signoff-function`) and its equivalence proofs (`make eco1-equiv eco1-equiv-case`) are targets of their own, to keep CI within 30 minutes. Each project check is also seen to refuse a bad input (the `-case` targets). CI fails on negative slack by the flow's extraction, a router violation, an unrouted net or a global-route overflow unless `signoff/pending` lists it. On a clean clone of this machine with no build folder, run with an empty HOME and only PATH in the environment, On a clean clone of commit 91ccdfd on this machine, with no build folder, an empty HOME and only PATH in the environment, `.ci/run` passed in 26 minutes while the release bars' sign-off run shared the cores.
 
 The routed equivalence proof's bad case of release 1.0 (`make equiv-final-case`, a netlist copy with one flop's D inverted) is a target of its own and not part of CI; it was run once on trial-26 and refused the copy as expected. The ECO's bad case (`make eco1-equiv-case`) takes seconds and runs in CI.
 
-`make signoff` is not part of CI: it builds release 1.0's layout and both ECOs, holds the 1.0 and 1.1 DEFs to their released sha256 (`signoff/releases.sha256`), builds the second ECO's views, runs the sign-off command on release 1.2's layout in both modes and all corners beside the link proofs (`make link-order`), records `runs/signoff.csv`, and then runs the project's checks, the equivalence proof and the order checks of every bench run on the same layout. Its time on release 1.2 is in `runs/signoff.rst`. `make signoff-release` runs the command again at the release bars against the record that `make signoff` wrote. Other targets are listed by `make help`: `make model`, `make units`, `make synth`, `make place`, `make route`, `make gds`, `make views`, `make eco1-synth`, `make eco1-route`, `make eco1`, `make eco1-views`, `make eco1-checks`, `make eco1-equiv`, `make eco1-compare`, `make eco1-picture`, `make eco2-synth`, `make eco2-route`, `make eco2`, `make eco2-views`, `make eco2-checks`, `make eco2-equiv`, `make eco2-compare`, `make eco2-goals`, `make eco2-picture`, `make check-releases`, `make bench-sim`, `make eco1-bench-sim`, `make eco2-bench-sim`, `make mutant-proofs`, `make mutant-proofs-eco2`, `make link-order`, `make link-order-bench`, `make link-bounce`, `make check-reset`, `make check-scan-shift`. `make link-order` takes about half an hour, since each proof has a budget of 30 minutes, and `make link-bounce` about 11 minutes; neither runs in CI.
+`make signoff` is not part of CI: it builds release 1.0's layout and both ECOs, holds the 1.0 and 1.1 DEFs to their released sha256 (`signoff/releases.sha256`), builds the second ECO's views, runs the sign-off command on release 1.2's layout in both modes and all corners beside the link proofs (`make link-order`), records `runs/signoff.csv`, and then runs the project's checks, the equivalence proof and the order checks of every bench run on the same layout. It took 69 minutes on a clean clone of commit 91ccdfd. `make signoff-release` runs the command again at the release bars against the record that `make signoff` wrote. Other targets are listed by `make help`: `make model`, `make units`, `make synth`, `make place`, `make route`, `make gds`, `make views`, `make eco1-synth`, `make eco1-route`, `make eco1`, `make eco1-views`, `make eco1-checks`, `make eco1-equiv`, `make eco1-compare`, `make eco1-picture`, `make eco2-synth`, `make eco2-route`, `make eco2`, `make eco2-views`, `make eco2-checks`, `make eco2-equiv`, `make eco2-compare`, `make eco2-goals`, `make eco2-picture`, `make check-releases`, `make bench-sim`, `make eco1-bench-sim`, `make eco2-bench-sim`, `make mutant-proofs`, `make mutant-proofs-eco2`, `make link-order`, `make link-order-bench`, `make link-bounce`, `make check-reset`, `make check-scan-shift`. `make link-order` takes about half an hour, since each proof has a budget of 30 minutes, and `make link-bounce` about 11 minutes; neither runs in CI.
 
 The project needs the installed `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), Verilator, OpenROAD, Yosys and KLayout, and the synthesis, layout, simulation and equivalence tools described in `tools/README.rst`. build/ may be a link to a folder elsewhere; everything under it is rebuilt from the committed files.
 
