@@ -79,19 +79,22 @@ link-bounce-case: $(LINK_BOUNCE_SRC)/design.json $(ECO1_SRC)/design.json ## the 
 		echo "FAIL  the bounce bench passed the release 1.1 link, log $(LINK_BOUNCE_CASE_DIR)/bounce.log"; exit 1; \
 	fi
 
-# Word order on both links in every run of the testbench: the release 1.2 bench under a top that reads the ends
-# of the four link FIFOs by hierarchy (tests/link_reset/lancelet_tb_order.sv). The sign-off command's bench must
-# keep to the pins, so these checkers run here and not in its runs. Each run must end with BENCH PASS.
+# Word order on both links in every run of the testbench: the shipped bench (release 1.3) under a top that
+# reads the ends of the four link FIFOs by hierarchy (tests/link_reset/lancelet_tb_order.sv), and with it the
+# arm scale of each lane, held from a valid sample's products to its correction (tests/lane). The sign-off
+# command's bench must keep to the pins, so these checkers run here and not in its runs. Each run must end
+# with BENCH PASS.
 LINK_ORDER_BENCH_DIR := build/link_reset/bench_order
-LINK_ORDER_BENCH_FILES = tests/link_reset/lancelet_tb_fifo_order.sv tests/link_reset/lancelet_tb_order.sv
-LINK_ORDER_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(ECO2_SRC)/design.json"))["bench"]["plusargs"]))')
+LINK_ORDER_BENCH_FILES = tests/link_reset/lancelet_tb_fifo_order.sv tests/lane/lancelet_tb_scale_hold.sv \
+	tests/link_reset/lancelet_tb_order.sv
+LINK_ORDER_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(ECO3_SRC)/design.json"))["bench"]["plusargs"]))')
 # $(1) RTL files, $(2) folder
 define link_order_bench_run
 	@mkdir -p $(2)
 	@failed=0; \
 	for run in $(LINK_ORDER_BENCH_RUNS); do \
 		$(SIM_RUN) --timescale 1ns/1ps --top lancelet_tb_order --seed 1 $(BENCH_SIM_START) $(1) $(BENCH_MODELS) \
-			$(addprefix $(ECO2_SRC)/,$(BENCH_FILES)) $(LINK_ORDER_BENCH_FILES) +test=$$run > $(2)/$$run.log 2>&1 & \
+			$(addprefix $(ECO3_SRC)/,$(BENCH_FILES)) $(LINK_ORDER_BENCH_FILES) +test=$$run > $(2)/$$run.log 2>&1 & \
 	done; \
 	wait; \
 	for run in $(LINK_ORDER_BENCH_RUNS); do \
@@ -105,26 +108,45 @@ define link_order_bench_run
 	exit $$failed
 endef
 
-.PHONY: link-order-bench link-order-bench-case
-link-order-bench: $(ECO2_SRC)/design.json ## every run of the release 1.2 bench with the word order of both links checked inside
+.PHONY: link-order-bench link-order-bench-case scale-hold-case
+link-order-bench: $(ECO3_SRC)/design.json ## every run of the shipped bench with the word order of both links and the arm scales checked inside
 	$(call require_tool,$(SIM_TOOL))
-	$(call link_order_bench_run,$(addprefix $(ECO2_SRC)/,$(RTL_FILES)),$(LINK_ORDER_BENCH_DIR))
+	$(call link_order_bench_run,$(addprefix $(ECO3_SRC)/,$(RTL_FILES)),$(LINK_ORDER_BENCH_DIR))
 
 # The order checkers must refuse a link whose FIFO read end keeps its pointers through a clear.
 LINK_ORDER_BENCH_CASE_DIR := build/link_reset/bench_order_case
 
-link-order-bench-case: $(ECO2_SRC)/design.json ## the reset runs with the order checkers on a link whose read end keeps its pointers, which they must refuse
+link-order-bench-case: $(ECO3_SRC)/design.json ## the reset runs with the order checkers on a link whose read end keeps its pointers, which they must refuse
 	$(call require_tool,$(SIM_TOOL))
 	@rm -rf $(LINK_ORDER_BENCH_CASE_DIR) && mkdir -p $(LINK_ORDER_BENCH_CASE_DIR)
-	cp -r $(ECO2_SRC)/rtl $(LINK_ORDER_BENCH_CASE_DIR)/rtl
+	cp -r $(ECO3_SRC)/rtl $(LINK_ORDER_BENCH_CASE_DIR)/rtl
 	sed -i -f tests/cases/link_reset/read_keeps_pointers.sed $(LINK_ORDER_BENCH_CASE_DIR)/rtl/lancelet_async_fifo.sv
-	@! cmp -s $(ECO2_SRC)/rtl/lancelet_async_fifo.sv $(LINK_ORDER_BENCH_CASE_DIR)/rtl/lancelet_async_fifo.sv \
+	@! cmp -s $(ECO3_SRC)/rtl/lancelet_async_fifo.sv $(LINK_ORDER_BENCH_CASE_DIR)/rtl/lancelet_async_fifo.sv \
 		|| { echo "FAIL  the bad case changed nothing"; exit 1; }
 	@$(SIM_RUN) --timescale 1ns/1ps --top lancelet_tb_order --seed 1 $(BENCH_SIM_START) \
-		$(addprefix $(LINK_ORDER_BENCH_CASE_DIR)/,$(RTL_FILES)) $(BENCH_MODELS) $(addprefix $(ECO2_SRC)/,$(BENCH_FILES)) \
+		$(addprefix $(LINK_ORDER_BENCH_CASE_DIR)/,$(RTL_FILES)) $(BENCH_MODELS) $(addprefix $(ECO3_SRC)/,$(BENCH_FILES)) \
 		$(LINK_ORDER_BENCH_FILES) +test=reset_ring > $(LINK_ORDER_BENCH_CASE_DIR)/reset_ring.log 2>&1; \
 	if grep -q '^BENCH FAIL link order' $(LINK_ORDER_BENCH_CASE_DIR)/reset_ring.log; then \
 		echo "PASS  the order checkers refuse the bad link: $$(grep -m 1 '^BENCH FAIL link order' $(LINK_ORDER_BENCH_CASE_DIR)/reset_ring.log | cut -c 12-)"; \
 	else \
 		echo "FAIL  the order checkers did not refuse the bad link, log $(LINK_ORDER_BENCH_CASE_DIR)/reset_ring.log"; exit 1; \
+	fi
+
+# The scale checkers must refuse a lane whose arm scale steps under valid samples.
+SCALE_HOLD_CASE_DIR := build/link_reset/scale_hold_case
+
+scale-hold-case: $(ECO3_SRC)/design.json ## the latency run with the scale checkers on a lane whose K steps mid-chirp, which they must refuse
+	$(call require_tool,$(SIM_TOOL))
+	@rm -rf $(SCALE_HOLD_CASE_DIR) && mkdir -p $(SCALE_HOLD_CASE_DIR)
+	cp -r $(ECO3_SRC)/rtl $(SCALE_HOLD_CASE_DIR)/rtl
+	sed -i -f tests/cases/lanes/scale_steps.sed $(SCALE_HOLD_CASE_DIR)/rtl/lancelet_lane.sv
+	@! cmp -s $(ECO3_SRC)/rtl/lancelet_lane.sv $(SCALE_HOLD_CASE_DIR)/rtl/lancelet_lane.sv \
+		|| { echo "FAIL  the bad case changed nothing"; exit 1; }
+	@$(SIM_RUN) --timescale 1ns/1ps --top lancelet_tb_order --seed 1 $(BENCH_SIM_START) \
+		$(addprefix $(SCALE_HOLD_CASE_DIR)/,$(RTL_FILES)) $(BENCH_MODELS) $(addprefix $(ECO3_SRC)/,$(BENCH_FILES)) \
+		$(LINK_ORDER_BENCH_FILES) +test=latency > $(SCALE_HOLD_CASE_DIR)/latency.log 2>&1; \
+	if grep -q '^BENCH FAIL scale hold' $(SCALE_HOLD_CASE_DIR)/latency.log; then \
+		echo "PASS  the scale checkers refuse the bad lane: $$(grep -m 1 '^BENCH FAIL scale hold' $(SCALE_HOLD_CASE_DIR)/latency.log | cut -c 12-)"; \
+	else \
+		echo "FAIL  the scale checkers did not refuse the bad lane, log $(SCALE_HOLD_CASE_DIR)/latency.log"; exit 1; \
 	fi
