@@ -119,7 +119,7 @@ rtl-read: ## check that Yosys reads the RTL with read_slang
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 EARLY_DIR := build/signoff_early_synth
 
-.PHONY: signoff-bench signoff-function eco1-signoff-function eco2-signoff-function early-synth
+.PHONY: signoff-bench signoff-function eco1-signoff-function eco2-signoff-function eco3-signoff-function early-synth
 signoff-bench: ## lock, design description and testbench runs on the RTL
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench -j $(THREADS)
 
@@ -131,6 +131,9 @@ eco1-signoff-function: $$(ECO1_DIR)/design.json ## lock, design, bench, coverage
 
 eco2-signoff-function: $$(ECO2_DIR)/design.json ## lock, design, bench, coverage, mutants and planted faults on the second ECO's patched sources
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff_eco2_function -j $(THREADS)
+
+eco3-signoff-function: $$(ECO3_DIR)/design.json ## lock, design, bench, coverage, mutants and planted faults on the third ECO's patched sources
+	signoff run $(ECO3_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff_eco3_function -j $(THREADS)
 
 early-synth: $(SYNTH_NETLIST) ## check the constraints on the synthesized netlist
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(EARLY_DIR) -j $(THREADS)
@@ -145,23 +148,25 @@ UNIT_LANES := 4 8 10
 UNIT_CASE_DIR := build/units_case
 
 .PHONY: units units-case
-units: ## lane and core unit benches at 4, 8 and 10 lanes
+# The unit benches run on the sources that ship, those of release 1.3.
+UNIT_RTL_DIR = $(abspath $(ECO3_SRC))/rtl
+units: $$(ECO3_SRC)/design.json ## lane and core unit benches at 4, 8 and 10 lanes on the shipped sources
 	@for lanes in $(UNIT_LANES); do \
-		$(MAKE) --no-print-directory -C tests/lane LANES=$$lanes > build/lane_$$lanes.log 2>&1 \
+		$(MAKE) --no-print-directory -C tests/lane LANES=$$lanes RTL_DIR=$(UNIT_RTL_DIR) > build/lane_$$lanes.log 2>&1 \
 			&& grep -q "LANE TB PASS" build/lane_$$lanes.log \
 			&& echo "PASS  lane bench, $$lanes lanes" \
 			|| { echo "FAIL  lane bench, $$lanes lanes, log in build/lane_$$lanes.log"; exit 1; }; \
-		$(MAKE) --no-print-directory -C tests/core LANES=$$lanes > build/core_$$lanes.log 2>&1 \
+		$(MAKE) --no-print-directory -C tests/core LANES=$$lanes RTL_DIR=$(UNIT_RTL_DIR) > build/core_$$lanes.log 2>&1 \
 			&& echo "PASS  core bench, $$lanes lanes" \
 			|| { echo "FAIL  core bench, $$lanes lanes, log in build/core_$$lanes.log"; exit 1; }; \
 	done
 
 # The lane bench must refuse a phase generator that never mixes in cycle 0.
-units-case: ## lane bench at 10 lanes on the bad case in tests/cases/lanes, which it must fail
+units-case: $$(ECO3_SRC)/design.json ## lane bench at 10 lanes on the bad case in tests/cases/lanes, which it must fail
 	@rm -rf $(UNIT_CASE_DIR) && mkdir -p $(UNIT_CASE_DIR)
-	cp -r rtl $(UNIT_CASE_DIR)/rtl
+	cp -r $(ECO3_SRC)/rtl $(UNIT_CASE_DIR)/rtl
 	sed -i -f tests/cases/lanes/plain_first_step.sed $(UNIT_CASE_DIR)/rtl/lancelet_phase_gen.sv
-	@! cmp -s rtl/lancelet_phase_gen.sv $(UNIT_CASE_DIR)/rtl/lancelet_phase_gen.sv \
+	@! cmp -s $(ECO3_SRC)/rtl/lancelet_phase_gen.sv $(UNIT_CASE_DIR)/rtl/lancelet_phase_gen.sv \
 		|| { echo "FAIL  the bad case changed nothing"; exit 1; }
 	@if $(MAKE) --no-print-directory -C tests/lane LANES=10 RTL_DIR=$(abspath $(UNIT_CASE_DIR))/rtl \
 			BUILD=$(abspath $(UNIT_CASE_DIR))/lane > $(UNIT_CASE_DIR)/lane.log 2>&1; then \
@@ -181,34 +186,46 @@ include eco/eco1.mk
 include tools/eco1.mk
 include eco/eco2.mk
 include tools/eco2.mk
+include eco/eco3.mk
+include tools/eco3.mk
 include tools/mutants.mk
 include tools/link_reset.mk
 include tests/link_reset/link_order.mk
 
-# The whole sign-off of what ships, release 1.2: the layouts of releases 1.0 and 1.1 rebuilt and held to
-# their released DEFs, the second ECO's layout, recorded in runs/signoff.csv, then the project's own checks
+# The whole sign-off of what ships, release 1.3: the layouts of releases 1.0, 1.1 and 1.2 rebuilt and held to
+# their released DEFs, the third ECO's layout, recorded in runs/signoff.csv, then the project's own checks
 # of the same layout. The views go first, since sign-off proves the committed ones equal to them. Releases
-# 1.1 and 1.0 keep targets of their own.
+# 1.2, 1.1 and 1.0 keep targets of their own.
 ECO1_SIGNOFF_CONFIG := signoff/lancelet-eco1.toml
 ECO2_SIGNOFF_CONFIG := signoff/lancelet-eco2.toml
+ECO3_SIGNOFF_CONFIG := signoff/lancelet-eco3.toml
 .PHONY: signoff signoff-release check-releases
-ECO2_SIGNOFF_INPUTS = $(ECO2_RESULTS)/final.gds $(ECO2_DIR)/design.json $(ECO2_SYNTH_NETLIST) eco2-views
+ECO3_SIGNOFF_INPUTS = $(ECO3_RESULTS)/final.gds $(ECO3_DIR)/design.json $(ECO3_SYNTH_NETLIST) eco3-views
 # The link proofs run beside the sign-off command, on their own cores, and are read after it.
-signoff: check-releases $$(ECO2_SIGNOFF_INPUTS) $(LINK_ORDER_SOURCES) ## every sign-off check on the shipped layout (release 1.2), and the project's checks
+signoff: check-releases $$(ECO3_SIGNOFF_INPUTS) $(LINK_ORDER_SOURCES) ## every sign-off check on the shipped layout (release 1.3), and the project's checks
 	@mkdir -p $(LINK_ORDER_DIR)
 	@{ $(MAKE) --no-print-directory link-order > $(LINK_ORDER_DIR)/signoff.log 2>&1; echo $$? > $(LINK_ORDER_DIR)/signoff.status; } & \
-	signoff run $(ECO2_SIGNOFF_CONFIG) --out build/signoff_eco2 -j 4 --record; status=$$?; \
+	signoff run $(ECO3_SIGNOFF_CONFIG) --out build/signoff_eco3 -j 4 --record; status=$$?; \
 	wait; cat $(LINK_ORDER_DIR)/signoff.log; \
 	test $$status -eq 0 && test "$$(cat $(LINK_ORDER_DIR)/signoff.status)" = 0
-	$(MAKE) --no-print-directory eco2-checks eco2-equiv link-order-bench
+	$(MAKE) --no-print-directory eco3-checks eco3-equiv link-order-bench
 
-signoff-release: $$(ECO2_SIGNOFF_INPUTS) ## the release bars on the shipped layout, against runs/signoff.csv
-	signoff run $(ECO2_SIGNOFF_CONFIG) --release --out build/signoff_eco2_release -j 4
+signoff-release: $$(ECO3_SIGNOFF_INPUTS) ## the release bars on the shipped layout, against runs/signoff.csv
+	signoff run $(ECO3_SIGNOFF_CONFIG) --release --out build/signoff_eco3_release -j 4
 
 # The DEFs of the earlier releases, as released, by their sha256
 RELEASE_SUMS := signoff/releases.sha256
-check-releases: $(PNR_REPORTS)/final_summary.rpt $(ECO1_REPORTS)/final_summary.rpt ## the rebuilt layouts of releases 1.0 and 1.1 against their released DEFs
+check-releases: $(PNR_REPORTS)/final_summary.rpt $(ECO1_REPORTS)/final_summary.rpt $(ECO2_REPORTS)/final_summary.rpt ## the rebuilt layouts of releases 1.0, 1.1 and 1.2 against their released DEFs
 	sha256sum --check $(RELEASE_SUMS)
+
+.PHONY: signoff-1.2 signoff-1.2-release
+ECO2_SIGNOFF_INPUTS = $(ECO2_RESULTS)/final.gds $(ECO2_DIR)/design.json $(ECO2_SYNTH_NETLIST) eco2-views
+signoff-1.2: check-releases $$(ECO2_SIGNOFF_INPUTS) ## every sign-off check on the release 1.2 layout, and the project's checks
+	signoff run $(ECO2_SIGNOFF_CONFIG) --out build/signoff_eco2 -j 4 --record
+	$(MAKE) --no-print-directory eco2-checks eco2-equiv
+
+signoff-1.2-release: $$(ECO2_SIGNOFF_INPUTS) ## the release bars on the release 1.2 layout
+	signoff run $(ECO2_SIGNOFF_CONFIG) --release --out build/signoff_eco2_release -j 4
 
 .PHONY: signoff-1.1 signoff-1.1-release
 ECO1_SIGNOFF_INPUTS = $(ECO1_RESULTS)/final.gds $(ECO1_DIR)/design.json $(ECO1_SYNTH_NETLIST) eco1-views
@@ -289,15 +306,19 @@ CI_LAYOUT = place-report check-place-timing check-floorplan early-place route ch
 # own; the released DEF stands for the netlist that its proof covered.
 CI_ECO1 = eco1-bench-interval-case eco1-check-reset-rtl eco1-route eco1-check-route check-releases \
 	mutant-proofs-case link-bounce-case
-# The second ECO: the bench, coverage, mutants and planted faults on its patched sources, the reset check
-# of its RTL, its goals against the comparison, the ECO stage on release 1.1's routed database, the proof of
-# its netlist with its bad case, the link-order search on the release 1.1 link, which must fail, and the
-# word order of both links in every bench run with its bad case. The link proofs themselves run in
-# make signoff.
-CI_ECO2 = eco2-signoff-function eco2-check-reset-rtl eco2-goals eco2-route eco2-check-route eco2-equiv eco2-equiv-case \
-	link-order-case link-order-bench link-order-bench-case
+# The second ECO: the reset check of its RTL, its goals, the ECO stage on release 1.1's routed database, which
+# the third ECO starts from, and the link-order search on the release 1.1 link, which must fail. Its function
+# check on its patched sources (make eco2-signoff-function) and its proofs (make eco2-equiv eco2-equiv-case)
+# are targets of their own, as the first ECO's are; the released DEF stands for what they covered.
+CI_ECO2 = eco2-check-reset-rtl eco2-goals eco2-route eco2-check-route link-order-case
+# The third ECO, which ships: the bench, coverage, mutants and planted faults on its patched sources, the
+# reset check of its RTL, its goals against the comparison and the arm's netlist, the ECO stage on release
+# 1.2's routed database with its routed-layout check, the proof of its netlist with its bad case, and every
+# bench run with the checkers inside the design, with their bad cases.
+CI_ECO3 = eco3-signoff-function eco3-check-reset-rtl eco3-goals eco3-route eco3-check-route eco3-equiv eco3-equiv-case \
+	link-order-bench link-order-bench-case scale-hold-case
 ci: check-tools rtl-read model units units-case signoff-function bench-sim bench-case check-reset-rtl \
-	synth check-reset-netlist equiv-synth $(CI_LAYOUT) $(CI_CASES) $(CI_ECO1) $(CI_ECO2) ## what CI runs on every landing
+	synth check-reset-netlist equiv-synth $(CI_LAYOUT) $(CI_CASES) $(CI_ECO1) $(CI_ECO2) $(CI_ECO3) ## what CI runs on every landing
 
 .PHONY: help
 help: ## list the targets

@@ -252,3 +252,18 @@ The plan was reviewed against the requirements by working concrete cases through
      - note
      - Reworded
      - document change (plan, Crossings)
+   * - R8-1
+     - The plan keeps intermediates at full width before a saturation, but the quarter-sine interpolation and the quadrant sign kept 16 bits, so a legal table word whose interpolated value passes 32767 wrapped before the scale stage (V = 30000, S = 20000 at entry 100, fraction 240: code -84 where the formulas give 273).
+     - serious, closed in release 1.3
+     - The sine y takes 17 bits from the interpolation through the scale stage's products and sum, and the saturation stays in the scale stage
+     - bench ``table`` (its wide-sine chirps on both arms, both signs and saturated); lane bench at 4, 8 and 10 lanes; the release 1.2 sine as a planted fault
+   * - R8-2
+     - The hand-off SDC of the functional mode was flattened from ``func.sdc`` alone and lacked the four link-pointer bounds that the mode is signed off with.
+     - serious, closed in release 1.3
+     - The flattened SDC of a mode carries every file of that mode in the sign-off configuration, and the views check refuses one that lacks or adds a command
+     - views check with the sign-off configuration; ``make check-views-case``
+   * - R8-3
+     - Tones whose period is a whole number of samples of 2048 or more miss -60 dBc at fields from 0.2 to about 0.26, while the spur test held only tones of no whole period.
+     - serious, open
+     - None in this release. The miss is set by the 10-bit code word, and an exact arcsine rounded to 10 bits misses alike; it is listed in ``signoff/pending``
+     - ``make model``: whole-period tones of 2048 samples and longer at several phases, those that miss listed as expected failures

@@ -1,7 +1,17 @@
 Lancelet-DDS integration notes
 ==============================
 
-Lancelet-DDS is delivered as one flat hard block, ``lancelet``, built with LANES = 4 and RING_ID = 1. It sits beside the transmit DAC, which it feeds with 5.9 GS/s on each arm, and also connects to the monitor ADC, the bias DAC and the register ring. The block contains 20 SRAM macros. The shipped block is release 1.2, the second ECO, on the routed layout of release 1.1, which is the first ECO on the routed layout of run trial-30 (release 1.0), and the committed views are written from it. Layout figures are from trial-30 where the ECOs left them as they were, which the next sections list.
+Lancelet-DDS is delivered as one flat hard block, ``lancelet``, built with LANES = 4 and RING_ID = 1. It sits beside the transmit DAC, which it feeds with 5.9 GS/s on each arm, and also connects to the monitor ADC, the bias DAC and the register ring. The block contains 20 SRAM macros. The shipped block is release 1.3, the third ECO, on the routed layout of release 1.2, which is the second ECO on release 1.1, itself the first ECO on the routed layout of run trial-30 (release 1.0), and the committed views are written from it. Layout figures are from trial-30 where the ECOs left them as they were, which the next sections list.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the interpolated quarter sine at full width. Any table word is allowed, and where the interpolation m = V + ((S f) >> 8) passes 32767 or -32768, release 1.2 wrapped it to 16 bits before the scale stage; release 1.3 scales and saturates it as the plan's formulas say. With the specified tables m stays within 16 bits, so their DAC words are those of release 1.2. Nothing else changes at the pins, and the outline, pins, pin order, supply straps, clock trees and the place and size of every cell of release 1.2 are unchanged, which the sign-off command's frozen check proved against the 1.2 database before fill.
+
+* ``ID``: the version field reads 0x04 (0x0004044C at four lanes).
+* ``lancelet_func.sdc`` holds every command that the functional mode is signed off with, the bounds on the four link pointers of Constraints for the top among them. The flattened SDCs of releases 1.1 and 1.2 lack those bounds, so a top that times either release from its netlist must add them.
+
+Inside the block, 64 registers were added, eight in each arm of each lane, on the datapath clock leaf of the release register of their stage and in scan chains of clk_core: chains 0 to 4 and 9 to 11 grow by 1 to 16 flops each, so the block has 15,952 scan flops, and both ends of every chain are as in release 1.2. The timing models were rebuilt from the ECO's layout, and the routed SRAM clock schedule was written again. Release 1.2's views are kept in ``views/1.2``.
 
 Release 1.2
 -----------
@@ -297,7 +307,7 @@ The block has 16 scan chains, and each stays in one clock domain.
      - clk_ring
      - 583 and 584
 
-That makes 15,864 scan flops in trial-30 and 15,867 in release 1.1, whose chain 13 has 772, and 15,888 in release 1.2, whose chains 6, 12 and 14 have 1,104, 774 and 591, and the longest chain of 1,104 flops takes about 5.5 us to load at the shift rate. Shift runs at 200 MHz with all three clock roots at 5.0 ns and ``scan_en`` high. ``scan_en`` must be low in functional use and must change only between shift cycles. The SRAM wrappers hold their enables low while ``scan_en`` is high, so shift never writes a table. Capture cycles run with ``scan_en`` low, when a table write can happen, so the tables must be reloaded after a scan test.
+That makes 15,864 scan flops in trial-30, 15,867 in release 1.1, whose chain 13 has 772, 15,888 in release 1.2, whose chains 6, 12 and 14 have 1,104, 774 and 591, and 15,952 in release 1.3, whose chains 0 to 4 have 1,104, 1,112, 1,101, 1,098 and 1,098 and chains 9 to 11 have 1,103, 1,109 and 1,111. The longest chain of 1,112 flops takes about 5.6 us to load at the shift rate. Shift runs at 200 MHz with all three clock roots at 5.0 ns and ``scan_en`` high. ``scan_en`` must be low in functional use and must change only between shift cycles. The SRAM wrappers hold their enables low while ``scan_en`` is high, so shift never writes a table. Capture cycles run with ``scan_en`` low, when a table write can happen, so the tables must be reloaded after a scan test.
 
 Leaving shift needs a reset of every domain, held together for at least 24 ring cycles, before functional use, because shift leaves the link handshakes and FIFO pointers in arbitrary states. Note that only the routed netlist contains the chains. The RTL drives ``scan_out`` low, so a chip simulation on the RTL sees no scan path.
 
@@ -416,7 +426,7 @@ Views
    * - ``lancelet_MODE_CORNER.lib``
      - Timing models for ``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``
 
-The abstract obstructs M1 to M8 over the whole block, so the top reaches each signal pin at the edge and routes no signal across. On M9 everything but the supply straps is obstructed. The abstract writer can only block a layer whole, so the straps are cut out of the M9 obstruction afterwards.
+The abstract obstructs M8 over the whole block and M1 to M7 everywhere outside the keep-out, so the top reaches each signal pin at the edge and routes no signal across. On M9 everything but the supply straps is obstructed. The abstract writer can only block a layer whole, so the straps are cut out of the M9 obstruction afterwards.
 
 The timing models are written from the mode's flattened SDC without its ``set_driving_cell`` line. The driver would otherwise be counted into every arc of the clock pins (about 25 ps on ASAP7), and the top times its own drivers anyway. Each model contains the setup and hold checks of every input, the clock-to-output arcs with their drive tables, the input capacitances and the insertion on each clock pin. The model writer leaves out exceptions with ``-to``, so the crossing bounds are not in the models, and ``scan_en`` has no arcs because each mode holds it by case analysis.
 
@@ -426,12 +436,13 @@ The project's SDC finds each clock's mean register arrival with the sign-off com
 
 * a port of the netlist that is missing from the LEF, a model or the GDS labels
 * a signal pin off its floorplan edge or not on M1 to M7, or a supply pin not on M9 alone
-* a signal layer not fully obstructed, or an M8 or M9 obstruction that covers a supply pin or leaves anything else open
+* a signal layer not obstructed over the whole block outside the keep-out, or obstructed inside it, or an M8 or M9 obstruction that covers a supply pin or leaves anything else open
 * a port without an arc in a model (unless the mode holds it by case analysis), a clock pin without insertion arcs, or an input without capacitance
 * a clock pin that the mode's SDC defines no clock on, an SDC that still sources a file or needs the sign-off procedures, or any warning while it is read
+* a flattened SDC that lacks a command of the mode's SDC files in the release's sign-off configuration, or adds one
 * a driver that the SPEF leaves unannotated
 * fill left in the copies without fill, or other cells taken out with it
 
-``make check-views-case`` runs the same check on ``tests/cases/bad_views/``, a small block with one pin off its edge, one output without arcs, one model without a port and a shift SDC without its clock, and passes only when the check refuses exactly those four. The check does not compare the models with flat timing, does not match each port's arcs to the clock of its SDC delay, and runs no DRC or LVS on the GDS, all of which are left to sign-off.
+``make check-views-case`` runs the same check on ``tests/cases/bad_views/``, a small block with one pin off its edge, one output without arcs, one model without a port, a shift SDC without its clock and a functional SDC without the bound of its sign-off configuration, and passes only when the check refuses exactly those five. The check does not compare the models with flat timing, does not match each port's arcs to the clock of its SDC delay, and runs no DRC or LVS on the GDS, all of which are left to sign-off.
 
 ``make views-commit`` copies the abstract, the functional models at SS, TT and FF and the routed SRAM schedule into ``views/``, each starting with a line that says it was generated. Sign-off holds each committed view to the one rebuilt from the layout, so the copies must be renewed whenever the layout changes.

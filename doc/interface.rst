@@ -166,7 +166,7 @@ A frame is eight bytes with ``ring_in_frame`` high, captured at ring edges 0 to 
      - status
      - Sent as 0x00, replaced with the status code
 
-A frame for this block is acted on when its eighth byte is captured. A frame shorter than eight bytes is not acted on and is forwarded as it came. Bytes after the eighth are forwarded unchanged and ignored. The data bytes of a frame for this block are sent out as the read data where the command returns data and as zero otherwise, and they are replaced before the block knows that the frame is complete, so a short frame may leave with its data bytes replaced.
+A frame for this block is acted on when its eighth byte is captured. A frame shorter than eight bytes is not acted on and is forwarded as it came. Bytes after the eighth are forwarded unchanged and ignored. The data bytes of a frame for this block are sent out as the read data where the command returns data and as zero otherwise, and they are replaced before the block knows that the frame is complete, so a short frame may leave with its data bytes replaced by those that the complete frame would carry.
 
 Commands
 ~~~~~~~~
@@ -191,7 +191,7 @@ Commands
      - trace read
      - Reads one half of one trace word
 
-Any other command, an address outside the map below, a write to a read-only or table address, a table write outside the table-write range or a trace read outside the trace range returns error, with no action.
+Any other command, an address outside the map below, a read of a trace address, a write to a read-only or table address, a table write outside the table-write range or a trace read outside the trace range returns error, with no action.
 
 Status codes
 ~~~~~~~~~~~~
@@ -244,7 +244,7 @@ Reads of core and monitor registers, table reads, table writes and trace reads a
    * - Same command and address, result back
      - done with the data (for a table write, done means written), or busy if the far domain refused it. The outstanding access is then cleared.
    * - Same command and address, link reset since it started
-     - aborted, and the outstanding access is cleared
+     - aborted, even when the result was back, and the outstanding access is cleared
    * - Different command or address
      - The outstanding access is cancelled and its result is discarded when it arrives. The new access starts as in the first row.
 
@@ -271,11 +271,11 @@ Ring domain
    * - 0x0000
      - ``ID``
      - RO
-     - [7:0] 0x4C, [15:8] version 0x02, [23:16] ``LANES``, so 0x0004024C at four lanes. Release 1.0 read version 0x01.
+     - [7:0] 0x4C, [15:8] version 0x04, [23:16] ``LANES``, so 0x0004044C at four lanes.
    * - 0x0001
      - ``RESET_FLAGS``
      - R/W1C
-     - [0] core reset seen, [1] monitor reset seen, [2] ring reset seen. A bit is set while its domain is in reset and stays set until written with 1 while that domain is out of reset. After a ring reset the value is 0b100 plus the bits of domains still in reset.
+     - [0] core reset seen, [1] monitor reset seen, [2] ring reset seen. A bit is set while its domain is in reset and is cleared by writing 1. For bits 0 and 1 the write's byte 0 must be captured 16 ring cycles or more after that domain's reset pin rises, and an earlier write may leave the bit set. After a ring reset the value is 0b100 plus the bits of domains still in reset.
    * - 0x0002
      - ``LINK_STATUS``
      - RO
@@ -396,6 +396,8 @@ Table words are 32 bits: the value in [15:0] and the slope to the next entry in 
 Monitor domain
 ~~~~~~~~~~~~~~
 
+All monitor registers reset to zero except where a reset value is given.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 24 10 54
@@ -447,7 +449,7 @@ Monitor domain
    * - 0x200C
      - ``TRACE_CONTROL``
      - R/W
-     - [0] armed, [1] start now (write only, reads 0), [2] start on chirp. Start now takes effect only with armed set in the same write and no capture running. A chirp start begins a capture only when armed and start on chirp are set, no capture runs and done is clear. Clearing armed stops a running capture. A write clears done, unless a capture ends in the write's cycle. Writes that meet a chirp start or a capture's end are given below.
+     - [0] armed, [1] start now (write only, reads 0), [2] start on chirp. Start now takes effect only with armed set in the same write and no capture running. A chirp start begins a capture only when armed and start on chirp are set, no capture runs and done is clear. The chirp start is the launch of ``mark_start``, which the monitor domain takes at the fifth ``clk_mon`` edge after it, or the sixth when its synchronizer first takes the old value. A capture begins at that edge, or at the write edge of a start-now write. A capture that begins at edge S takes the sample captured at S - 1 as x(0) of buffer 0, and its loop buffers begin with the first window whose last edge is S - 4 or later. A chirp start or a core reset while ``clk_mon`` is stopped may give one chirp start when the clock restarts, which starts a capture if one is armed to start on a chirp. Clearing armed stops a running capture. A write clears done, unless a capture ends in the write's cycle. Writes that meet a chirp start or a capture's end are given below.
    * - 0x200D
      - ``TRACE_STATUS``
      - RO
@@ -458,7 +460,7 @@ Writes that meet an event
 
 A monitor register write takes effect at one ``clk_mon`` edge, the write edge. Three internal events change a register that a write also changes, and can fall on the same edge: the two edges of a bias loop's update, a chirp start and the end of a capture. No outcome below hides a finished capture. A write one cycle before or after the event is an ordinary write and meets nothing.
 
-A loop update takes two edges. At the first, S_i takes its integral step, and at the second, W_i takes S_i >> 8 plus the proportional step (see the plan, Bias controller).
+A loop update takes two edges after the window's last edge e, the edge at which the cycle count reaches a multiple of 2^w (see the plan, Bias controller). At the first, e + 2, S_i takes its integral step, and at the second, e + 3, W_i takes S_i >> 8 plus the proportional step.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +479,7 @@ A loop update takes two edges. At the first, S_i takes its integral step, and at
    * - ``TRACE_CONTROL`` write, the capture's last buffer write
      - The capture ends and done is set, whatever the write holds. A write that clears armed then leaves the complete capture in the buffers. A write of start now (0x3) is ignored, because the capture still runs on that edge, so no new capture starts. Release 1.0 cleared done here, so a host that polled ``TRACE_STATUS`` could wait forever.
 
-The other settings are taken at fixed points of a window rather than at the update's two edges. Let e be the window's last edge. The invert bits of ``LOOP_CONTROL`` are applied to the sum at e, and the gains of ``LOOP_GAIN`` give both steps at e + 1, so a write from e (invert) or e + 1 (gains) on is first used by the next window. The enable bits of ``LOOP_CONTROL`` and the dither amplitude d_i are read at each edge of the update, so a write on the first edge gives the integral step under the old value and the word step under the new one (a loop disabled on the first edge keeps its stepped S_i and its old W_i). A ``DITHER_PERIOD`` write changes the window at once, and the window in progress ends at the next count that closes the new window. A trace read is answered from the buffers only while no capture runs, but a capture may start in the cycle in which a read takes its macro. That buffer then skips the capture's first loop word, so it holds windows n + 1 to n + 256 where the other loop buffers hold n to n + 255, and the capture ends one window later. A host that reads the trace buffers while start on chirp is armed should clear armed first.
+The other settings are taken at fixed points of a window rather than at the update's two edges. The invert bits of ``LOOP_CONTROL`` are applied to the sum at e, and the gains of ``LOOP_GAIN`` give both steps at e + 1, so a write from e (invert) or e + 1 (gains) on is first used by the next window. The enable bits of ``LOOP_CONTROL`` and the dither amplitude d_i are read at each edge of the update, so a write on the first edge gives the integral step under the old value and the word step under the new one (a loop disabled on the first edge keeps its stepped S_i and its old W_i). A ``DITHER_PERIOD`` write changes the window at once, and the window in progress ends at the next count that closes the new window. A trace read is answered from the buffers only while no capture runs, but a capture may start in the cycle in which a read takes its buffer's macro. A loop word that falls in that cycle is not written to that buffer, so it holds windows n + 1 to n + 256 where the other loop buffers hold n to n + 255. The capture then ends one window later, except with windows shorter than 8 cycles, where buffer 0 sets its end. Buffer 0 never skips a word. A host that reads the trace buffers while start on chirp is armed should clear armed first.
 
 In the core domain, a sticky ``CORE_STATUS`` flag that is set and cleared on one edge stays set. A profile or gain write that commits on the edge at which the sequencer accepts a trigger is taken by the next chirp, and a table access that reaches the sequencer in the cycle of a trigger is refused with busy.
 
@@ -486,7 +488,7 @@ Trace words are read with the trace read command at address 0x3000 + 512 b + 2 w
 Resets
 ------
 
-Each reset port is asynchronous and acts on its own domain only. R is the first rising edge of the domain's clock at which the reset pin is sampled high. SRAM contents survive every reset.
+Each reset port is asynchronous and acts on its own domain only. A is the first rising edge of the domain's clock at which the reset pin is sampled low, and R the first after it at which the pin is sampled high. SRAM contents survive every reset.
 
 .. list-table::
    :header-rows: 1
@@ -495,11 +497,11 @@ Each reset port is asynchronous and acts on its own domain only. R is the first 
    * - Reset
      - Effect and first accepted transfer
    * - ``rst_core_n``
-     - Core registers return to their reset values, a running chirp stops, the DAC buses drive 0 and ``mark_start`` is low from the first edge at which the reset is seen. The core half of each link is reset by the link handshake, and an outstanding split access on the core link returns aborted. A trigger captured at edge R + 3 or later is accepted, one captured at R + 2 or earlier is ignored. Ring accesses to the core domain whose byte 0 is captured 16 ring cycles or more after ``rst_core_n`` rises are accepted.
+     - Core registers return to their reset values and a running chirp stops at edge A + 3, from which the DAC buses drive 0 and ``mark_start`` is low. The core half of each link is reset by the link handshake, and an outstanding split access on the core link returns aborted. A trigger captured from edge A to R + 2 is ignored and sets no flag, and one captured at R + 3 or later is accepted. Ring accesses to the core domain whose byte 0 is captured 16 ring cycles or more after ``rst_core_n`` rises are accepted.
    * - ``rst_mon_n``
      - Monitor registers return to their reset values, the bias words hold 0x8000 with no strobe, samples are dropped and a trace capture stops. An outstanding split access on the monitor link returns aborted. Samples captured at edge R + 2 or later are used. Ring accesses to the monitor domain whose byte 0 is captured 16 ring cycles or more after ``rst_mon_n`` rises are accepted.
    * - ``rst_ring_n``
-     - Ring registers return to their reset values, both links are reset, outstanding split accesses are forgotten and ``ring_out_frame`` is low. Nothing is acted on or forwarded until ``ring_in_frame`` has been captured low at edge R + 2 or later, so the first frame acted on and forwarded has its byte 0 captured at edge R + 3 or later. Accesses to the core and monitor domains whose byte 0 is captured at edge R + 16 or later are accepted, and earlier ones may return busy. Core and monitor registers keep their values.
+     - Ring registers return to their reset values at edge A + 2, from which ``ring_out_frame`` is low, both links are reset and outstanding split accesses are forgotten. A frame whose eighth byte is captured at edge A or earlier is acted on, and its status byte leaves only if it is launched before A + 2. One whose eighth byte is captured at A + 1 or later is not acted on. Nothing is acted on or forwarded until ``ring_in_frame`` has been captured low at edge R + 2 or later, so the first frame acted on and forwarded has its byte 0 captured at edge R + 3 or later. Accesses to the core and monitor domains whose byte 0 is captured at edge R + 16 or later are accepted, and earlier ones may return busy. Core and monitor registers keep their values.
 
 A reset of one domain alone may be as short as one edge of its clock, and resets may follow one another at any spacing. The link reset then completes after the last of them, and words queued on a link before its reset are dropped, never taken late or twice. Resets of the ring domain and of the core or monitor domain that are held at the same time must stay held together for at least 24 ring cycles, as they are at power-up. Lancelet-DDS plan, section Crossings, gives the link handshake and the derivation of these figures (release 1.2; in releases 1.0 and 1.1 two monitor resets shorter than four clk_mon cycles could leave the monitor link out of step, finding R5-6).
 

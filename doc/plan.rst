@@ -39,8 +39,8 @@ Number formats
      - 16 bits, two's complement
      - 2^-18 turn, added to the Q phase word
    * - Sine y
-     - 16 bits, two's complement
-     - -32767 to 32767 for -1 to 1
+     - 17 bits, two's complement
+     - -32767 to 32767 for -1 to 1 with the specified table, -65408 to 65408 for any table word
    * - Amplitude A
      - 16 bits, unsigned
      - A / 65536
@@ -125,7 +125,7 @@ Spur budget
 
 Spurs are judged in the bit-true model on the optical field, sin(pi/2 code/511) of each DAC word, and not on the DAC words themselves. The arcsine words of a tone carry a large third harmonic by design (about -51 dBc at amplitude 0.25), which the modulator's sine transfer removes. The model takes a tone or chirp at field amplitude 0.2 of full scale or more, applies a Blackman-Harris window over a whole number of periods, and requires every spur below -60 dBc relative to the carrier. Tones are judged on each arm and on I + jQ. A chirp is judged after dechirping by its exact phase, so that its carrier falls into one bin, as the receiver sees it.
 
-A tone whose period is a whole number of samples concentrates the 10-bit quantization error into a few bins (section 1.2.3 of the dissertation). In the model a period of 16 samples gives -46 dBc at field 0.2 and -57 dBc at 0.7, and periods up to 1024 samples still miss -60 dBc at fields of 0.2 to 0.3. Tones with periods under 2048 samples are therefore reported and not held to -60 dBc. At field 0.2 the margin of the other tones is under 1 dB, set by quantization alone. The model's test set includes a period-16 tone, which is seen to fail the -60 dBc bar.
+A tone whose period is a whole number of samples concentrates the 10-bit quantization error into a few bins (section 1.2.3 of the dissertation). In the model a period of 16 samples gives -46 dBc at field 0.2 and -57 dBc at 0.7, and periods up to 1024 samples still miss -60 dBc at fields of 0.2 to 0.3. Tones with periods under 2048 samples are therefore reported and not held to -60 dBc. Tones whose period is a whole number of samples of 2048 or more are held to the bar and miss it at fields from 0.2 to about 0.26, because the quantization error of one period falls on a few harmonics near 2 pi times the crest code (about 405 at field 0.2). The worst seen is -57.4 dBc at field 0.205 and -58.9 dBc at field 0.2, and an exact arcsine rounded to 10 bits misses alike, so the miss is open. At field 0.2 the margin of the other tones is under 1 dB, set by quantization alone. The model's test set includes a period-16 tone, which is seen to fail the -60 dBc bar, and whole-period tones of 2048 samples and longer at several phases, of which those that miss are listed as expected failures.
 
 Core pipeline
 -------------
@@ -381,15 +381,15 @@ At the nominal clocks the monitor link is ready 47.5 ns (9.5 ring cycles) after 
 
 The last row is the worst case. A reset that is released while its link is still finishing the link reset of an earlier one can find its half in ``DRAIN``, and the half then owes a request, waits for the acknowledge of the earlier one to fall and runs a whole further cycle, two round trips more. The ring decides a posted or new split access's status, and pushes it, at the edge that captures byte 7, eight ring cycles after byte 0, so an access is accepted once the link is ready by then. The worst case, 22.5 ring cycles from the pin, thus needs byte 0 at 14.5 ring cycles, within the interface's 16, and a single reset of any width leaves a margin of at least 7.5 cycles.
 
-While a link is in reset the ring refuses accesses to it with busy, and an outstanding split access on it returns aborted. The ring flags a far domain's reset in the cycle in which it first reads the far request high, which is the cycle before its acknowledge follows. The acknowledge has no reset, so a far request that stayed high through a ring reset is not flagged again. Each split request carries a one-bit tag, so a result that belongs to a cancelled access is discarded.
+While a link is in reset the ring refuses accesses to it with busy, and an outstanding split access on it returns aborted. The ring flags a far domain's reset in ``RESET_FLAGS`` while it reads the far reset level high, and in the cycle in which it first reads the far request high, which is the cycle before its acknowledge follows. The acknowledge has no reset, so a far request that stayed high through a ring reset is not taken as a new reset, but the level flags every far domain that is still in reset after the ring reset. Each split request carries a one-bit tag, so a result that belongs to a cancelled access is discarded.
 
 
 Bias controller
 ---------------
 
-The monitor sees the power of the modulator's output, P = a^2 + b^2 + 2ab cos(phi), where a and b are the arm fields and phi is the IQ phase set by the third bias. Each bias word carries a square-wave dither of amplitude d_i and period 2^p_i clk_mon cycles, r_i = +1 while bit p_i - 1 of the free-running cycle count is 0 and -1 otherwise. The dithered word is W_i + r_i d_i, limited as given below.
+The monitor sees the power of the modulator's output, P = a^2 + b^2 + 2ab cos(phi), where a and b are the arm fields and phi is the IQ phase set by the third bias. Each bias word carries a square-wave dither of amplitude d_i and period 2^p_i clk_mon cycles, r_i = +1 while bit p_i - 1 of the free-running cycle count is 0 and -1 otherwise. The dithered word is W_i + r_i d_i, limited as given below. The cycle count is 0 in reset and steps at every clk_mon edge from R + 2 (R as in the interface, section Resets), so the bias words launched at edge R + 2 + n carry the dither of count n.
 
-The lock-ins accumulate the raw sample x (0 to 4095) signed by their references, delayed by D = ``REFERENCE_DELAY`` cycles to match the loop's latency. With L the number of clk_mon cycles from the edge that launches a bias word to the edge that captures the first ADC sample showing it, the right delay is D = L + 1.
+The lock-ins accumulate the raw sample x (0 to 4095) signed by their references, delayed by D = ``REFERENCE_DELAY`` cycles to match the loop's latency. The sample captured at edge R + 1 + n is summed with count n, under the references of count n - D. With L the number of clk_mon cycles from the edge that launches a bias word to the edge that captures the first ADC sample showing it, the right delay is D = L + 1.
 
 * loop 0: r_0(t - D)
 * loop 1: r_1(t - D)
@@ -402,7 +402,7 @@ The sums run over a window of 2^w cycles aligned to the cycle count, which must 
     S_i = clamp(S_i + (e_i >> ki), 256 d_i, 256 (65535 - d_i))
     W_i = clamp((S_i >> 8) + (e_i >> kp), d_i, 65535 - d_i)
 
-S_i is the 24-bit integrator with eight fraction bits, and W_i takes the updated S_i. A shift of 31 still leaves -1 for a negative error, so the reset gains nudge an enabled loop very slowly. A write to ``BIASi`` sets W_i and S_i = 256 W_i, and a write on either edge of the loop's update cancels that update, so the written word holds until the next window. The word on the pins is clamp(W_i, d_i, 65535 - d_i) + r_i d_i, so neither a write near a rail nor a larger dither amplitude can wrap it.
+S_i is the 24-bit integrator with eight fraction bits, and W_i takes the updated S_i. The window's last edge e is the edge at which the count reaches a multiple of 2^w. S_i is updated at e + 2 and W_i at e + 3, and the updated word is launched at e + 4. The first window after a monitor reset updates nothing. A shift of 31 still leaves -1 for a negative error, so the reset gains nudge an enabled loop very slowly. A write to ``BIASi`` sets W_i and S_i = 256 W_i, and a write on either edge of the loop's update cancels that update, so the written word holds until the next window. The word on the pins is clamp(W_i, d_i, 65535 - d_i) + r_i d_i, so neither a write near a rail nor a larger dither amplitude can wrap it.
 
 Trace buffers
 -------------
@@ -410,7 +410,7 @@ Trace buffers
 The four trace macros record, once armed and started by ``TRACE_CONTROL`` or by the synchronized chirp start:
 
 * buffer 0: raw samples, four to a word, {n[15:0], x(n+3), x(n+2), x(n+1), x(n)} with n the sample count since the start
-* buffers 1 to 3: one word per window of loop 0 to 2, {e_i saturated to 24 bits, S_i, W_i}
+* buffers 1 to 3: one word per window of loop 0 to 2, {e_i saturated to 24 bits, S_i, W_i}, with S_i and W_i as they stand after the window's update
 
 Each buffer stops when it holds 256 words, and the capture is done when all four have stopped. Disarming stops a running capture. The end of a capture sets done even in the cycle of a ``TRACE_CONTROL`` write, and a write that keeps armed set lets a chirp start in its own cycle through (release 1.1, see the interface, Writes that meet an event).
 

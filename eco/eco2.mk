@@ -97,8 +97,8 @@ ECO2_VIEWS := $(ECO2_DIR)/views
 eco2-views: $(ECO2_RESULTS)/final.gds ## hand-off views of the second ECO's layout
 	@$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO2_RESULTS) VIEWS_DIR=$(ECO2_VIEWS)
 
-eco2-views-commit: $(ECO2_RESULTS)/final.gds ## copy the second ECO's committed views and routed schedule into views/
-	@$(MAKE) --no-print-directory views-commit VIEWS_FROM=$(ECO2_RESULTS) VIEWS_DIR=$(ECO2_VIEWS) VIEWS_COMMIT_DIR=views \
+eco2-views-commit: $(ECO2_RESULTS)/final.gds ## copy the second ECO's committed views and routed schedule into views/1.2
+	@$(MAKE) --no-print-directory views-commit VIEWS_FROM=$(ECO2_RESULTS) VIEWS_DIR=$(ECO2_VIEWS) VIEWS_COMMIT_DIR=views/1.2 \
 		$(ECO2_CHECK_VARS)
 
 eco2-check-views: ## check the second ECO's views without building them

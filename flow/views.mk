@@ -78,15 +78,24 @@ $(VIEWS_DIR)/$(DESIGN_TOP).spef: $(VIEWS_RUN)/layout.sha256
 # The mode's SDC is read once on the routed layout at SS to find the register that the sign-off
 # procedures take as each clock's reference. The flattened SDC names those registers instead, and
 # holds every project file that the mode sources, so it reads with nothing else beside the netlist.
+# VIEW_SDC_FILES_MODE lists the files that sign-off times the mode with, in its order, and the flattened
+# SDC holds them all. Without it the mode has constraints/MODE.sdc alone.
 VIEW_EDGES = $(VIEWS_RUN)/$(1)_edges.txt
 VIEW_SDC = $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).sdc
+VIEW_SDC_FILES = $(or $(VIEW_SDC_FILES_$(1)),constraints/$(1).sdc)
 VIEW_EDGES_ENV = VIEW=edges SDC_FILE=constraints/$(1).sdc LIB_FILES="$(VIEW_LIB_FILES_ss)"
 
 $(eval $(call view_session,edges_func,$(call VIEW_EDGES,func),constraints/func.sdc $(SDC_FILES),$(call VIEW_EDGES_ENV,func),$(RAW_LEF)))
 $(eval $(call view_session,edges_shift,$(call VIEW_EDGES,shift),constraints/shift.sdc $(SDC_FILES),$(call VIEW_EDGES_ENV,shift),$(call VIEW_EDGES,func)))
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(SDC_FILES) $(VIEWS_RUN)/%_edges.txt scripts/views.py
-	$(VIEWS_TOOL) flatten $< $@ --edges $(VIEWS_RUN)/$*_edges.txt --corner SS --header "$(VIEW_HEADER)"
+# The file list is expanded when the rule is used, so a release's make file may set it after this one.
+.SECONDEXPANSION:
+define view_sdc
+$(call VIEW_SDC,$(1)): $$$$(call VIEW_SDC_FILES,$(1)) $(SDC_FILES) $(call VIEW_EDGES,$(1)) scripts/views.py
+	$$(VIEWS_TOOL) flatten $$(call VIEW_SDC_FILES,$(1)) $$@ --edges $(call VIEW_EDGES,$(1)) --corner SS \
+		--header "$$(VIEW_HEADER)"
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
 
 # The timing models are written from a copy without the boundary's driving cell, so that no arc of the
 # clock ports carries that driver's delay. The top times its own drivers.
@@ -119,28 +128,34 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds _nofill.gds .v _nofill.
 # Read-back check
 # Each view is read back by the open tools, in a folder of its own, and held to the floorplan's pin
 # sides, the supply layer and the obstructions, the ports of the netlist, the arcs of every port and
-# the clocks of each mode.
+# the clocks of each mode. VIEWS_SIGNOFF_CONFIG may name the sign-off configuration, and each mode's
+# flattened SDC must then hold every command of the SDC files that it lists for the mode.
 CHECK_VIEWS = python3 scripts/check_views.py --top $(DESIGN_TOP) --modes $(VIEW_MODES) \
 	--tech-lef $(TECH_LEF_FILE) --lib $(LAYOUT_SLOW_LIB_FILES) $(MACRO_LIB_FILES) --fill-cells $(FILL_CELLS)
 check_views = $(CHECK_VIEWS) --corners $(2) --work $(VIEWS_RUN)/$(3) $(4) $(1)
+VIEWS_SIGNOFF_CONFIG ?=
+VIEWS_CHECK_OPTIONS = --keepout-from $(VIEWS_FROM)/final.def \
+	$(if $(VIEWS_SIGNOFF_CONFIG),--signoff-config $(VIEWS_SIGNOFF_CONFIG))
 
 .PHONY: views check-views check-views-case views-commit
 views: $(VIEW_FILES) ## hand-off views of the routed block: GDS, netlist, SPEF, SDC, LEF, Liberty
-	$(call check_views,$(VIEWS_DIR),$(VIEW_CORNERS),check,--keepout-from $(VIEWS_FROM)/final.def)
+	$(call check_views,$(VIEWS_DIR),$(VIEW_CORNERS),check,$(VIEWS_CHECK_OPTIONS))
 
 check-views: ## check the hand-off views without building them
-	$(call check_views,$(VIEWS_DIR),$(VIEW_CORNERS),check,--keepout-from $(VIEWS_FROM)/final.def)
+	$(call check_views,$(VIEWS_DIR),$(VIEW_CORNERS),check,$(VIEWS_CHECK_OPTIONS))
 
 # The bad set is a small block with one pin off its edge, one port without arcs, one port missing from
-# a model and a mode without its clock. The check must refuse exactly those. Its layouts are drawn by
-# the case's own script, into the run folder.
+# a model, a mode without its clock and a functional SDC without the bound that its sign-off
+# configuration adds. The check must refuse exactly those. Its layouts are drawn by the case's own
+# script, into the run folder.
 VIEWS_CASE := tests/cases/bad_views
 VIEWS_CASE_RUN := $(VIEWS_RUN)/case
 check-views-case: ## the views check fails on tests/cases/bad_views
 	@rm -rf $(VIEWS_CASE_RUN) && mkdir -p $(VIEWS_CASE_RUN)
 	@cp $(VIEWS_CASE)/lancelet* $(VIEWS_CASE_RUN)/
 	@python3 $(VIEWS_CASE)/draw_gds.py $(VIEWS_CASE_RUN)
-	@$(call check_views,$(VIEWS_CASE_RUN),tt,case_check) > $(VIEWS_RUN)/case.log; status=$$?; \
+	@$(call check_views,$(VIEWS_CASE_RUN),tt,case_check,--signoff-config $(VIEWS_CASE)/signoff.toml) \
+		> $(VIEWS_RUN)/case.log; status=$$?; \
 	if [ $$status -ne 1 ]; then cat $(VIEWS_RUN)/case.log; echo "bad views not refused (exit $$status)"; exit 1; fi; \
 	if ! grep '^FAIL' $(VIEWS_RUN)/case.log | diff $(VIEWS_CASE)/expected.txt -; then \
 		echo "bad views refused for another reason"; exit 1; fi; \

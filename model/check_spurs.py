@@ -74,6 +74,59 @@ def check_short_period_tone(results):
                  f"to {levels[best]:.1f} dBc at {best:.2f}")
 
 
+# period in samples, P0, AMPLITUDE, listed miss
+WHOLE_PERIOD_TONES = [
+    (2048, 0x000FC00000, 13107, True),
+    (2048, 0x962DB13031, 13107, False),
+    (2048, PHASE, 13107, False),
+    (2050, 0xE40741C7A8, 13107, True),
+    (2050, PHASE, 13107, False),
+    (2052, 0x529784CAA0, 13107, True),
+    (2052, 0xE40741C7A8, 13107, False),
+    (2080, 0x36B5DA1585, 13107, True),
+    (2080, PHASE, 13107, False),
+    (2200, 0x962DB13031, 13107, True),
+    (2200, PHASE, 13107, False),
+    (2576, 0xDA952E5BBB, 13107, True),
+    (3000, 0x962DB13031, 13107, False),
+    (3000, 0xE40741C7A8, 13107, False),
+    (3000, PHASE, 13107, False),
+    (4096, 0x0000000000, 13107, False),
+    (4096, PHASE, 13107, False),
+    (2068, 0xD1D3B4E804, 13427, True),
+]
+WHOLE_PERIODS = 8
+
+
+def whole_period_profile(period, p0, amplitude):
+    return core.Profile(f0=round(2 ** 40 / period), p0=p0, amplitude=amplitude,
+                        slopes=[0], lengths=[WHOLE_PERIODS * period])
+
+
+def check_whole_period_tones(results):
+    """Tones of 2048 samples and longer whose period is a whole number of samples."""
+    # The listed tones miss -60 dBc because the 10-bit quantization error of a whole
+    # period falls on a few harmonics near 2 pi times the crest code. They are kept as
+    # expected failures, so a listed tone that meets the bar fails the run as well.
+    worst = {}
+    for period, p0, amplitude, listed in WHOLE_PERIOD_TONES:
+        profile = whole_period_profile(period, p0, amplitude)
+        (level, spur_bin), _ = tone_spurs(profile, WHOLE_PERIODS)
+        name = f"tone of period {period} samples at field {amplitude / 65536:.3f}, P0 0x{p0:010X}"
+        detail = (f"worst spur {level:.2f} dBc at bin {spur_bin} (harmonic {spur_bin / WHOLE_PERIODS:g}), "
+                  f"ideal 10-bit quantizer {ideal_quantizer_spur(profile, WHOLE_PERIODS):.2f} dBc")
+        if listed:
+            results.expected_failure(f"{name} misses -60 dBc", level >= LIMIT, detail)
+        else:
+            results.check(name, level < LIMIT, detail)
+        if amplitude not in worst or level > worst[amplitude][0]:
+            worst[amplitude] = (level, period, p0, spur_bin)
+
+    for amplitude, (level, period, p0, spur_bin) in sorted(worst.items()):
+        results.note(f"worst at AMPLITUDE {amplitude}: {level:.2f} dBc, period {period}, "
+                     f"P0 0x{p0:010X}, bin {spur_bin}")
+
+
 def check_dac_word_harmonic(results):
     """The DAC words themselves carry the predistortion's third harmonic."""
     for field, expected in ((0.25, -51.0), (0.95, -22.5)):

@@ -22,6 +22,7 @@ STEPS = [
     ("Trigger timing", check_core.check_timing),
     ("Spurs on the optical field", check_spurs.check_tones),
     ("Short-period tone", check_spurs.check_short_period_tone),
+    ("Whole-period tones", check_spurs.check_whole_period_tones),
     ("DAC words", check_spurs.check_dac_word_harmonic),
     ("Chirp", check_spurs.check_chirp),
     ("Bias lock", check_bias.check_lock),

@@ -4,6 +4,7 @@ import argparse
 import re
 import subprocess
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
@@ -20,11 +21,26 @@ SESSION_MINUTES = 20
 LAYOUT_READER = ["openroad", "-no_init", "-no_splash", "-exit"]
 TIMER = ["sta", "-no_init", "-no_splash", "-exit"]
 
+# OpenSTA on its own prints "Warning 349: ...", and inside OpenROAD "[WARNING STA-0349] ...".
+TOOL_MESSAGE = re.compile(r"^(Warning|Error) \d+:|\[(WARNING|ERROR)\b")
+
 MODULE_LINE = re.compile(r"^\s*module\s+(\S+?)\s*[(;]")
 PORT_LINE = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(.+?);")
 INSTANCE_START = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 NOT_CELLS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
 CASE_LINE = re.compile(r"^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]}]+?)\}?\s*\]")
+
+# What the flattening changes in the signed-off files
+# The source of the sign-off procedures becomes a block of reference registers, one for each clock, each
+# call of at_mean_arrival becomes a look-up in that block, and the file begins by saying the clock trees
+# are built. Nothing else may differ.
+SIGNOFF_PROCEDURES = "source /opt/signoff/sdc.tcl"
+REFERENCE_START = "set reference_edge [dict create]"
+REFERENCE_ENTRY = re.compile(r"dict set reference_edge (\S+) \[list -clock \1 -reference_pin \[get_pins \{[^{}]+\}\]\]")
+SIGNOFF_CALL = re.compile(r"\[at_mean_arrival ([^\s\]]+)\]")
+SIGNOFF_CALL_FLATTENED = r"[dict get $reference_edge \1]"
+TREES_BUILT = "set ::clock_tree_built 1"
+SOURCE_COMMAND = re.compile(r"source\s+(\S+)")
 
 
 class Failures:
@@ -370,8 +386,159 @@ def check_liberty(args, views, ports, held, fail):
     return clock_ports
 
 
+# Signed-off SDC files
+class SdcError(Exception):
+    pass
+
+
+def signed_off_modes(path, parents=()):
+    """The SDC files of each mode, from the sign-off configuration and the files that it includes."""
+    if path.resolve() in parents:
+        raise SdcError(f"{path} includes itself")
+    try:
+        config = tomllib.loads(path.read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise SdcError(f"{path} not read: {error}") from None
+    modes = {}
+    included = config.get("include", [])
+    entries = []
+    for other in [included] if isinstance(included, str) else included:
+        entries += signed_off_modes(Path(other), (*parents, path.resolve())).items()
+    for entry in config.get("mode", []):
+        name, files = (entry.get("name"), entry.get("sdc")) if isinstance(entry, dict) else (None, None)
+        files = [files] if isinstance(files, str) else files
+        if not isinstance(name, str) or not files or not all(isinstance(file, str) for file in files):
+            raise SdcError(f"{path}: a mode without a name or SDC files: {entry}")
+        if any("$" in file for file in files):
+            raise SdcError(f"{path}: mode {name} names its SDC files through variables: {' '.join(files)}")
+        entries.append((name, files))
+    modes = dict(entries)
+    if len(modes) != len(entries):
+        raise SdcError(f"{path}: a mode is given twice")
+    return modes
+
+
+def is_open(text):
+    """Whether a Tcl command goes on past the end of the text, in a brace, bracket, quote or line continuation."""
+    braces, brackets, quoted, escaped = 0, 0, False, False
+    for char in text:
+        if escaped:
+            escaped = False
+        elif char == "\\":
+            escaped = True
+        elif braces:
+            braces += {"{": 1, "}": -1}.get(char, 0)
+        elif char == '"':
+            quoted = not quoted
+        elif char == "{" and not quoted:
+            braces = 1
+        elif char == "[":
+            brackets += 1
+        elif char == "]" and brackets:
+            brackets -= 1
+    return escaped or braces > 0 or brackets > 0 or quoted
+
+
+def tcl_commands(path, shown):
+    """Each complete command of a Tcl file with its first and last line. Comments between commands are left
+    out, and those inside a command's braces are kept."""
+    commands, lines, first = [], [], None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.rstrip()
+        if not lines and (not line or line.lstrip().startswith("#")):
+            continue
+        if not lines:
+            first = number
+        lines.append(line)
+        text = "\n".join(lines)
+        if not is_open(text):
+            commands.append((first, number, text))
+            lines = []
+    if lines:
+        raise SdcError(f"{shown} ends inside the command of line {first}")
+    return commands
+
+
+def shown_command(text):
+    return " ".join(line.strip() for line in text.splitlines() if not line.lstrip().startswith("#"))
+
+
+def signed_off_commands(shown, parents=frozenset()):
+    """The commands that a signed-off file gives, with the project files that it sources in their place,
+    as the flattened SDC must hold them."""
+    path = Path(shown)
+    if not path.is_file():
+        raise SdcError(f"{shown} does not exist")
+    if path.resolve() in parents:
+        raise SdcError(f"{shown} sources itself")
+    items = []
+    for first, last, text in tcl_commands(path, shown):
+        where = f"{shown}:{first}" if first == last else f"{shown}:{first}-{last}"
+        if text.strip() == SIGNOFF_PROCEDURES:
+            items.append(("reference", text.strip(), where, 0))
+            continue
+        match = SOURCE_COMMAND.fullmatch(text.strip())
+        if match and Path(match.group(1)).is_absolute():
+            raise SdcError(f"{where} sources {match.group(1)}, which the flattened SDC cannot hold")
+        if match:
+            items += signed_off_commands(match.group(1), parents | {path.resolve()})
+            continue
+        calls = len(SIGNOFF_CALL.findall(text))
+        items.append(("command", SIGNOFF_CALL.sub(SIGNOFF_CALL_FLATTENED, text), where, calls))
+    return items
+
+
+def check_signed_off(mode, files, path, fail):
+    """Holds the flattened SDC to the signed-off files, command by command and in their order."""
+    expected = []
+    for shown in files:
+        expected += signed_off_commands(shown)
+    if not any(kind == "command" for kind, _, _, _ in expected):
+        raise SdcError(f"the SDC files {' '.join(files)} hold no command")
+    flattened = tcl_commands(path, path.name)
+
+    # The clock trees line may only open the file.
+    position = 1 if flattened and flattened[0][2] == TREES_BUILT else 0
+    used = set(range(position))
+    found, references = 0, 0
+    for kind, text, where, _ in expected:
+        if kind == "reference":
+            start = next((index for index in range(position, len(flattened))
+                          if flattened[index][2] == REFERENCE_START), None)
+            if start is None:
+                fail(f"sdc {mode}: lacks the reference registers that stand for {where} {text}")
+                continue
+            end, clocks = start + 1, []
+            while end < len(flattened) and REFERENCE_ENTRY.fullmatch(flattened[end][2]):
+                clocks.append(REFERENCE_ENTRY.fullmatch(flattened[end][2]).group(1))
+                end += 1
+            if not clocks or len(set(clocks)) != len(clocks):
+                fail(f"sdc {mode}: line {flattened[start][0]} opens a block of reference registers without one "
+                     f"register for each of its clocks")
+            used.update(range(start, end))
+            position, references = end, references + 1
+            continue
+        index = next((index for index in range(position, len(flattened)) if flattened[index][2] == text), None)
+        if index is not None:
+            used.add(index)
+            position, found = index + 1, found + 1
+            continue
+        earlier = next((index for index in range(position) if index not in used and flattened[index][2] == text), None)
+        if earlier is None:
+            fail(f"sdc {mode}: lacks {where} {shown_command(text)}")
+        else:
+            fail(f"sdc {mode}: holds {where} out of order, at line {flattened[earlier][0]}")
+            used.add(earlier)
+    for index, (first, _, text) in enumerate(flattened):
+        if index not in used:
+            fail(f"sdc {mode}: line {first} is in none of the signed-off files: {shown_command(text)}")
+    calls = sum(count for _, _, _, count in expected)
+    print(f"note  sdc {mode}: {found} commands of {' '.join(files)} found in their order (reference blocks "
+          f"{references}, at_mean_arrival calls {calls})")
+
+
 # SDC
-def check_sdc(args, views, ports, clock_ports, fail):
+def check_sdc(args, views, ports, clock_ports, signed_off, fail):
     for index, mode in enumerate(args.modes):
         path = views[f"sdc {mode}"]
         text = path.read_text()
@@ -380,6 +547,13 @@ def check_sdc(args, views, ports, clock_ports, fail):
                 fail(f"sdc {mode}: line {number} sources another file")
             if "/opt/signoff" in line or "at_mean_arrival" in line or "mean_clock_arrival" in line:
                 fail(f"sdc {mode}: line {number} still needs the sign-off procedures")
+        if signed_off is not None and mode not in signed_off:
+            fail(f"sdc {mode}: the sign-off configuration has no mode {mode}")
+        elif signed_off is not None:
+            try:
+                check_signed_off(mode, signed_off[mode], path, fail)
+            except SdcError as error:
+                fail(f"sdc {mode}: {error}")
 
         spef = SPEF_STEP.format(spef=views["spef"].resolve()) if index == 0 else ""
         script = SDC_SESSION.format(libs=tcl_list(args.lib), netlist=views["netlist nofill"].resolve(), top=args.top,
@@ -394,10 +568,10 @@ def check_sdc(args, views, ports, clock_ports, fail):
             if line in ("sdc-end", "spef-end"):
                 section = None
                 continue
-            if section == "sdc" and ("[WARNING" in line or "[ERROR" in line or line.startswith("error\t")):
+            if section == "sdc" and (TOOL_MESSAGE.search(line) or line.startswith("error\t")):
                 fail(f"sdc {mode}: {line.strip()}")
             if section == "spef":
-                if "[WARNING" in line or "[ERROR" in line:
+                if TOOL_MESSAGE.search(line):
                     fail(f"spef: {line.strip()}")
                 if line.startswith("unannotated\t"):
                     _, pin, loads = fields(line, 3)
@@ -505,6 +679,18 @@ def check_command(args):
     if fail.messages:
         return 1
 
+    # Modes of the sign-off configuration
+    signed_off = None
+    if args.signoff_config:
+        try:
+            signed_off = signed_off_modes(Path(args.signoff_config))
+        except SdcError as error:
+            fail(f"signoff config: {error}")
+            return 1
+        if sorted(signed_off) != sorted(args.modes):
+            fail(f"signoff config: {args.signoff_config} signs off the modes {' '.join(sorted(signed_off)) or 'none'}, "
+                 f"the views have {' '.join(args.modes)}")
+
     # Netlists
     ports = netlist_ports(views["netlist nofill"], top)
     if not ports:
@@ -535,7 +721,7 @@ def check_command(args):
     try:
         size = check_lef(args, views, ports, fail)
         clock_ports = check_liberty(args, views, ports, held, fail)
-        check_sdc(args, views, ports, clock_ports, fail)
+        check_sdc(args, views, ports, clock_ports, signed_off, fail)
     except (RuntimeError, ValueError) as error:
         fail(str(error))
         return 1
@@ -544,8 +730,10 @@ def check_command(args):
     if fail.messages:
         return 1
     models = len(args.modes) * len(args.corners)
+    held_commands = ", each with every command of its signed-off files" if signed_off is not None else ""
     print(f"PASS  {top}: {len(ports)} ports on their edges in the LEF and GDS, with arcs in {models} models, "
-          f"{len(args.modes)} SDCs read on the netlist with SPEF, {fill_full} fill cells left out of the copies")
+          f"{len(args.modes)} SDCs read on the netlist with SPEF{held_commands}, {fill_full} fill cells left out of "
+          f"the copies")
     return 0
 
 
@@ -560,6 +748,8 @@ def main():
     parser.add_argument("--fill-cells", nargs="+", required=True)
     parser.add_argument("--work", required=True, help="folder for the tools' scripts and logs")
     parser.add_argument("--keepout-from", help="routed DEF whose routing blockages the abstract must leave open")
+    parser.add_argument("--signoff-config", help="sign-off configuration whose SDC files each mode's flattened SDC "
+                        "must hold, command by command")
     args = parser.parse_args()
     return check_command(args)
 

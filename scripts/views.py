@@ -89,8 +89,10 @@ def flatten_command(args):
     edges = None
     if args.edges:
         edges = reference_block(read_edges(args.edges), args.corner)
+    lines = []
     try:
-        lines = flatten(project / args.sdc, args.sdc, project, args.drop, edges, frozenset())
+        for sdc in args.sdc:
+            lines += flatten(project / sdc, sdc, project, args.drop, edges, frozenset())
     except (ViewError, ValueError) as error:
         print(f"FAIL  {error}")
         return 1
@@ -98,7 +100,7 @@ def flatten_command(args):
     text = "".join(lines)
     for name in HELPER_NAMES:
         if name in text:
-            print(f"FAIL  {args.sdc} still calls {name}, which the flattened file cannot define")
+            print(f"FAIL  {' '.join(args.sdc)} still calls {name}, which the flattened file cannot define")
             return 1
 
     prologue = ""
@@ -267,8 +269,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
-    sub = commands.add_parser("flatten", help="write an SDC with the project files that it sources put inline")
-    sub.add_argument("sdc", help="the mode's SDC, relative to the project")
+    sub = commands.add_parser("flatten", help="write one SDC of the mode's SDC files, with the project files that they "
+                              "source put inline")
+    sub.add_argument("sdc", nargs="+", help="the mode's SDC files in the order that sign-off reads them, relative to "
+                     "the project")
     sub.add_argument("output")
     sub.add_argument("--project", default=".", help="folder that the SDC's source paths count from")
     sub.add_argument("--drop", action="append", default=[], help="leave out lines that begin with this command")

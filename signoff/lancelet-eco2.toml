@@ -134,19 +134,19 @@ reason = "the ring sends the core link only writes, register reads and table acc
 
 # Hand-off views, each proved equal to the one that make views rebuilds from the layout
 [[rebuilt]]
-committed = "views/lancelet.lef"
+committed = "views/1.2/lancelet.lef"
 built = "build/eco2/views/lancelet.lef"
 
 [[rebuilt]]
-committed = "views/lancelet_func_ss.lib"
+committed = "views/1.2/lancelet_func_ss.lib"
 built = "build/eco2/views/lancelet_func_ss.lib"
 
 [[rebuilt]]
-committed = "views/lancelet_func_tt.lib"
+committed = "views/1.2/lancelet_func_tt.lib"
 built = "build/eco2/views/lancelet_func_tt.lib"
 
 [[rebuilt]]
-committed = "views/lancelet_func_ff.lib"
+committed = "views/1.2/lancelet_func_ff.lib"
 built = "build/eco2/views/lancelet_func_ff.lib"
 
 # Faults planted in the patched sources, each of which the bench must refuse

@@ -2,7 +2,8 @@
 ROOT  := $(abspath ../..)
 LANES ?= 4
 BUILD ?= $(ROOT)/build/core/lanes_$(LANES)
-RTL   := $(addprefix $(ROOT)/rtl/,lancelet_core_regs.sv lancelet_sequencer.sv lancelet_reset_sync.sv \
+RTL_DIR ?= $(ROOT)/rtl
+RTL   := $(addprefix $(RTL_DIR)/,lancelet_core_regs.sv lancelet_sequencer.sv lancelet_reset_sync.sv \
          lancelet_clock_gate.sv)
 MODELS := ICGx1_ASAP7_75t_R.v
 

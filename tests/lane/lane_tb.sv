@@ -135,7 +135,6 @@ module lane_tb #(
     entry = quarter_sine[folded[15:8]];
     m = table_value(entry) + ((table_slope(entry) * int'(folded[7:0])) >>> 8);
     y = x[17] ? -m : m;
-    y = int'(signed'(16'(y)));
     z = (longint'(y) * longint'(k)) >>> 15;
     w = int'(z) + int'(signed'(o));
     if (w > 32767) w = 32767;
@@ -337,6 +336,38 @@ module lane_tb #(
     chirp_skew = 16'($urandom);
   endtask
 
+  // One phase word on entry 100 in both quadrant signs and at full scale, then every fraction of it
+  task automatic wide_chirp(int n);
+    chirp_f0 = '0;
+    chirp_p0 = 40'hD9_3C00_0000;
+    chirp_segments = 1;
+    for (int j = 0; j < 4; j++) begin
+      chirp_slope[j] = '0;
+      chirp_length[j] = 16;
+    end
+    chirp_scale_i = 16'h4000;
+    chirp_scale_q = 16'h4000;
+    chirp_offset_i = '0;
+    chirp_offset_q = '0;
+    chirp_skew = 16'h3647;
+    case (n)
+      0: chirp_skew = '0;
+      2: chirp_p0 = 40'h59_3C00_0000;
+      3: begin
+        chirp_scale_i = 16'hFFFE;
+        chirp_scale_q = 16'hFFFE;
+      end
+      4: begin
+        chirp_f0 = 40'h00_0040_0000;
+        chirp_p0 = 40'hD9_0000_0000;
+        chirp_length[0] = 256;
+        chirp_offset_i = 16'h2000;
+        chirp_offset_q = 16'hE000;
+      end
+      default: ;
+    endcase
+  endtask
+
   function automatic int chirp_cycles();
     return (chirp_samples() + LANES - 1) / LANES;
   endfunction
@@ -407,6 +438,9 @@ module lane_tb #(
     for (int j = 0; j < 4; j++) slope[j] = '0;
     for (int j = 0; j < 3; j++) bound[j] = '0;
     build_tables();
+    // The kit's SRAM model ORs a written word into the old one, so the word V = 30000, S = 20000 goes in
+    // with the first load and stays at entry 100 for the whole run
+    quarter_sine[100] = {16'd20000, 16'd30000};
 
     // reset
     step(6);
@@ -421,6 +455,24 @@ module lane_tb #(
     step(2);
     read_back();
     step(4);
+
+    // Entry 100 takes m to 48750 and y to -48750
+    for (int n = 0; n < 5; n++) begin
+      int worked_i [4] = '{273, 273, -273, 511};
+      wide_chirp(n);
+      edge0 = cycle + 3;
+      launch_chirp(edge0);
+      if (n < 4) begin
+        for (int t = 0; t < 16; t++) begin
+          if (expected_i[(edge0 + 18 + t / LANES) * LANES + t % LANES] != worked_i[n]) begin
+            errors++;
+            $display("ERROR wide chirp %0d sample %0d: model gives I %0d, worked out %0d", n, t,
+                     expected_i[(edge0 + 18 + t / LANES) * LANES + t % LANES], worked_i[n]);
+          end
+        end
+      end
+      wait_until(edge0 + chirp_cycles() + 20);
+    end
 
     // chirp of 131 samples, one segment; cosine of phase 0 gives a large first code
     random_chirp(1);

@@ -1,4 +1,5 @@
-// The testbench with the word order of both links checked in every run, read at the ends of their FIFOs
+// The testbench with the word order of both links checked in every run, read at the ends of their FIFOs, and
+// the arm scale of every lane held under each valid sample
 `timescale 1ns/1ps
 
 module lancelet_tb_order;
@@ -49,9 +50,20 @@ module lancelet_tb_order;
     .rd_data  (tb.dut.u_link_mon.u_rsp_fifo.rd_data)
   );
 
+  for (genvar lane = 0; lane < lancelet_tb_pkg::LANES; lane++) begin : gen_scale_hold
+    lancelet_tb_scale_hold #(.LANE(lane)) scale_hold (
+      .datapath_clk (tb.dut.gen_lane[lane].u_lane.datapath_clk),
+      .rst          (tb.dut.gen_lane[lane].u_lane.rst),
+      .valid_sum    (tb.dut.gen_lane[lane].u_lane.valid[12]),
+      .scale_i      (tb.dut.gen_lane[lane].u_lane.arm_scale_i),
+      .scale_q      (tb.dut.gen_lane[lane].u_lane.arm_scale_q)
+    );
+  end
+
   final begin
     $display("link order: %s; %s; %s; %s", core_requests.summary(), core_responses.summary(),
              monitor_requests.summary(), monitor_responses.summary());
+    $display("scale hold: %s", gen_scale_hold[0].scale_hold.summary());
   end
 
 endmodule
