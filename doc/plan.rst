@@ -159,7 +159,7 @@ The edges are numbered from the trigger's capture. Every stage is one register b
    * - 11 to 12
      - Multiply by K
    * - 13
-     - Arm offset add and saturation
+     - Arm offset add, the part of y beyond 16 bits (2 c K, with c = y[15] - y[16]), and saturation
    * - 14
      - Arcsine macros latch the address
    * - 15

@@ -57,7 +57,7 @@ The ECO stage
      - 0, 0
      - 0, 0
 
-The sign-off figures of release 1.3 are from a run of the command's frozen and slack checks (``--only frozen,slack``) on the ECO's layout during the change, not from the sign-off run recorded in ``runs/signoff.rst``. Hold at FF stays thin, 1.6 ps beyond the 8 ps hold uncertainty.
+The sign-off figures of release 1.3 were first read from a run of the command's frozen and slack checks (``--only frozen,slack``) during the change, and the sign-off run recorded in ``runs/signoff.rst`` gave the same. Hold at FF stays thin, 1.6 ps beyond the 8 ps hold uncertainty.
 
 Four runs led to this layout. The first took the reset with the wrong polarity (the synchronizer's stages hold the pin's level, so their inverted output is the reset itself), which ``make eco3-equiv`` refused on every field register; a simulation of the arm's nets on random register values found the cause. Without a repair the new paths missed setup by 31 ps, through the reset fanning out over an arm and the added loads on the register outputs of the products. A repair that could move cells moved one release cell by one site, which the frozen check refused, so the repair runs with every release cell locked.
 

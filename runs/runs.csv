@@ -30,3 +30,4 @@ trial-28,2026-12-21,3b432c4,501d60d,routed and GDS,83401,8.8,0.0,0,+16.7 SS / +5
 trial-29,2026-12-22,3b432c4,8fa0cb6,routed and GDS,83401,9.5,0.0,0,+15.0 SS / +4.3 FF,2 edges in the first route; 1 after the repair's reroute,0,14158,131.49x262.98,clk_core trunk from the east-edge root to a spine at the sinks' mean x and one branch buffer per band; register spread 20.9 ps at SS (34.5 in trial-28); insertion 310.8 ps; one edge over at the keep-out's south-west corner
 trial-30,2026-12-22,3b432c4,9b12c34,routed and GDS,83401,9.3,0.0,0,+15.7 SS / +3.2 FF,0 in the first route and after the repair's reroute,0,14134,131.49x262.98,trial-29 with a partial placement blockage in a 5 um strip west of the keep-out's halo (24% placed globally; emptied by legalization); sign-off slack check: setup +14.3 ps and hold +1.8 ps at FF; release layout
 eco1,2026-12-22,e4eb692 (patch on 3b432c4),8d42899,ECO on the routed trial-30 and GDS,82859,9.3,0.0,0,+15.7 SS / +3.2 FF,incremental (trial-30: 0),0,14137,131.49x262.98,first ECO (release 1.1): 27 cells added and 58 nets rerouted on the release database before fill; no release cell moved; synthesis count is the patched reference
+eco3,2026-12-23,5117525 (patch on 3b432c4),5117525,ECO on the routed release 1.2 and GDS,85278,11.3,0.0,0,+15.7 SS / +3.1 FF,incremental (trial-30: 0),0,14404,131.49x262.98,third ECO (release 1.3): 2381 cells added (652 of them by the setup repair of the new cells) and 3624 nets rerouted on the 1.2 database before fill; no release cell moved; sign-off slack check: setup +16.3 ps and hold +1.6 ps at FF; synthesis count is the patched reference

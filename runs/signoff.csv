@@ -50,3 +50,20 @@ lancelet-eco2,setup_slack_ns,0.014278
 lancelet-eco2,synth_cells,83675
 lancelet-eco2,timed_endpoints,66410
 lancelet-eco2,wire_length_um,636034
+lancelet-eco3,bench_chirps_end_ns,87765.8
+lancelet-eco3,bench_chirps_start_ns,81946.1
+lancelet-eco3,bench_samples_per_cycle,4
+lancelet-eco3,cell_area_um2,14404.5
+lancelet-eco3,core_area_um2,34579.2
+lancelet-eco3,die_area_um2,36302
+lancelet-eco3,excepted_endpoints,834
+lancelet-eco3,exceptions,7
+lancelet-eco3,hold_slack_ns,0.001551
+lancelet-eco3,max_delays_ns,8.17797
+lancelet-eco3,period_ns,0.677966
+lancelet-eco3,power_mw,120.233
+lancelet-eco3,sample_rate_gsps,5.9
+lancelet-eco3,setup_slack_ns,0.016292
+lancelet-eco3,synth_cells,85278
+lancelet-eco3,timed_endpoints,66666
+lancelet-eco3,wire_length_um,654351

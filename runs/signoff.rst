@@ -1,3 +1,75 @@
+Sign-off of release 1.3
+=======================
+
+The sign-off of release 1.3 ran from a clean clone of commit 5117525 beside the locked files, with an empty build folder inside the clone: ``make signoff``, then ``make signoff-release`` in the same clone. Commit 5117525 holds the ECO, the patched RTL and bench, the views and the records written before the run; the commits after it add this record, the figures of the README and ``runs/signoff.csv``, and change no input of the layouts, views or checks.
+
+``make signoff`` synthesized the release RTL and rebuilt the layouts of releases 1.0, 1.1 and 1.2, held them to their released DEFs (``make check-releases``: ``build/lancelet/pnr/results/final.def: OK``, ``build/eco1/layout/results/final.def: OK``, ``build/eco2/layout/results/final.def: OK``), patched and synthesized the 1.3 copy, synthesized one arm's gates, ran the third ECO's stage with the release's fill and final steps (``final.def`` sha256 2e878dde, as in the ECO's development) and its views, and then ran the sign-off command on release 1.3's layout in both modes at SS, TT and FF, with ``make link-order`` beside it and the CI rehearsal sharing the cores for its first 37 minutes. It took 84 minutes and gave SIGNOFF PASS:
+
+::
+
+   PASS  lancelet: 203 ports on their edges in the LEF and GDS, with arcs in 6 models, 2 SDCs read on the netlist with SPEF, each with every command of its signed-off files, 341087 fill cells left out of the copies
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 96 s
+   PASS  placement    4 of 4 items passed, 102 s
+   PASS  structure    6 of 6 items passed, 116 s
+   PASS  design       14 of 14 items passed, 167 s
+   PASS  grid         7 of 7 items passed, 246 s
+   PASS  frozen       7 of 7 items passed, 359 s
+   PASS  lvs          7 of 7 items passed, 534 s
+   PASS  crossings    8 of 8 items passed, 876 s
+   PASS  parasitics   3 of 3 items passed, 943 s
+   PASS  electrical   13 of 13 items passed, 943 s
+   PASS  corners      11 of 11 items passed, 946 s
+   PASS  slack        36 of 36 items passed, 946 s
+   PASS  exceptions   3 of 3 items passed, 1463 s
+   PASS  constrained  19 of 19 items passed, 1463 s
+   PASS  clocks       22 of 22 items passed, 1464 s
+   PASS  sdc          22 of 22 items passed, 1464 s
+   PASS  macros       11 of 11 items passed, 1545 s
+   PASS  bench        17 of 17 items passed, 1570 s
+   PASS  power        5 of 5 items passed, 1872 s
+   PASS  ir           2 of 2 items passed, 2071 s
+   PASS  coverage     7 of 7 items passed, 2182 s
+   PASS  routing      5 of 5 items passed, 2310 s
+   PASS  rtl          7 of 7 items passed, 2616 s
+   PASS  equiv        6 of 6 items passed, 2995 s
+   PASS  drc          3 of 3 items passed, 3366 s
+   PASS  gatesim      24 of 24 items passed, 3695 s
+   PASS  mutants      2 of 2 items passed, 3870 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 378 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lancelet-eco3: 31 passed; not applicable: antenna, levels, record
+
+The faults check caught all nine planted faults, the release 1.2 sine among them. Coverage is 100% of lines and 99.815% of branches, and the mutant check caught 29 of 30 (18 of 20 control), with the survivors 18, 97 and 102; mutant 21 of release 1.2 is set aside by the command's own rule. ``runs/signoff.csv`` holds the run's 17 figures: setup +16.3 ps at SS, hold +15.1 ps at SS and +1.6 ps at FF in ``func``, 120.2 mW on the workload, IR drop 1.71%, 2,381 cells added and 3,624 nets rerouted, 7 exceptions over 834 endpoints.
+
+The link proofs ran beside it, on their own cores, with a budget of 30 minutes each, on the link of release 1.2, which release 1.3 keeps:
+
+::
+
+   PASS  monitor_halves (monitor link, neither half clears while the other runs): proved, 224 s
+   PASS  core_halves (core link, neither half clears while the other runs): proved, 252 s
+   OPEN  monitor_order (monitor link, words taken only if pushed, once and in order): undecided within 1800 s, listed in signoff/pending
+   OPEN  core_order (core link, words taken only if pushed, once and in order): undecided within 1800 s, listed in signoff/pending
+   PASS  release_1_1 (release 1.1 link, which must be refused): counterexample at step 66, trace build/link_order/release_1_1/engine_0/trace.vcd, 267 s
+   PASS  joint_short (release 1.2 link with joint resets of any length, which must be refused): counterexample at step 69, trace build/link_order/joint_short/engine_0/trace.vcd, 280 s
+   PASS  monitor_reach (traffic on both links after resets of both domains, which must be reached): counterexample at step 78, trace build/link_order/monitor_reach/engine_0/trace.vcd, 109 s
+
+After the command, ``make eco3-checks eco3-equiv link-order-bench`` passed on the same layout: no router violation, unrouted net or global-route overflow, the clock, schedule and cell-share checks (insertion 313.2 ps, SLVT 7.58% of 98,577 instances, hold buffers 3.12%), the scan shift through all 16 chains (15,952 flops), the four-state reset check on the 1.3 RTL and the routed netlist, both equivalence jobs (``EQUIVALENT``, mode strict register by register, and mode replace), and the 12 bench runs with the order and scale checkers.
+
+``make signoff-release`` then ran the command at the release bars in the same clone, against the record that ``make signoff`` wrote, in 72 minutes:
+
+::
+
+   PASS  faults       9 of 9 items passed, 384 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lancelet-eco3: 32 passed; not applicable: antenna, levels
+
+Every other check passed as in the first run, with the same figures. The CI rehearsal (``.ci/run`` on a clean clone of commit 5117525, with no build folder, an empty HOME and only PATH) passed in 37 minutes while ``make signoff`` shared the cores.
+
 Sign-off of release 1.2
 =======================
 
