@@ -8,7 +8,7 @@ Cause and fix
 
 The sum V 2^8 + S f took 24 bits and the ``interpolated`` register its bits 23 to 8, and the magnitude, the quadrant sign, the lane's sine wires and the scale stage's input were all 16 bits. m reaches about +-65400 for any table word, so y needs 17 bits. The patch ``eco/eco3/design.patch`` (after those of the first two ECOs) widens ``magnitude`` and ``sine`` to 17 bits and forms bit 16 in the magnitude stage from the signs of the two terms, which the interpolation stage now registers: both terms fit in 24 bits, so the 25-bit sum's sign is theirs where they agree and bit 23 of the 24-bit sum where they differ. The 24-bit adder stays, because its carry chain has 12 ps of slack at SS. In the scale stage y is the 16-bit value of its low bits plus c 2^16, with c = y[15] - y[16], so the products keep their 16-bit multiplicand and 2 c K is added after the shift, ahead of the saturation, with c registered at the products and at the sum. K changes only when a chirp is accepted, never while a sample of the previous chirp is in these stages (plan, Core pipeline), so the last stage reads K two cycles after the products; the bench's scale checkers assert it under every valid sample. The ID's version becomes 0x04.
 
-The bench's model now keeps m and y at full width, and the ``table`` run ends with six chirps over the wide table word: the issue's input, Q folded onto the same entry by ``IQ_SKEW``, both negative quadrants, K = 65534 with both arms saturated, a sweep of every fraction of the entry with offsets, and the specified entry restored. The bench may hold at most 12 runs, so these chirps are part of ``table`` rather than a run of their own. On the release 1.2 sources they fail:
+The bench's model now keeps m and y at full width, and the ``table`` run ends with six chirps over the wide table word: the finding's input, Q folded onto the same entry by ``IQ_SKEW``, both negative quadrants, K = 65534 with both arms saturated, a sweep of every fraction of the entry with offsets, and the specified entry restored. The bench may hold at most 12 runs, so these chirps are part of ``table`` rather than a run of their own. On the release 1.2 sources they fail:
 
 ::
 
